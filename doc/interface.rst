@@ -1,0 +1,452 @@
+Lilac-GC interface
+==================
+
+This is what a board or a host sees of Lilac-GC: its pins, the SPI protocol,
+the registers, the memory map, the order of requests that meet on one memory,
+and what each reset does. The function behind it is in the Lilac-GC
+specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - function
+   * - ``clk_core``
+     - in
+     - 108 MHz core clock (20 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - chip reset, active low, asynchronous assertion
+   * - ``adc_clk``
+     - out
+     - 13.5 MHz ADC sample clock, high in phases 0 to 3
+   * - ``adc_data[9:0]``
+     - in
+     - ADC code, valid from 33 ns after the ``adc_clk`` rise until the next rise;
+       scan inputs 0 to 3 on bits 3:0 in test mode
+   * - ``vid_clk``
+     - out
+     - 13.5 MHz output sample clock, high in phases 0 to 3
+   * - ``vid_data[9:0]``
+     - out
+     - corrected video, ``y + 512``, taken by the decoder on the ``vid_clk`` rise;
+       scan outputs 0 to 3 on bits 3:0 in test mode
+   * - ``vid_line``
+     - out
+     - 1 with the sample that ends a horizontal sync pulse
+   * - ``spi_sck``
+     - in
+     - SPI clock, mode 0, up to 10 MHz
+   * - ``spi_cs_n``
+     - in
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - SPI data in, sampled on the rising ``spi_sck`` edge
+   * - ``spi_miso``
+     - out
+     - SPI data out, changes on the falling edge, high impedance while ``spi_cs_n`` is high
+   * - ``test_mode``
+     - in
+     - 1 for scan: clock gates open, reset synchronizers bypassed, scan outputs on ``vid_data[3:0]``
+   * - ``scan_en``
+     - in
+     - 1 shifts the scan chains; also blocks every SRAM access
+   * - ``bist_start``
+     - in
+     - a rising edge starts memory BIST
+   * - ``bist_done``
+     - out
+     - 1 from the end of BIST until the next start
+   * - ``bist_fail``
+     - out
+     - 1 when BIST found a fault, valid while ``bist_done`` is 1
+
+Pin order
+~~~~~~~~~
+
+Each side has 16 pads. West and east are listed from south to north, north
+and south from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - west
+     - east
+     - north
+     - south
+   * - 1
+     - ``adc_data[0]``
+     - ``vid_data[0]``
+     - ``rst_n``
+     - IOVDD
+   * - 2
+     - ``adc_data[1]``
+     - ``vid_data[1]``
+     - ``test_mode``
+     - IOVSS
+   * - 3
+     - ``adc_data[2]``
+     - ``vid_data[2]``
+     - ``scan_en``
+     - VDD
+   * - 4
+     - ``adc_data[3]``
+     - ``vid_data[3]``
+     - VDD
+     - IOVDD
+   * - 5
+     - ``adc_data[4]``
+     - ``vid_data[4]``
+     - VSS
+     - IOVSS
+   * - 6
+     - IOVDD
+     - IOVDD
+     - IOVDD
+     - VSS
+   * - 7
+     - VDD
+     - VDD
+     - ``bist_start``
+     - IOVDD
+   * - 8
+     - ``clk_core``
+     - ``vid_clk``
+     - ``bist_done``
+     - IOVSS
+   * - 9
+     - VSS
+     - VSS
+     - ``bist_fail``
+     - IOVDD
+   * - 10
+     - IOVSS
+     - IOVSS
+     - IOVSS
+     - IOVSS
+   * - 11
+     - ``adc_clk``
+     - ``vid_line``
+     - ``spi_cs_n``
+     - VDD
+   * - 12
+     - ``adc_data[5]``
+     - ``vid_data[5]``
+     - ``spi_sck``
+     - IOVDD
+   * - 13
+     - ``adc_data[6]``
+     - ``vid_data[6]``
+     - VDD
+     - IOVSS
+   * - 14
+     - ``adc_data[7]``
+     - ``vid_data[7]``
+     - VSS
+     - VSS
+   * - 15
+     - ``adc_data[8]``
+     - ``vid_data[8]``
+     - ``spi_mosi``
+     - IOVDD
+   * - 16
+     - ``adc_data[9]``
+     - ``vid_data[9]``
+     - ``spi_miso``
+     - IOVSS
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reference
+     - budget outside the chip
+   * - ``adc_data``
+     - ``adc_clk`` rise at the pin
+     - valid 33 ns after the rise, held until the next rise
+   * - ``vid_data``, ``vid_line``
+     - ``vid_clk`` rise at the pin
+     - 30 ns setup and 2 ns hold at the decoder
+   * - ``spi_mosi``
+     - ``spi_sck`` rise
+     - 20 ns outside the 50 ns half-period
+   * - ``spi_miso``
+     - ``spi_sck`` fall
+     - 20 ns outside the 50 ns half-period
+
+SPI protocol
+------------
+
+SPI is mode 0, most significant bit first, one access per frame. Rising
+edges of ``spi_sck`` within a frame are counted from 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - write frame
+     - read frame
+   * - 1 to 8
+     - command, bit 7 = 0
+     - command, bit 7 = 1
+   * - 9 to 24
+     - address
+     - address
+   * - 25 to 56
+     - data, bit 31 first
+     - 8 turnaround cycles (``spi_miso`` 0), then from edge 33 the data
+   * - 57 and later
+     - ignored
+     - ``spi_miso`` 0 after the data
+
+Command bits 3:0 select the target, bits 6:4 must be 0. A write takes
+effect after edge 56. A frame that ends earlier does nothing. The read is
+started at edge 24 and its data is driven from the falling edge after edge
+32, so it reflects the target as it was at most 750 ns after edge 24.
+``spi_miso`` is driven while ``spi_cs_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - memory
+     - words
+     - bits
+   * - 0
+     - registers
+     - 32
+     - 32
+   * - 1
+     - ``u_hist``, output history
+     - 1,024
+     - 16
+   * - 2
+     - ``u_ref``, ideal reference
+     - 1,024
+     - 16
+   * - 3
+     - ``u_cap_in``, captured input
+     - 1,024
+     - 16
+   * - 4
+     - ``u_cap_out``, captured output
+     - 1,024
+     - 16
+   * - 5
+     - ``u_acc_a``, accumulated line A
+     - 1,024
+     - 32
+   * - 6
+     - ``u_acc_b``, accumulated line B
+     - 1,024
+     - 32
+   * - 7
+     - ``u_est``, channel estimate
+     - 1,024
+     - 32
+   * - 8
+     - ``u_taps``, taps and cluster delays
+     - 256
+     - 32
+
+Address bits above a memory's size are ignored. A 16-bit memory takes
+data bits 15:0 and reads back with bits 31:16 zero. Targets 9 to 15 read 0
+and ignore writes. Writes to memories other than ``u_ref`` and ``u_taps``
+are for test.
+
+``u_taps`` holds the FIR taps at 0 to 47, cluster ``c`` tap ``j`` at
+``48 + 16 * c + j``, and cluster ``c``'s delay at ``128 + c``. Words 208 to
+255 are free.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4C470001
+     - chip identity
+   * - 0x01
+     - ``CTRL``
+     - read, write
+     - 0
+     - bit 0 ``ADAPT_EN``, bit 1 ``CORR_EN``, bit 2 ``REF_VALID``,
+       bit 3 ``CORE_RESET``, bit 4 ``LOAD_TAPS``, bit 5 ``BIST_RUN``
+   * - 0x02
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 locked, bit 1 adapter busy, bit 2 correlator busy, bit 3 BIST
+       busy, bit 4 BIST done, bit 5 BIST fail, bits 10:8 sequence position
+       of the next window (0 to 7 for positions 1 to 8), bits 23:16 BIST fail map
+   * - 0x03
+     - ``SYNC_LEVEL``
+     - read, write
+     - 128
+     - bits 9:0, sync slicer level in ADC codes
+   * - 0x04
+     - ``GCR_LINE``
+     - read, write
+     - 19
+     - bits 9:0, line count of the GCR line
+   * - 0x05
+     - ``GCR_OFFSET``
+     - read, write
+     - 130
+     - bits 9:0, window start after the line start, at least 128
+   * - 0x06
+     - ``ADAPT_FIRST``
+     - read, write
+     - 16
+     - bits 9:0, first window sample of the 512-sample adapt range, at most 512
+   * - 0x07
+     - ``STEP``
+     - read, write
+     - 4
+     - bits 5:0, LMS step in 1/16
+   * - 0x08
+     - ``LEAK_SHIFT``
+     - read, write
+     - 12
+     - bits 4:0, cluster tap leakage ``T >>> LEAK_SHIFT`` per update, 0 for none
+   * - 0x09
+     - ``IIR_CLAMP``
+     - read, write
+     - 768
+     - bits 11:0, cluster tap magnitude limit, 1024 = 1.0
+   * - 0x0A
+     - ``GHOST_MIN``
+     - read, write
+     - 0x4000
+     - smallest ``|E|`` that counts as a ghost
+   * - 0x0B
+     - ``FIELD_COUNT``
+     - read
+     - 0
+     - bits 15:0, fields since the datapath reset
+   * - 0x0C
+     - ``UPDATE_COUNT``
+     - read
+     - 0
+     - bits 15:0, completed tap updates
+   * - 0x0D
+     - ``SEQ_COUNT``
+     - read
+     - 0
+     - bits 15:0, completed correlations
+   * - 0x0E
+     - ``MAIN_LAG``
+     - read
+     - 0
+     - bits 9:0, ``L0`` of the last correlation
+   * - 0x0F
+     - ``LEVEL``
+     - read
+     - 0
+     - bits 9:0, the line level of the last window, two's complement
+   * - 0x10 to 0x14
+     - ``DELAY0`` to ``DELAY4``
+     - read
+     - 100, 300, 500, 700, 900
+     - bits 9:0, the canceller's current delay of clusters 0 to 4 (0 for a
+       cluster that is not built)
+
+``LOAD_TAPS`` and ``BIST_RUN`` read 0. Writing 1 to either starts that
+action once. Other addresses read 0 and ignore writes. Reserved bits read 0.
+
+The host writes the reference into ``u_ref`` and then sets ``REF_VALID``.
+It must clear ``REF_VALID`` before it writes ``u_ref`` again. Chip reset and
+BIST clear ``REF_VALID``.
+
+Requests that meet on a memory
+------------------------------
+
+Each memory has one port, granted each cycle to the first requester in the
+order below. Read data is returned two cycles after the grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - order
+     - outcome where requests meet on one address
+   * - ``u_hist``
+     - canceller, SPI
+     - SPI waits for a cycle that the canceller leaves free (at most 7). An SPI
+       write is overwritten when the canceller next writes that address.
+   * - ``u_ref``
+     - SPI, adapter, correlator
+     - The correlator stalls while the adapter's sign pass reads. An SPI write
+       while either reads is seen by each read granted after it; the order is
+       otherwise free, so the host clears ``REF_VALID`` first.
+   * - ``u_cap_in``
+     - front end, adapter, SPI
+     - The front end writes only in the window. An SPI write in the window is
+       overwritten if the window reaches that address later.
+   * - ``u_cap_out``
+     - canceller, adapter, SPI
+     - The sign pass reads and writes back each word. An SPI write between its
+       read and its write-back is lost.
+   * - ``u_acc_a``, ``u_acc_b``
+     - accumulator, correlator, SPI
+     - The accumulator reads and writes back each word in a window. An SPI write
+       between its read and write-back is lost. The correlator reads only the
+       completed buffer.
+   * - ``u_est``
+     - correlator, SPI
+     - An SPI read returns the old or the new estimate, whichever was stored in
+       the cycle it was granted.
+   * - ``u_taps``
+     - adapter, SPI, correlator
+     - The adapter holds the memory from a tap's read to its write-back, and
+       the correlator from its first delay read to its last write. An SPI
+       write to a tap under update therefore lands after the write-back, and
+       the adapter's next update starts from the SPI value. Adapter update
+       and correlator placement never overlap.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what goes on
+   * - ``rst_n`` low
+     - every register of both clock domains
+     - nothing: SPI frames have no effect, ``spi_miso`` is high impedance,
+       ``vid_data`` reads 512, ``adc_clk``, ``vid_clk``, ``vid_line``,
+       ``bist_done`` and ``bist_fail`` are 0
+   * - ``CORE_RESET`` = 1
+     - the datapath: front end, accumulator, correlator, adapter, canceller
+     - registers, SPI, sample clocks and SPI memory access; no ADC sample
+       is taken, ``vid_data`` reads 512 and ``vid_line`` 0
+   * - ``spi_cs_n`` high
+     - the SPI frame logic
+     - everything on ``clk_core``; a write frame cut short does nothing
+   * - BIST
+     - the datapath, as ``CORE_RESET``, and the contents of every memory
+     - registers and SPI; ``REF_VALID`` is cleared
+
+``rst_n`` is synchronized to ``clk_core`` and is released on a clock edge.
+The first SPI frame may start 100 ns after ``rst_n`` rises. After a datapath
+reset, slot 0 is the first slot that begins after the release, and the
+adapter writes and loads the initial taps (see the specification).

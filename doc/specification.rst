@@ -1,0 +1,319 @@
+Lilac-GC specification
+======================
+
+Lilac-GC removes multipath ghosts from NTSC composite video that carries a
+ghost-cancel reference (GCR) line. It sits between a 10-bit video ADC and the
+decoder. One core clock, ``clk_core`` at 108 MHz, runs every unit. A sample
+slot is eight core cycles, and each slot takes one ADC sample and drives one
+corrected sample, so the chip streams 13.5 MS/s.
+
+This document gives the function exactly enough for the reference model
+(``model/``) and the RTL to agree bit for bit. The ports, registers, SPI
+protocol, memory access order and resets are in the interface document
+(Lilac-GC interface). The floorplan, clocking and budgets are in the
+implementation plan (Lilac-GC implementation plan).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - ADC code ``adc_data``
+     - 10-bit unsigned
+   * - input sample ``x``
+     - 10-bit two's complement, ``adc_data - 512``
+   * - output sample ``y``
+     - 10-bit two's complement, saturated; ``vid_data = y + 512``
+   * - working tap ``h`` (FIR) and ``g`` (cluster)
+     - 12-bit two's complement, 1024 = 1.0
+   * - full-precision tap ``T`` in ``u_taps``
+     - 24-bit two's complement in bits 23:0, sign-extended to 32 bits,
+       2^22 = 1.0; the working tap is ``T >>> 12``
+   * - cluster delay ``D``
+     - unsigned, bits 9:0 of a ``u_taps`` word, legal range 2 to 1,008
+   * - reference ``r`` in ``u_ref``
+     - 10-bit two's complement in bits 9:0, sign-extended to 16 bits
+   * - accumulated line ``A`` in ``u_acc_a`` and ``u_acc_b``
+     - 32-bit two's complement
+   * - channel estimate ``E`` in ``u_est``
+     - 32-bit two's complement
+
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
+``sat(v, n)`` clamps ``v`` to the n-bit two's complement range.
+
+Sample timing
+-------------
+
+A phase counter counts 0 to 7 on ``clk_core`` from the release of the chip
+reset. Slot ``s`` begins with the edge that starts its phase 0. ``adc_clk``
+and ``vid_clk`` are high in phases 0 to 3, so both rise at the start of every
+slot. They keep running while only the datapath is in reset.
+
+* Sample ``x[n]`` is the ADC word that the ADC presents after the ``adc_clk``
+  edge that starts slot ``n``. It is captured by the edge that starts phase 5
+  of slot ``n`` (46.3 ns after that ``adc_clk`` edge). Slot 0 is the first
+  slot that begins after the datapath reset is released.
+* Output ``y[n]`` is loaded into the output register by the edge that starts
+  phase 4 of slot ``n + 3``, and the decoder takes it at the ``vid_clk`` edge
+  that starts slot ``n + 4``.
+* The latency at the pins is therefore 32 core cycles, from the ``adc_clk``
+  edge after which ``x[n]`` is presented to the ``vid_clk`` edge that carries
+  ``y[n]``. It never varies.
+* ``x[n]`` and ``y[n]`` are zero for ``n < 0``. Before ``y[0]`` is loaded the
+  output register holds zero, so ``vid_data`` reads 512 and ``vid_line`` 0.
+
+Canceller
+---------
+
+Each output is a 48-tap FIR on the input plus ``NUM_CLUSTERS`` recursive
+clusters of 16 taps on the output history::
+
+    acc[n] = sum(k = 0..47) h[k] * x[n + 1 - k]
+           + sum(c) active[c][n] * sum(j = 0..15) g[c][j] * y[n - D[c] - j]
+    y[n]   = sat((acc[n] + 512) >>> 10, 10)
+
+Tap ``h[0]`` looks one sample ahead and ``h[1]`` is the main tap. The sum
+``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 4.
+
+The history ``u_hist`` holds the saturated ``y`` at address ``n mod 1024``.
+Delays of 2 and 3 take the newest window sample from the output register
+instead, because it is not yet in the history when it is needed.
+
+Tap changes
+~~~~~~~~~~~
+
+The adapter loads working taps and delays into the canceller one at a time
+(see Adapter). A loaded tap is used from the next slot that starts after the
+load is acknowledged.
+
+When a loaded delay differs from the cluster's current delay, the cluster's
+16 working taps are set to zero, its window is cleared, and ``active[c]`` is
+0 for the 16 slots that follow, while the window refills from the new
+position. A load of an unchanged delay changes nothing.
+
+After the datapath reset the working taps are ``h[1] = 1024`` and all others
+zero, the delays are the initial delays below, and every cluster is active,
+so the chip passes video through unchanged.
+
+Line flag
+~~~~~~~~~
+
+``vid_line`` is driven with ``y[n]`` and is 1 exactly when ``x[n]`` ends a
+horizontal sync pulse (see Front end).
+
+Front end
+---------
+
+Sync slicer
+~~~~~~~~~~~
+
+A sample is low when ``adc_data < SYNC_LEVEL``. A low run is a maximal run
+of consecutive low samples. When the first sample that is not low follows a
+run of length ``L``:
+
+* ``48 <= L <= 127`` is a horizontal sync pulse. The line count increments
+  (saturating at 1,023). The sample that ends the run carries the line flag.
+  The line starts at the first sample of the run.
+* ``L >= 256`` is a broad pulse. If at least four horizontal sync pulses
+  were counted since the last field start (or since reset), it starts a
+  field: the field count increments and the line count returns to zero.
+* Any other length is ignored. Equalizing pulses (about 31 samples) are
+  ignored by this rule.
+
+Run lengths saturate at 1,023.
+
+GCR window
+~~~~~~~~~~
+
+When a horizontal sync pulse makes the line count equal ``GCR_LINE``, the
+GCR window of that field begins at sample ``line_start + GCR_OFFSET``.
+``GCR_OFFSET`` must be at least 128 so that the window begins after the pulse
+is qualified. The window holds the 1,024 samples that follow, with index
+``w = 0`` to 1,023. A field has at most one window. A window that is still
+open when the next field starts is completed all the same.
+
+During the window the front end writes ``x`` (sign-extended) to ``u_cap_in``
+at address ``w``, and the canceller writes ``y`` of the same sample index to
+``u_cap_out`` at address ``w``, bits 15:14 zero.
+
+Accumulator and sequence lock
+-----------------------------
+
+The NTSC GCR is sent with the signs ``+ - + - - + - +`` over an 8-field
+sequence. Position 1 of the sequence is the first ``+``. Vertical sync gives
+no position in that sequence, so the position is found from the received
+polarities.
+
+Field polarity
+~~~~~~~~~~~~~~
+
+For each window the accumulator forms the adapt-range sum::
+
+    S = sum(w = ADAPT_FIRST .. ADAPT_FIRST + 511) x_w
+
+and keeps the sums of the last eight windows. A window's polarity is plus
+when ``8 * S > (sum of the last eight S, this one included)``, else minus.
+The line level is ``level = (sum of the last eight S) >>> 12``, the mean of
+``x`` over the range across eight fields, in which the GCR cancels. Both are
+defined once eight windows have been seen since reset.
+
+The GCR waveform must have a clearly nonzero sum over the range for this to
+work, which holds for the bar-shaped reference.
+
+Lock
+~~~~
+
+The accumulator keeps the last eight polarities. While unlocked, after each
+window it compares them with the eight rotations of the sign sequence. On a
+match it locks, and the position of the next window follows from the
+rotation. While locked, each window's expected sign is that of its position.
+A window whose polarity differs from its expected sign unlocks the
+accumulator, and the current sum is discarded. A match can relock at once.
+
+``field_ok`` is pulsed after each window for which the accumulator was
+locked at its start and its polarity matched; ``field_sign`` gives the sign
+(1 for minus) and ``level`` the level. Only then does the adapter run.
+
+Accumulation
+~~~~~~~~~~~~
+
+While locked, the accumulator sums windows into the active buffer (``u_acc_a``
+or ``u_acc_b``)::
+
+    A[w] = sum over positions 1..8 of sign(position) * x_w
+
+At position 1 it writes instead of adding. After the window at position 8 is
+confirmed, the buffers swap and ``seq_done`` names the completed buffer. An
+unlock discards the partial sum, and accumulation starts again at the next
+position 1.
+
+Adapter
+-------
+
+The adapter updates every tap once per confirmed GCR field with sign-error
+LMS, then loads the working taps into the canceller. It runs only while
+``ADAPT_EN`` and ``REF_VALID`` are set, and never while the correlator places
+clusters. It finishes well within the shortest field that the chip accepts,
+20 lines of 858 samples (137,280 core cycles).
+
+Error signs
+~~~~~~~~~~~
+
+For ``w`` in the adapt range (``ADAPT_FIRST`` to ``ADAPT_FIRST + 511``)::
+
+    e[w] = y_w - level - s * r[w]          (s = +1 or -1, the field's sign)
+    sgn[w] = +1 if e > 0, 0 if e = 0, -1 if e < 0
+
+``y_w`` is ``u_cap_out[w]`` bits 9:0 and ``r[w]`` is ``u_ref[w]``. The signs
+are formed in one pass over ``u_cap_out`` and ``u_ref`` and are stored in
+bits 15:14 of the ``u_cap_out`` word (01 for +1, 11 for -1, 00 for 0).
+``u_ref`` is not read again in that field. Only samples inside the adapt
+range, which lies within the GCR line, take part.
+
+Tap update
+~~~~~~~~~~
+
+With ``xc[i] = u_cap_in[i]`` and ``yc[i] = u_cap_out[i]`` bits 9:0 for
+``0 <= i <= 1023``, and 0 otherwise::
+
+    G_fir[k]     = sum(w in range) sgn[w] * xc[w + 1 - k]
+    G_iir[c][j]  = sum(w in range) sgn[w] * yc[w - D[c] - j]
+    step_term    = (G * STEP) >>> 4
+
+    FIR tap:      T' = sat(T - step_term, 24)
+    cluster tap:  T1 = T - (T >>> LEAK_SHIFT)     (T1 = T when LEAK_SHIFT is 0)
+                  T' = clamp(sat(T1 - step_term, 24), +-(IIR_CLAMP << 12))
+
+``D[c]`` is read from ``u_taps`` at the start of the update. Each tap's
+read-modify-write in ``u_taps`` is locked, so no other requester can write
+the word between its read and its write-back.
+
+Load
+~~~~
+
+After the update, and whenever ``LOAD_TAPS`` is written with 1, the adapter
+loads the canceller in this order: the ``NUM_CLUSTERS`` delays (``u_taps``
+128 + c), then the 48 FIR taps and the ``16 * NUM_CLUSTERS`` cluster taps in
+address order, each as ``T >>> 12``. The canceller takes at most one load
+per slot.
+
+Initial values
+~~~~~~~~~~~~~~
+
+After the datapath reset is released (chip reset, ``CORE_RESET`` or the end
+of BIST), the adapter writes ``u_taps`` before anything else: word 1 (the
+main tap) 2^22, every other tap word 0, and delay ``c`` to ``100 + 200 * c``.
+It then loads them into the canceller.
+
+Correlator
+----------
+
+After each ``seq_done``, while ``CORR_EN`` and ``REF_VALID`` are set, the
+correlator computes the channel estimate from the completed buffer ``A``::
+
+    E[l] = sat((sum(m = 0 .. 1023 - l) r[m] * sat(A[m + l], 16)) >>> 2, 32)   l = 0..1023
+
+four lags at a time, and writes it to ``u_est``. An 8-field sum of 10-bit
+samples fits 14 bits, so the 16-bit limit on ``A`` only matters for words
+written over SPI. A ``seq_done`` that arrives
+while the correlator is busy is ignored.
+
+Main path
+~~~~~~~~~
+
+The main lag ``L0`` is the lag of the largest ``|E[l]|`` (the lowest lag on
+ties).
+
+Cluster placement
+~~~~~~~~~~~~~~~~~
+
+The candidate lags lie outside the FIR's span, from ``L0 + 47`` to
+``min(L0 + 1012, 1023)``. They are split into blocks of 16 from the first
+candidate, and each block's peak is its largest ``|E|`` (lowest lag on ties).
+A peak at lag ``l`` stands for a ghost at delay ``d = l - L0``. Peaks below
+``GHOST_MIN`` are dropped. The ``NUM_CLUSTERS`` strongest peaks are kept, the
+strongest first (lower delay first on ties).
+
+Each cluster ``c`` covers the delays ``D[c]`` to ``D[c] + 15``, and its
+strength ``P[c]`` is the largest ``|E|`` over the lags ``L0 + D[c]`` to
+``L0 + D[c] + 15`` (lags past 1023 count as 0).
+
+1. Each kept peak whose delay some cluster covers marks that cluster (the
+   lowest such cluster) as held, and is dropped.
+2. The remaining peaks, strongest first, each take the cluster that is not
+   held and has the smallest ``P`` (the lowest index on ties), if the peak's
+   ``|E|`` is more than twice that ``P``. That cluster gets
+   ``D = clamp(d - 4, 2, 1008)`` and is then held.
+
+So a ghost that stays inside a cluster's span never moves it, and a cluster
+moves only for a clearly stronger ghost that no cluster covers. For each
+moved cluster the correlator writes the new delay to ``u_taps`` 128 + c and
+zero to its 16 tap words. Placement waits while the adapter is busy, and the
+adapter does not start while placement runs.
+
+Memory BIST
+-----------
+
+BIST runs March C- over every word of all eight macros at once through their
+BIST ports, at 108 MHz::
+
+    up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+with all-zero and all-one words. ``u_taps`` takes part while the address is
+below 256. A read is compared two cycles after it is issued. Any mismatch
+sets the macro's bit in the fail map.
+
+Entry and exit follow a fixed order: the datapath is held in reset, every
+wrapper blocks its functional enable, one idle cycle, ``A_BIST_EN`` rises,
+one idle cycle, the March, one idle cycle, ``A_BIST_EN`` falls, one idle
+cycle, then the datapath is released. No access falls in the cycle before,
+of or after an ``A_BIST_EN`` change. The contents of every macro are lost,
+``REF_VALID`` is cleared, and the adapter writes the initial taps again.
+
+BIST starts on a rising edge of the ``bist_start`` pin (synchronized) or a
+write of 1 to ``BIST_RUN``. ``bist_done`` rises when it ends and stays high
+until the next start; ``bist_fail`` is the OR of the fail map and is valid
+while ``bist_done`` is high.
