@@ -177,11 +177,11 @@ Port timing
      - ``vid_clk`` rise at the pin
      - 30 ns setup and 2 ns hold at the decoder
    * - ``spi_mosi``
-     - ``spi_sck`` rise
-     - 20 ns outside the 50 ns half-period
+     - ``spi_sck`` fall
+     - valid at most 20 ns after the fall, held until the next fall
    * - ``spi_miso``
      - ``spi_sck`` fall
-     - 20 ns outside the 50 ns half-period
+     - valid at the host 20 ns before the next rise
 
 SPI protocol
 ------------
@@ -208,7 +208,7 @@ edges of ``spi_sck`` within a frame are counted from 1.
      - ignored
      - ``spi_miso`` 0 after the data
 
-Command bits 3:0 select the target, bits 6:4 must be 0. A write takes
+Command bits 3:0 select the target, and bits 6:4 are ignored. A write takes
 effect after edge 56. A frame that ends earlier does nothing. The read is
 started at edge 24 and its data is driven from the falling edge after edge
 32, so it reflects the target as it was at most 750 ns after edge 24.
@@ -264,8 +264,9 @@ and ignore writes. Writes to memories other than ``u_ref`` and ``u_taps``
 are for test.
 
 ``u_taps`` holds the FIR taps at 0 to 47, cluster ``c`` tap ``j`` at
-``48 + 16 * c + j``, and cluster ``c``'s delay at ``128 + c``. Words 208 to
-255 are free.
+``48 + 16 * c + j``, and cluster ``c``'s delay at ``128 + c``. Words 133 to
+255 are free, and so are the words of clusters that are not built (112 to
+127 and 132 with four clusters).
 
 Registers
 ---------
@@ -315,7 +316,9 @@ Registers
      - ``ADAPT_FIRST``
      - read, write
      - 16
-     - bits 9:0, first window sample of the 512-sample adapt range, at most 512
+     - bits 9:0, first window sample of the 512-sample adapt range, at most 512;
+       ``GCR_OFFSET + ADAPT_FIRST`` must be at most 346 to keep the range
+       inside the GCR line
    * - 0x07
      - ``STEP``
      - read, write
@@ -369,7 +372,8 @@ Registers
        cluster that is not built)
 
 ``LOAD_TAPS`` and ``BIST_RUN`` read 0. Writing 1 to either starts that
-action once. Other addresses read 0 and ignore writes. Reserved bits read 0.
+action once. A write of 1 to ``LOAD_TAPS`` while the adapter is busy or the
+datapath is in reset is ignored. Other addresses read 0 and ignore writes. Reserved bits read 0.
 
 The host writes the reference into ``u_ref`` and then sets ``REF_VALID``.
 It must clear ``REF_VALID`` before it writes ``u_ref`` again. Chip reset and
@@ -379,7 +383,8 @@ Requests that meet on a memory
 ------------------------------
 
 Each memory has one port, granted each cycle to the first requester in the
-order below. Read data is returned two cycles after the grant.
+order below. Read data is returned two cycles after the grant. While BIST is
+busy, SPI writes to memories are ignored and SPI reads of memories return 0.
 
 .. list-table::
    :header-rows: 1

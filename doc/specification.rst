@@ -197,7 +197,8 @@ The adapter updates every tap once per confirmed GCR field with sign-error
 LMS, then loads the working taps into the canceller. It runs only while
 ``ADAPT_EN`` and ``REF_VALID`` are set, and never while the correlator places
 clusters. It finishes well within the shortest field that the chip accepts,
-20 lines of 858 samples (137,280 core cycles).
+20 lines of 858 samples (137,280 core cycles). A ``field_ok`` that arrives while the
+adapter is busy is ignored.
 
 Error signs
 ~~~~~~~~~~~

@@ -55,22 +55,22 @@ module lilac_gc (
   sg13g2_IOPadIn u_pad_adc_data_9 (.pad(adc_data[9]), .p2c(adc_data_in[9]));
 
   // EAST SIDE
-  sg13g2_IOPadOut4mA u_pad_vid_data_0 (.pad(vid_data[0]), .c2p(vid_data_out[0]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_1 (.pad(vid_data[1]), .c2p(vid_data_out[1]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_2 (.pad(vid_data[2]), .c2p(vid_data_out[2]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_3 (.pad(vid_data[3]), .c2p(vid_data_out[3]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_4 (.pad(vid_data[4]), .c2p(vid_data_out[4]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_0 (.pad(vid_data[0]), .c2p(vid_data_out[0]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_1 (.pad(vid_data[1]), .c2p(vid_data_out[1]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_2 (.pad(vid_data[2]), .c2p(vid_data_out[2]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_3 (.pad(vid_data[3]), .c2p(vid_data_out[3]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_4 (.pad(vid_data[4]), .c2p(vid_data_out[4]));
   (* keep *) sg13g2_IOPadIOVdd u_pad_east_iovdd_1 ();
   (* keep *) sg13g2_IOPadVdd u_pad_east_vdd_1 ();
   sg13g2_IOPadOut16mA u_pad_vid_clk (.pad(vid_clk), .c2p(vid_clk_out));
   (* keep *) sg13g2_IOPadVss u_pad_east_vss_1 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss_1 ();
-  sg13g2_IOPadOut4mA u_pad_vid_line (.pad(vid_line), .c2p(vid_line_out));
-  sg13g2_IOPadOut4mA u_pad_vid_data_5 (.pad(vid_data[5]), .c2p(vid_data_out[5]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_6 (.pad(vid_data[6]), .c2p(vid_data_out[6]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_7 (.pad(vid_data[7]), .c2p(vid_data_out[7]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_8 (.pad(vid_data[8]), .c2p(vid_data_out[8]));
-  sg13g2_IOPadOut4mA u_pad_vid_data_9 (.pad(vid_data[9]), .c2p(vid_data_out[9]));
+  sg13g2_IOPadOut16mA u_pad_vid_line (.pad(vid_line), .c2p(vid_line_out));
+  sg13g2_IOPadOut16mA u_pad_vid_data_5 (.pad(vid_data[5]), .c2p(vid_data_out[5]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_6 (.pad(vid_data[6]), .c2p(vid_data_out[6]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_7 (.pad(vid_data[7]), .c2p(vid_data_out[7]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_8 (.pad(vid_data[8]), .c2p(vid_data_out[8]));
+  sg13g2_IOPadOut16mA u_pad_vid_data_9 (.pad(vid_data[9]), .c2p(vid_data_out[9]));
 
   // NORTH SIDE
   sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(rst_n_in));

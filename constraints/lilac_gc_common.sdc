@@ -1,0 +1,53 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+
+# SPI CLOCK
+set spi_sck_period 100.0
+create_clock -name spi_sck -period $spi_sck_period [get_ports spi_sck]
+
+# UNCERTAINTY AND VARIATION
+set_clock_uncertainty -setup 0.3 [get_clocks {clk_core spi_sck}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core spi_sck}]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOARD
+set_input_transition 2.0 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# SPI PORTS
+# The master changes MOSI on the falling edge, so its 20 ns count from that
+# edge and leave 30 ns to the rising edge that samples it.
+set spi_sck_at [at_mean_arrival spi_sck]
+set_input_delay {*}$spi_sck_at -clock_fall -max 20.0 [get_ports spi_mosi]
+set_input_delay {*}$spi_sck_at -clock_fall -min 0.0 [get_ports spi_mosi]
+set_output_delay {*}$spi_sck_at -max 20.0 [get_ports spi_miso]
+set_output_delay {*}$spi_sck_at -min 0.0 [get_ports spi_miso]
+
+# SPI CROSSINGS
+# Requests cross into clk_core through a toggle synchronizer and the fields
+# are held until gc_regs takes them, so one core period bounds the data.
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks spi_sck] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
+# Read data and the acknowledge are held for at least two SCK periods before
+# the SPI side takes them, so half a period bounds them.
+set_max_delay -ignore_clock_latency [expr {$spi_sck_period / 2}] -from [get_clocks clk_core] -to [get_clocks spi_sck]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
+
+# ASYNCHRONOUS INPUTS
+# The chip reset and BIST start are synchronized, and spi_cs_n clears the
+# frame logic with at least half an SCK period before the first edge.
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports {rst_n bist_start}]
+set_false_path -hold -from [get_ports {rst_n bist_start}]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports spi_cs_n]
+set_false_path -hold -from [get_ports spi_cs_n]
+# The MISO enable follows spi_cs_n and rst_n through logic. The master reads
+# MISO from edge 33 only, so the enable has a whole SCK period.
+set_max_delay $spi_sck_period -from [get_ports {rst_n spi_cs_n}] -to [get_ports spi_miso]
+
+# STATUS OUTPUTS
+# The tester polls bist_done and bist_fail with no clock of its own.
+set_max_delay -ignore_clock_latency 20.0 -to [get_ports {bist_done bist_fail}]
+set_false_path -hold -to [get_ports {bist_done bist_fail}]

@@ -1,0 +1,9 @@
+set clk_core_period 9.259
+source [file join [file dirname [info script]] lilac_gc_common.sdc]
+source [file join [file dirname [info script]] lilac_gc_sample.sdc]
+
+# MODE
+# Memory BIST runs at the functional clock with scan off, and its paths are
+# ordinary clk_core paths.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,17 @@
+set clk_core_period 50.0
+source [file join [file dirname [info script]] lilac_gc_common.sdc]
+
+# MODE
+# Scan shift: clock gates open, resets from the pin, chains shifting.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# TESTER PORTS
+# The chains enter on adc_data[3:0] and leave on vid_data[3:0]. The sample
+# clock flops shift with the chains, so every other port is also timed
+# against clk_core, with the same tester budget.
+set clk_core_at [at_mean_arrival clk_core]
+set_input_delay {*}$clk_core_at -max 20.0 [get_ports {adc_data[*]}]
+set_input_delay {*}$clk_core_at -min 0.0 [get_ports {adc_data[*]}]
+set_output_delay {*}$clk_core_at -max 20.0 [get_ports {vid_data[*] vid_line adc_clk vid_clk}]
+set_output_delay {*}$clk_core_at -min 0.0 [get_ports {vid_data[*] vid_line adc_clk vid_clk}]

@@ -1,0 +1,203 @@
+Lilac-GC design review
+======================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. The review worked concrete cases through the plan and reported only
+faults that it could show with a failing case. A second review of the
+changed plan followed, on the adapter, the sequence lock and the cluster
+placement. Every finding below is fixed in the specification, the interface
+or the implementation plan.
+
+The last column names the bench run of ``lilac_gc_tb``, the model test in
+``model/test_model.py`` or the check that is to cover each case. "Planned"
+means that the test does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After a sequence the correlator finds new delays, but only the
+       adapter and SPI write ``u_taps``, so the old delays are reloaded. With
+       a path added, a cluster moved from D = 300 to 600 with a tap near -0.3
+       adds a 30% echo at the new delay until leakage removes it.
+     - serious
+     - The correlator writes the delays into ``u_taps``. A changed D clears
+       the cluster's 16 taps in ``u_taps`` and in the working registers, and
+       the cluster adds nothing until its window has refilled (16 slots).
+     - bench run ``move``, against the model through the move (planned)
+   * - R2
+     - After a swap the correlator reads ``u_ref`` every cycle for 262,144
+       cycles. With the correlator first, a 24-line field (164,736 cycles)
+       ends before the adapter gets ``u_ref``, so a field passes without a
+       tap update.
+     - serious
+     - The adapter forms the error signs in one pass and keeps them in bits
+       15:14 of ``u_cap_out``. ``u_ref`` is granted to SPI, then the
+       adapter, then the correlator, which stalls. The adapter finishes
+       within the shortest accepted field.
+     - bench run ``workload`` with short fields, one update a field
+       (planned), bench run ``collide`` on ``u_ref`` (planned)
+   * - R3
+     - ``bist_start`` rises while the canceller uses ``u_hist`` in 6 of 8
+       cycles or the correlator reads every cycle. An access in the cycle
+       before or after an ``A_BIST_EN`` change breaks the macro's rule,
+       which neither its model nor its Liberty checks, so a false fail would
+       pass simulation and STA.
+     - serious
+     - Fixed BIST entry and exit in ``gc_mbist``: datapath held in reset,
+       functional enables blocked, one idle cycle on each side of every
+       ``A_BIST_EN`` change. Both enables are blocked while ``scan_en`` is
+       high. The contents are lost after BIST.
+     - assertion in every SRAM wrapper, bench run ``bist`` started in
+       mid-traffic (planned)
+   * - R4
+     - In shift mode a 0 shifted into the reset synchronizer's second stage
+       resets about 5,000 scan flops within one 50 ns cycle and wipes the
+       chains. A 0011 pattern does it in two shifts.
+     - serious
+     - In ``test_mode`` the chip and datapath resets come from ``rst_n``,
+       bypassing the synchronizer and the datapath release flop. Both
+       synchronizer stages are off the chains.
+     - scan shift simulation of the final netlist through every chain with a
+       pattern of both values (planned), signoff's crossing check per mode
+   * - R5
+     - The adapter reads a tap at edge c and writes it back at c + 2. An SPI
+       write granted at c + 1 meets no same-cycle collision and is then
+       overwritten, lost without an error.
+     - serious
+     - The interface gives, per memory and address, the winner and outcome
+       over a whole read-modify-write (Lilac-GC interface, Requests that
+       meet on a memory). ``u_taps`` is locked from a tap's read to its
+       write-back, so an SPI write lands after it.
+     - bench run ``collide`` on ``u_taps`` and ``u_ref`` (planned)
+   * - R6
+     - With 24-line fields the correlator runs in at most 17% of the
+       workload run, so about 8.6 mW (estimate) of SRAM read power is
+       averaged away and the IR-drop limit would be judged below the peak.
+     - serious
+     - The workload run prints the start and end of the window in which
+       canceller, correlator and adapter all run. Power, IR drop and current
+       density are judged over that window.
+     - signoff's power and IR checks over the window, current-density script
+       on the same run (planned)
+   * - R7
+     - Capture at phase 6 and drive at phase 3 gave 29 register-to-register
+       cycles, but the board sees 40 from the ``adc_clk`` edge to the
+       ``vid_clk`` edge, and the replaced part fixes the delay at the board.
+     - serious
+     - Latency is counted at the pins and is 32 cycles: capture at phase 5,
+       drive at phase 4, FIR main tap at position 1, newest product issued
+       last, 15 cycles from the capture of the look-ahead sample to the
+       drive.
+     - ``FIGURE latency_cycles`` of bench run ``workload``, held to at most
+       32, and an assertion in bench run ``canceller`` that it never varies
+       (planned)
+
+Minor points of the first review
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The video margins were stated for the old phases.
+     - minor
+     - Recomputed for capture at phase 5 and drive at phase 4
+       (Lilac-GC implementation plan, Video output).
+     - signoff's port timing in ``func`` (planned)
+   * - M2
+     - The unit table left out ``u_cap_in`` under the front end,
+       ``u_cap_out`` under the canceller, and the correlator as writer of
+       the delays.
+     - minor
+     - Unit and memory tables corrected.
+     - none needed, a document fix
+   * - M3
+     - The correlator's full-scale sum reaches about 38 bits.
+     - minor
+     - The sum is shifted and saturated to fit the 32-bit ``u_est`` word
+       (Lilac-GC specification, Correlator).
+     - model tests (planned), bench run ``placement`` (planned)
+   * - M4
+     - An SPI read of an SRAM word can take about 111 ns from the last
+       address bit.
+     - minor
+     - SPI reads have 8 turnaround cycles before the data.
+     - bench run ``spi_regs`` (planned)
+   * - M5
+     - The south macro row is 1,364 um of a 1.6 mm core, so standard cells
+       between macros would leave little room.
+     - minor
+     - Macros in a row abut at the spacing that the kit and the grid need.
+     - floorplan check script in CI (planned)
+   * - N1
+     - Setting ``NUM_CLUSTERS`` to come nearest the planned cell count was
+       called padding.
+     - none
+     - Not taken. The requirements accept 3 to 5 clusters after trial
+       synthesis, and each cluster adds ghost coverage, which is function.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The adapter compared the output of one field with a reference that
+       matches only the signed sum of eight fields, so its error signs were
+       wrong. The 1,024-sample window is longer than a line, and 166 of the
+       compared samples came from the next line.
+     - serious
+     - ``u_ref`` holds the GCR waveform of one field. The error is the
+       output less the measured line level less the field's sign times the
+       reference (Lilac-GC specification, Error signs). Only the 512-sample adapt range, inside the GCR line,
+       takes part.
+     - bench run ``adapt`` (planned), model tests (planned)
+   * - S2
+     - Nothing aligned the field count with the transmitted 8-field GCR
+       sequence. A power-up in the wrong field made the accumulator cancel or
+       invert the sum.
+     - serious
+     - The accumulator finds the sequence position from the received field
+       polarities, locks, and checks every following field against it. A
+       mismatch unlocks and discards the partial sum.
+     - bench run ``lock`` (planned), model tests (planned)
+   * - S3
+     - After power-up or BIST the adapter loaded whatever ``u_taps`` held,
+       so the canceller started from undefined taps and delays.
+     - serious
+     - After every datapath reset the adapter writes the initial taps and
+       delays before anything else and loads them. ``REF_VALID`` gates the
+       adapter and the correlator, and reset and BIST clear it.
+     - bench runs ``init``, ``resets`` and ``bist`` (planned)
+   * - S4
+     - A small change in the peak search moved a cluster that had already
+       converged, which cleared its taps.
+     - serious
+     - A ghost inside a cluster's span holds that cluster where it is. A
+       cluster moves only for a peak more than twice the strength of the
+       weakest cluster that is not held.
+     - bench run ``placement`` (planned), model tests (planned)

@@ -1,0 +1,703 @@
+Lilac-GC implementation plan
+============================
+
+Lilac-GC is built as one flat level, ``lilac_gc``, in IHP SG13G2: the 64-pad
+ring, about 33,000 standard cells, eight single-port SRAM macros, seal ring
+and fill. There is no hardened partition. The timing that signoff reports for
+``lilac_gc`` is therefore the flat timing of the chip, and the IR-drop limit
+belongs to this level alone.
+
+The function, ports and registers are in the Lilac-GC specification and the
+Lilac-GC interface. Sizes that depend on the cell count are worked at
+``NUM_CLUSTERS`` = 4 and are first estimates until the first full synthesis,
+after which ``NUM_CLUSTERS`` is set within 3 to 5 to come nearest 33,000
+cells.
+
+Flow
+----
+
+Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``) against the slow
+corner. Every later stage is our own Tcl in OpenROAD, and each reads the
+database that the stage before it saved:
+
+#. floorplan, with the die and core outline, pad ring, bond pads, macro rows
+   and keep-outs
+#. power grid
+#. scan insertion of four chains
+#. placement, with the decap and spare groups fixed before global placement
+#. clock tree
+#. routing
+#. ECO
+#. finish, with seal ring, fill and GDS
+
+The ORFS platform folder has no views of the 1024x32 and 256x32 macros, so
+the flow takes the LEF, Liberty and GDS of all three SRAM types from the kit
+(``libs.ref/sg13g2_sram``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - reaches
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 9.259 ns (``func``, ``mbist``), 50 ns (``shift``)
+     - every core register and every SRAM
+   * - ``adc_clk``
+     - generated on port ``adc_clk``, ``clk_core`` divided by 8
+     - 74.072 ns
+     - the ADC
+   * - ``vid_clk``
+     - generated on port ``vid_clk``, ``clk_core`` divided by 8
+     - 74.072 ns
+     - the decoder
+   * - ``spi_sck``
+     - pad ``spi_sck``
+     - 100 ns
+     - the SPI frame registers only
+
+All core logic runs on ``clk_core`` with the sample phase counter (0 to 7) in
+``gc_clkrst``. There is no internal divided clock. ``adc_clk`` and ``vid_clk``
+are each driven by a flop on ``clk_core``, placed at its own pad and high in
+phases 0 to 3. A port on a sample clock is timed against that clock at its
+pin.
+
+Setup is timed at slow (1.08 V, 125 C), hold at slow and fast (1.32 V,
+-40 C), power at typical (1.20 V, 25 C). Setup uncertainty is 0.3 ns, hold
+uncertainty 50 ps, and the SDC derates every cell and net by 5% early and
+late. The kit's fast SRAM views are characterized at -55 C, the nearest it has
+to the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - BIST
+     - ``clk_core``
+     - constraints
+   * - ``func``
+     - 0
+     - 0
+     - idle
+     - 108 MHz
+     - ``constraints/lilac_gc_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - idle
+     - 20 MHz
+     - ``constraints/lilac_gc_shift.sdc``
+   * - ``mbist``
+     - 0
+     - 0
+     - running
+     - 108 MHz
+     - ``constraints/lilac_gc_mbist.sdc``
+
+In ``func`` every path and the port budgets are timed. ``shift`` times the
+chains at 50 ns with the clock gates open, both resets taken from ``rst_n``
+and every SRAM enable blocked by ``scan_en``. Its ports carry the tester's
+budget, not the board's. ``mbist`` has the clocks and exceptions of
+``func``. The BIST paths from ``gc_mbist`` into every wrapper are ordinary
+``clk_core`` paths and are timed in both. The specification's port budgets
+are judged in ``func`` only, because the datapath is held in reset while BIST
+runs.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each exception carries its reason in the SDC as well.
+
+* ``adc_data`` to the capture register has 5 core periods for setup, because
+  the register loads only at the edge that starts phase 5. Hold is checked
+  against the next ``adc_clk`` edge, three core periods after the capture,
+  because the ADC word changes only after that edge.
+* The output register to ``vid_data`` and ``vid_line`` has 4 core periods for
+  setup, because the register loads only at the edge that starts phase 4. Hold
+  is checked against the next load, 4 core periods after the ``vid_clk`` edge.
+* ``spi_sck`` to ``clk_core`` crossings are bounded by one core period and
+  have no hold check, because every request crosses through a synchronizer
+  and its fields are held until ``gc_regs`` takes them. The way back is
+  bounded by half an SCK period, because read data and the acknowledge are
+  held for at least two SCK periods.
+* ``rst_n`` and ``bist_start`` are synchronized and are bounded by one core
+  period. ``spi_cs_n`` is bounded by 20 ns, because it clears the frame logic
+  at least half an SCK period before the first edge.
+* The MISO enable, which follows ``rst_n`` and ``spi_cs_n``, is bounded by one
+  SCK period, because the master reads MISO from edge 33 only.
+* ``bist_done`` and ``bist_fail`` are bounded by 20 ns, because the tester
+  polls them with no clock of its own.
+* ``test_mode`` and ``scan_en`` are set by case analysis in every mode.
+
+No multicycle path lies inside the core. Every multiplier has at least two
+pipeline stages, so every ``clk_core`` path is timed in one period.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The core is square at 53% starting utilization, cells and macros over the
+core area. The outline below is a first estimate from 0.60 mm2 of cells
+(the cell estimate before scan) and the macro area from the kit's LEF. The
+first full synthesis replaces the cell figure, and the outline joins the
+specification's limits at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``RM_IHPSG13_1P_1024x16_c2_bm_bist``
+     - 236.8 x 336.46
+     - 4
+     - 318,695
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 416.64 x 336.46
+     - 3
+     - 420,548
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 1
+     - 49,489
+   * - total
+     -
+     - 8
+     - 788,732
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - value (estimate)
+   * - core area
+     - (0.600 + 0.789) mm2 / 0.53
+     - 2.620 mm2
+   * - core side
+     - square root, rounded up to the row and site grid
+     - 1,620 um
+   * - core ring and gaps, each side
+     - two 10 um rings, three 5 um gaps
+     - 35 um
+   * - pad depth
+     - ``sg13g2_IOPad*`` cells are 80 x 180 um
+     - 180 um
+   * - bond pad and seal-ring allowance
+     - 70 + 70 um
+     - 140 um
+   * - die side
+     - 1,620 + 2 x (35 + 180 + 140) um
+     - 2,330 um
+
+Scan flops alone add about 0.08 mm2 (5,000 flops, 16.3 um2 more each for
+``sg13g2_sdfrbp_1`` than ``sg13g2_dfrbp_1``), which at 53% moves the core to
+about 1,665 um. The die is core-limited. Each pad row between the
+180 x 180 um corners is 2,330 - 2 x (140 + 180) = 1,690 um long, of which the
+16 pads take 1,280 um, so the pads sit at a pitch of about 105 um with IO
+filler between them.
+
+Pads
+~~~~
+
+The pin order of each side is the interface's (Lilac-GC interface, Pin
+order). It follows the data flow: the ADC bus, ``adc_clk`` and ``clk_core``
+on the west, the corrected video, ``vid_clk`` and ``vid_line`` on the east,
+SPI, reset, test and BIST on the north. The south side carries supplies only.
+``clk_core`` sits mid-west between a VDD and a VSS pad. The six VDD and six
+VSS core pads put at least one of each on every side.
+
+Macro rows
+~~~~~~~~~~
+
+Every signal pin of the three macro types lies on Metal2 along the lower edge
+(in R0). The macros block Metal1 to Metal4 over their whole area and leave
+Metal5 free. Their supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4
+stripes across the full height.
+
+* The north row is placed in R0 against the north core edge from the west
+  corner, pins facing the band: ``u_acc_a``, ``u_acc_b``, ``u_est``. It is
+  1,249.92 um long, which leaves 370 um at the east end for SPI and the
+  registers, next to the SPI pads.
+* The south row is placed in MX against the south core edge from the west
+  corner, pins facing the band: ``u_cap_in``, ``u_ref``, ``u_hist``,
+  ``u_cap_out``, ``u_taps``. It is 1,363.84 um long, which leaves 256 um at
+  the east end. ``u_taps`` is 118.78 um high, so 217.7 um of rows lie above
+  it.
+* Macros in a row abut at the spacing that the kit's rules and the Metal5
+  straps need, with no standard cells between them. Both rows sit on the core
+  edge, so no short rows are left behind them.
+
+The order follows the requesters. ``u_cap_in`` is at the west end next to
+the front end that fills it, ``u_hist`` is near the middle under the
+canceller, and ``u_cap_out`` lies between the canceller and the adapter. The
+accumulator buffers are north-west near the accumulator, and ``u_est`` is at
+the north-east end next to SPI.
+
+Middle band and unit regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band between the rows is 1,620 - 2 x 336.46 = 947 um high and holds no
+macro from the west pads to the east pads. The datapath crosses the die there
+with Metal1 to Metal5 free. Regions are placement guides, not fences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+     - region
+   * - ``gc_frontend``, ``gc_accum``
+     - 2,500
+     - west end of the band, at the ADC and clock pads
+   * - ``gc_canceller``
+     - 16,500
+     - across the middle of the band, clusters above ``u_hist``, output
+       stage at the east edge
+   * - ``gc_correlator``
+     - 5,500
+     - under the north row
+   * - ``gc_adapter``
+     - 3,500
+     - above the west half of the south row
+   * - ``gc_spi``, ``gc_regs``
+     - 2,000
+     - north-east, beyond ``u_est``, at the SPI pads
+   * - ``gc_mbist``
+     - 1,200
+     - north side of the band, near the BIST pads
+   * - ``gc_clkrst``
+     - 300
+     - phase counter near ``clk_core``, each sample clock flop at its pad
+
+Every SRAM read register sits at its macro's pins (see SRAM read path).
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks use Metal1 to Metal5 and nothing above. Metal5 also
+carries the straps over the macros. TopMetal1 and TopMetal2 carry only the grid:
+
+* a core ring on TopMetal1 (west and east sides) and TopMetal2 (north and
+  south sides), joined to the twelve core supply pads
+* a mesh of TopMetal1 vertical and TopMetal2 horizontal stripes over the
+  whole core, macros included
+* Metal1 follow-pins on the standard-cell rows, joined to the TopMetal1
+  stripes by via stacks
+* Metal5 straps across each macro's Metal4 supply stripes, joined to the
+  mesh, with ``VDDARRAY!`` on VDD
+
+Stripe widths and pitches are set in the grid script against the IR-drop and
+current-density budgets below.
+
+Test
+----
+
+Scan
+~~~~
+
+There are four chains, in on ``adc_data[3:0]`` and out on ``vid_data[3:0]``
+through the scan output mux that ``test_mode`` selects. About 5,000 flops
+give about 1,250 per chain at ``NUM_CLUSTERS`` = 4 and about 1,380 at 5. One
+load at 20 MHz takes 1,250 x 50 ns = 62.5 us.
+
+In ``test_mode`` every clock gate is open (``SCE`` of ``sg13g2_slgcp_1``),
+and the chip and datapath resets come straight from ``rst_n``, so a shifted
+0 cannot clear the chains. The datapath release flop may then sit on a chain,
+because the bypass leaves it out of the reset path. ``scan_en`` blocks both enables of every SRAM.
+
+These registers are left off the chains:
+
+* both stages of every reset synchronizer
+* the first stage of every data synchronizer
+* the SPI registers on ``spi_sck``
+* the spare flops
+
+The macros are not tested through scan. Our scripts will shift a pattern
+that holds both values through every chain of the final netlist.
+
+Memory BIST
+~~~~~~~~~~~
+
+``gc_mbist`` runs March C- over all eight macros at once at 108 MHz. It takes
+10 operations a word, so 10 x 1,024 = 10,240 cycles (94.8 us) plus the four
+idle cycles of entry and exit and the compare pipeline. ``u_taps`` takes part
+while the address is below 256. Every wrapper carries a testbench assertion
+that no access falls in the cycle before, of or after an ``A_BIST_EN``
+change. Our scripts will run BIST on the final netlist.
+
+Sizes and margins
+-----------------
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+A ``clk_core`` path has 9.259 - 0.3 = 8.959 ns at slow. With the 5% late
+derate that is 8.959 / 1.05 = 8.53 ns of path, of which the flop takes about
+0.4 ns clock to output and 0.2 ns setup (``sg13g2_dfrbp_1``), which leaves
+about 7.9 ns of logic and wire. The early derate on the part of the clock
+tree that two flops do not share costs a few tens of picoseconds more.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The arc is ``A_CLK`` to ``A_DOUT`` (``cell_rise``, the slower edge) in the
+kit's slow Liberty (``*_slow_1p08V_125C.lib``). We read it at a 0.19 ns clock
+edge and a 10 fF load, which is a read register at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - table range (ns)
+     - at 0.19 ns, 10 fF
+     - with 5% derate
+     - left of 8.959 ns after 0.2 ns setup
+   * - 1024x16
+     - 7.12 to 7.42
+     - 7.21
+     - 7.57
+     - 1.19
+   * - 1024x32
+     - 7.25 to 7.55
+     - 7.34
+     - 7.70
+     - 1.05
+   * - 256x32
+     - 5.13 to 5.44
+     - 5.22
+     - 5.48
+     - 3.28
+
+About 1 ns is left for the wire from ``A_DOUT`` and the skew between
+``A_CLK`` and the register's clock. Each read register is therefore placed
+at its macro's pins with nothing between them, and the SRAM clock pins are
+balanced with the flops.
+
+The inputs have the opposite hazard. At the same clock edge the slow tables
+ask up to 0.92 ns of hold on ``A_ADDR`` and 0.87 ns on ``A_DIN`` (0.38 ns and
+0.33 ns at fast). That can exceed what a flop and the arbiter's multiplexer
+give, so hold repair may add delay on the address and data paths into the
+macros, and hold is checked at slow as well as fast.
+
+Pad delays
+~~~~~~~~~~
+
+The SDC sets a 2.0 ns edge on every input and 10 pF on every output, and the
+port figures below use the same. The pad arcs come from the kit's
+``sg13g2_io_slow_1p08V_3p0V_125C.lib`` and
+``sg13g2_io_fast_1p32V_3p6V_m40C.lib``. Inside the chip we allow 0.5 ns at
+slow (0.2 ns at fast) for a flop's clock to output and its wire to the pad,
+0.1 ns from an input pad to its register, and 0.5 ns of skew between two port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - condition
+     - slow (ns)
+     - fast (ns)
+   * - ``sg13g2_IOPadIn`` ``pad`` to ``p2c``
+     - 2.0 ns edge, 24 fF
+     - 0.13 rise, 1.61 fall
+     - 0.05 rise, 1.28 fall
+   * - ``sg13g2_IOPadOut16mA`` ``c2p`` to ``pad``
+     - 0.1 ns edge, 10 pF
+     - 4.27 rise, 4.05 fall
+     - 1.84 rise, 1.50 fall
+   * - ``sg13g2_IOPadOut4mA`` ``c2p`` to ``pad``
+     - 0.1 ns edge, 10 pF
+     - 8.63 rise, 8.60 fall
+     - 3.76 rise, 3.60 fall
+   * - ``sg13g2_IOPadTriOut4mA`` ``c2p`` to ``pad``
+     - 0.1 ns edge, 10 pF
+     - 8.74 rise, 8.78 fall
+     - 3.79 rise, 3.67 fall
+
+ADC input
+~~~~~~~~~
+
+Times count from the core edge that starts slot ``n`` at the registers.
+Setup at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ns
+     - time (ns)
+   * - flop clock to output and wire to the pad
+     - 0.50
+     - 0.50
+   * - ``sg13g2_IOPadOut16mA``, rising, gives ``adc_clk`` at the pin
+     - 4.27
+     - 4.77
+   * - ADC data valid
+     - 33.00
+     - 37.77
+   * - ``sg13g2_IOPadIn``, falling
+     - 1.61
+     - 39.38
+   * - wire to the capture register and its setup
+     - 0.30
+     - 39.68
+   * - 5% derate on the 6.48 ns inside the chip
+     - 0.32
+     - 40.00
+   * - capture edge at phase 5, 5 x 9.259, less 0.3 uncertainty and 0.5 skew
+     -
+     - 45.50
+
+The setup margin is 45.50 - 40.00 = 5.5 ns. For hold at fast, the next ADC
+word can appear at the next ``adc_clk`` edge at the pin, 74.07 + 0.20 + 1.84
+= 76.11 ns, and reaches the register at 76.21 ns (76.10 ns after the early
+derate). The capture edge is at 46.30 ns, plus 0.05 ns uncertainty and 0.5 ns
+skew, so the hold margin is 76.10 - 46.85 = 29.3 ns.
+
+Video output
+~~~~~~~~~~~~
+
+``y[n]`` is loaded at the edge that starts phase 4 (37.04 ns into the slot),
+37.04 ns before the next ``vid_clk`` edge at 74.07 ns.
+
+* Setup at slow: data reaches the pin through ``sg13g2_IOPadOut16mA`` at
+  37.04 + 0.50 + 4.27 = 41.81 ns (42.05 ns with the late derate). ``vid_clk``
+  reaches its pin at 74.07 + 0.50 + 4.27 = 78.84 ns (78.60 ns with the early
+  derate). The decoder needs the data 30 ns before that, and the 0.3 ns
+  uncertainty and 0.5 ns skew bring the requirement to 47.80 ns. The margin
+  is 47.80 - 42.05 = 5.8 ns.
+* Hold at fast: ``vid_clk`` reaches its pin at 0.20 + 1.84 = 2.04 ns (2.14 ns
+  late), and the decoder holds for 2 ns. The next load reaches the pin at
+  37.04 + 0.20 + 1.50 = 38.74 ns (38.66 ns early). With 0.05 ns uncertainty
+  and 0.5 ns skew the margin is 38.66 - 4.69 = 34.0 ns.
+
+The video pads are 16 mA drivers. With the 4 mA pad the data would take
+8.63 ns into 10 pF instead of 4.27 ns, which left only 1.2 ns of setup.
+
+SPI
+~~~
+
+The master changes MOSI on the falling edge of ``spi_sck`` and samples MISO
+on the rising edge, and each direction has 20 ns outside the chip within the
+50 ns half period. Times count from the falling edge at the pin.
+
+* MOSI setup at slow: the data is valid at the pin by 20 ns and at the
+  register by 20 + 1.61 + 0.2 = 21.81 ns, or 22.10 ns with derate and
+  setup. The rising edge reaches the register at 50 + 0.13 + 0.5 (tree
+  estimate) = 50.63 ns, 50.30 ns after early derate and uncertainty. The
+  margin is 28.2 ns.
+* MISO setup at slow: 1.61 (pad) + 0.5 (tree) + 0.4 (flop) + 0.2 (wire) +
+  8.78 (``sg13g2_IOPadTriOut4mA``) = 11.49 ns, or 12.06 ns with derate. The
+  master needs the data by 50 - 20 = 30 ns, 29.7 ns after uncertainty, so
+  the margin is 17.6 ns.
+* Hold in both directions is about one half period (50 ns), because the data
+  changes only on the opposite edge.
+
+Latency and recursion
+~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted at the pins, from the ``adc_clk`` edge after which the ADC
+presents ``x[n]`` to the ``vid_clk`` edge that carries ``y[n]``. Both sample
+clock flops switch on the same core edges, so the count is in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core cycle
+   * - ``adc_clk`` edge that starts slot ``n``
+     - 0
+   * - capture of ``x[n]`` (phase 5 of slot ``n``)
+     - 5
+   * - output register loads ``y[n - 2]`` (phase 4 of slot ``n + 1``)
+     - 12
+   * - capture of the look-ahead sample ``x[n + 1]``
+     - 13
+   * - output register loads ``y[n]`` (phase 4 of slot ``n + 3``)
+     - 28
+   * - ``vid_clk`` edge that carries ``y[n]`` (start of slot ``n + 4``)
+     - 32
+
+* The latency is 32 cycles.
+* The main tap's own sample has 28 - 5 = 23 cycles from capture to the load.
+* The look-ahead sample has 28 - 13 = 15 cycles. Every other product is
+  formed before it arrives, and its product is issued last.
+* A cluster at D = 2 needs ``y[n - 2]``, which is loaded 16 cycles before
+  ``y[n]``. That path runs from the output register through the cluster's
+  window, the multiplier, the adder tree and saturation back into the output
+  register. Delays 2 and 3 take the sample from the output register, since it
+  is not yet in ``u_hist``.
+
+Throughput
+~~~~~~~~~~
+
+One slot of 8 core cycles takes one sample and gives one output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - per slot
+     - demand
+   * - FIR multipliers (6)
+     - 48 products
+     - 48 taps
+   * - cluster multipliers (2 a cluster)
+     - 16 products a cluster
+     - 16 taps a cluster
+   * - ``u_hist`` port
+     - 8 accesses
+     - 1 write and up to 5 reads (one a cluster), so at least 2 left for SPI
+   * - canceller load port
+     - 1 load
+     - the adapter's tap loads
+
+Adapter cycle budget
+~~~~~~~~~~~~~~~~~~~~
+
+The shortest field that the chip accepts is 20 lines of 858 samples, which
+is 20 x 858 x 8 = 137,280 core cycles. The adapter starts after the window
+closes and must finish before the next window overwrites ``u_cap_in`` and
+``u_cap_out``, so its budget is 137,280 - 1,024 x 8 = 129,088 cycles. The
+count below assumes one memory access a cycle on each macro, and it runs the
+steps one after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - accesses
+     - cycles at 4 clusters
+     - cycles at 5 clusters
+   * - sign pass
+     - 512 reads of ``u_cap_out`` and ``u_ref`` in parallel, 512 write-backs
+     - 1,024
+     - 1,024
+   * - FIR gradients
+     - 48 x 512 terms, one ``u_cap_out`` and one ``u_cap_in`` read each
+     - 24,576
+     - 24,576
+   * - cluster gradients
+     - 16 x clusters x 512 terms, two ``u_cap_out`` reads each
+     - 65,536
+     - 81,920
+   * - tap update in ``u_taps``
+     - about 4 cycles a tap
+     - 448
+     - 512
+   * - load into the canceller
+     - one tap a slot, 116 or 133 loads
+     - 928
+     - 1,064
+   * - wait for a running placement
+     - two passes over ``u_est`` and the delay writes
+     - 2,150
+     - 2,150
+   * - total
+     -
+     - 94,662
+     - 111,246
+
+At 5 clusters 17,842 cycles (14%) remain. ``u_ref`` is granted to SPI, then
+the adapter's sign pass, then the correlator, so the adapter never waits for
+the correlator.
+
+Correlator run time
+~~~~~~~~~~~~~~~~~~~
+
+The correlator forms 1,024 lags four at a time, so 256 passes of up to 1,024
+reads of ``u_ref`` and the completed buffer in parallel take at most
+256 x 1,024 = 262,144 cycles (2.43 ms). The adapter's sign pass stalls it by
+at most 512 cycles a field. Placement adds about 2,150 cycles. The shortest
+8-field sequence is 8 x 137,280 = 1,098,240 cycles, so a correlation ends
+well before the next ``seq_done``. A correlation spans about two of the
+shortest fields, which is why the adapter must stand ahead of the correlator
+on ``u_ref``.
+
+IR drop and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop is linear in current. The specification's limit of 2% at 1.25
+times the peak workload's power is therefore 2% / 1.25 = 1.6% at that power,
+or 19.2 mV of 1.20 V on each rail. The chip is one flat level, so the whole
+1.6% belongs to ``lilac_gc``. The power is taken over the window in which
+canceller, correlator and adapter all run, which the workload run prints.
+
+The current-density limit of 70% of the DC limit at 1.25 times that power
+is 70% / 1.25 = 56% at the workload's own current. From the technology LEF
+(``DCCURRENTDENSITY AVERAGE``) that is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - DC limit
+     - 56%
+   * - Metal1
+     - 1 mA/um
+     - 0.56 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.12 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 8.4 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 8.96 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.224 mA a cut
+   * - TopVia1, TopVia2
+     - 1.4, 10 mA a cut
+     - 0.78, 5.6 mA a cut
+
+For scale, a 10 um TopMetal2 ring segment carries 89.6 mA at 56%. Our own
+script reads the segment currents that signoff's IR check writes for VDD and
+VSS, and checks the wires and vias next to the pads first.
+
+Decap and spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+Both are placed as fixed groups, one at the centre of each square of a grid
+laid over all standard-cell area, before global placement. No point of a
+square of pitch ``p`` is more than ``p / sqrt(2)`` from its centre. The
+standard-cell area is the band (1,620 x 947 um), the free ends of the north
+row (370 x 336 um) and the south row (256 x 336 um), and the rows above
+``u_taps`` (417 x 218 um).
+
+* Decap: at least 5% of 0.60 mm2 is 30,000 um2 (estimate). A distance of
+  100 um allows a pitch of 141 um. We use 135 um, which gives 12 x 7 squares
+  in the band, 3 x 3 and 2 x 3 in the free ends and 4 x 2 above ``u_taps``.
+  That is 107 groups of 23 ``sg13g2_decap_8`` (292 um2 each, 31,257 um2 in
+  all).
+* Spare cells: at least 1.5% of 0.60 mm2 is 9,000 um2 (estimate). A distance
+  of 150 um allows 212 um, so the grid is at most 210 um. The band takes
+  8 x 5 squares of 202.5 x 189.4 um (at most 139 um from the centre), and
+  each free end and the area above ``u_taps`` take 2 x 2. That is 52 groups
+  of about 175 um2 (9,100 um2), each with two flops with reset, a multiplexer
+  and a few NAND, NOR and inverter cells. Spare inputs are tied, and no spare
+  flop is on a chain.
+
+Both together add about 40,000 um2, which moves the starting utilization
+from 52.9% to about 54.5%. Both grids are recomputed from the final
+outline.
+
+Checks of our own
+-----------------
+
+Our scripts measure what signoff does not: utilization, decap and spare
+distances and areas, current density, pin sides, macro orientation, chains
+and routing layers. A script in CI will hold the placed design and the
+flow's settings to this plan.

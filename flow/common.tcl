@@ -1,0 +1,52 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+proc load_libraries {corners} {
+  global libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_stage {corners} {
+  global build
+  load_libraries $corners
+  read_db $build/$::env(FLOW_PREVIOUS).odb
+}
+
+proc save_stage {} {
+  global build
+  write_db $build/$::env(FLOW_STAGE).odb
+}
+
+# Stops the stage on an endpoint that no clock or path delay reaches, a
+# register clock pin without a clock, a loop or a generated clock cut from its
+# master. A forwarded clock's own port is no data endpoint.
+proc require_constrained {mode} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend sources [get_full_name $pin]
+    }
+  }
+  set loose {}
+  foreach finding [sta::check_timing_cmd 0 0 0 1 1 1 1] {
+    foreach name [lrange $finding 1 end] {
+      if {$name in $sources} continue
+      set pins [get_pins -quiet $name]
+      if {![llength $pins]} {
+        set pins [get_ports -quiet $name]
+      }
+      if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} continue
+      lappend loose "[lindex $finding 0] $name"
+    }
+  }
+  if {[llength $loose]} {
+    puts [join $loose \n]
+    error "$mode: [llength $loose] unconstrained items"
+  }
+  puts "$mode: every endpoint constrained"
+}

@@ -1,0 +1,113 @@
+set design lilac_gc
+set build build/lilac_gc
+set threads 8
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# VIEWS
+set srams {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach sram $srams {
+  lappend lefs $kit/sg13g2_sram/lef/$sram.lef
+}
+lappend lefs $kit/sg13g2_io/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef
+
+set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach sram $srams {
+  lappend libs(slow) $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  lappend libs(fast) $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+# CONSTRAINTS
+set sdc(func) constraints/lilac_gc_func.sdc
+set sdc(mbist) constraints/lilac_gc_mbist.sdc
+set sdc(shift) constraints/lilac_gc_shift.sdc
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_side_um ""                      ;# empty: derived from the netlist
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set pad_length 180.0
+set pad_width 80.0
+set bondpad_size 70.0
+set sealring_allowance 70.0
+set pad_to_core 40.0                     ;# core ring and pad pin escape
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Pad order per side from the pin order table: west and east from south to
+# north, north and south from west to east. A supply names its pad cell.
+set pad_order(west) {
+  adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] IOVDD VDD clk_core
+  VSS IOVSS adc_clk adc_data[5] adc_data[6] adc_data[7] adc_data[8] adc_data[9]
+}
+set pad_order(east) {
+  vid_data[0] vid_data[1] vid_data[2] vid_data[3] vid_data[4] IOVDD VDD vid_clk
+  VSS IOVSS vid_line vid_data[5] vid_data[6] vid_data[7] vid_data[8] vid_data[9]
+}
+set pad_order(north) {
+  rst_n test_mode scan_en VDD VSS IOVDD bist_start bist_done
+  bist_fail IOVSS spi_cs_n spi_sck VDD VSS spi_mosi spi_miso
+}
+set pad_order(south) {
+  IOVDD IOVSS VDD IOVDD IOVSS VSS IOVDD IOVSS
+  IOVDD IOVSS VDD IOVDD IOVSS VSS IOVDD IOVSS
+}
+set supply_pad(VDD) sg13g2_IOPadVdd
+set supply_pad(VSS) sg13g2_IOPadVss
+set supply_pad(IOVDD) sg13g2_IOPadIOVdd
+set supply_pad(IOVSS) sg13g2_IOPadIOVss
+
+# MACROS
+# Rows on the north and south core edges, west to east. The north row faces
+# its pins south (R0), the south row is mirrored to face them north (MX).
+set macro_row(north) {u_acc_a u_acc_b u_est}
+set macro_row(south) {u_cap_in u_ref u_hist u_cap_out u_taps}
+set macro_orient(north) R0
+set macro_orient(south) MX
+set macro_spacing 0.0                    ;# abutted, see the floorplan notes
+set macro_halo 10.0                      ;# no standard cell this close to a macro
+
+# POWER GRID
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set mesh_width 2.2
+set mesh_pitch 75.6
+set mesh_offset 13.6
+set rail_width 0.44
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+set sram_strap_offset 10.0
+
+# ROUTING
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+set min_route_layer Metal2
+
+# SCAN
+# Kept plain and off the chains: both reset synchronizer stages, every data
+# synchronizer's first stage and the registers on spi_sck.
+set scan_excluded_cells {*u_reset_sync/stage1* *u_reset_sync/stage2* *_sync/stage1*}
+set scan_excluded_clocks {spi_sck}
+
+# PLACEMENT
+set place_density 0.60
+set decap_cell sg13g2_decap_8
+set decap_fraction 0.05
+set decap_reach_um 100.0
+set decap_pitch_um 65.0
+set spare_fraction 0.015
+set spare_reach_um 150.0
+set spare_pitch_um 200.0
+set spare_group {
+  sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
+  sg13g2_inv_4 sg13g2_inv_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
+}
+
+# REPAIR
+set setup_slack_margin 0.0
+set slew_margin 20
+set cap_margin 20

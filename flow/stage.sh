@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Usage: flow/stage.sh STAGE PREVIOUS INPUT...
+# Runs one stage of the flow from the project root unless the content of its
+# inputs, and the hash of the stage before it, are what its last run saw.
+set -euo pipefail
+
+stage=$1
+previous=$2
+shift 2
+build=build/lilac_gc
+threads=${FLOW_THREADS:-8}
+mkdir -p "$build/logs"
+
+# INPUT HASH
+inputs_hash() {
+  if [ "$previous" != "-" ]; then
+    cat "$build/$previous.sha256"
+  fi
+  sha256sum "$@"
+  openroad -version
+  yosys -V
+}
+hash=$(inputs_hash "$@" | sha256sum | cut -d' ' -f1)
+result=$build/$stage.odb
+if [ -f "$result" ] && [ "$(cat "$build/$stage.sha256" 2>/dev/null)" = "$hash" ]; then
+  echo "$stage: inputs unchanged, keeping $result"
+  exit 0
+fi
+rm -f "$build/$stage.sha256" "$result"
+
+# RUN
+log=$build/logs/$stage.log
+timing="%e s elapsed, %M kB peak"
+if [ "$stage" = synth ]; then
+  rm -rf "$build/orfs"
+  orfs=$PWD/$build/orfs
+  /usr/bin/time -f "$timing" -o "$build/logs/yosys.time" \
+    make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" \
+      WORK_HOME="$orfs" FLOW_VARIANT=base NUM_CORES="$threads" \
+      "$orfs/results/ihp-sg13g2/lilac_gc/base/1_2_yosys.v" 2>&1 | tee "$build/logs/yosys.log"
+  mkdir -p "$build/synth"
+  cp "$orfs/results/ihp-sg13g2/lilac_gc/base/1_2_yosys.v" "$build/synth/lilac_gc.v"
+  cp "$orfs/reports/ihp-sg13g2/lilac_gc/base/synth_stat.txt" "$build/synth/synth_stat.txt"
+  cat "$build/logs/yosys.time"
+fi
+FLOW_STAGE=$stage FLOW_PREVIOUS=$previous /usr/bin/time -f "$timing" -o "$build/logs/$stage.time" \
+  openroad -exit -no_init -no_splash -threads "$threads" "flow/$stage.tcl" 2>&1 | tee "$log"
+cat "$build/logs/$stage.time"
+if [ "$stage" = synth ]; then
+  for mode in mbist shift; do
+    FLOW_STAGE=$stage FLOW_MODE=$mode openroad -exit -no_init -no_splash -threads "$threads" \
+      flow/check_sdc.tcl 2>&1 | tee -a "$log"
+  done
+fi
+
+# CHECKS ON THE LOG
+# A constraint that matches nothing is only a warning in OpenSTA.
+if grep -E "\[(WARNING|ERROR) STA-[0-9]+\].* not found" "$log"; then
+  echo "$stage: a constraint matches nothing"
+  exit 1
+fi
+if [ ! -f "$result" ]; then
+  echo "$stage: no database written"
+  exit 1
+fi
+
+echo "$hash" > "$build/$stage.sha256"

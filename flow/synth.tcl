@@ -1,0 +1,15 @@
+source flow/common.tcl
+
+# NETLIST
+foreach lef $lefs {
+  read_lef $lef
+}
+load_libraries {slow fast}
+read_verilog $build/synth/$design.v
+link_design $design
+
+# CONSTRAINTS
+read_sdc $sdc(func)
+require_constrained func
+
+save_stage

@@ -1,0 +1,672 @@
+"""Bit-accurate reference model of the Lilac-GC datapath, registers and memories."""
+
+import heapq
+from dataclasses import dataclass, field
+
+import numpy as np
+
+# SIZES
+NUM_CLUSTERS = 4
+FIR_TAPS = 48
+CLUSTER_TAPS = 16
+WINDOW = 1024
+ADAPT_LEN = 512
+HIST_WORDS = 1024
+TAPS_IIR_BASE = 48
+TAPS_DELAY_BASE = 128
+MAIN_TAP = 1
+DELAY_MIN = 2
+DELAY_MAX = 1008
+SIGNS = (1, -1, 1, -1, -1, 1, -1, 1)          # positions 1 to 8
+LOAD_COUNT = NUM_CLUSTERS + FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS
+CHIP_ID = 0x4C470001
+
+# REGISTERS
+REG_ID = 0x00
+REG_CTRL = 0x01
+REG_STATUS = 0x02
+REG_SYNC_LEVEL = 0x03
+REG_GCR_LINE = 0x04
+REG_GCR_OFFSET = 0x05
+REG_ADAPT_FIRST = 0x06
+REG_STEP = 0x07
+REG_LEAK_SHIFT = 0x08
+REG_IIR_CLAMP = 0x09
+REG_GHOST_MIN = 0x0A
+REG_FIELD_COUNT = 0x0B
+REG_UPDATE_COUNT = 0x0C
+REG_SEQ_COUNT = 0x0D
+REG_MAIN_LAG = 0x0E
+REG_LEVEL = 0x0F
+REG_DELAY0 = 0x10
+
+CTRL_ADAPT_EN = 1 << 0
+CTRL_CORR_EN = 1 << 1
+CTRL_REF_VALID = 1 << 2
+CTRL_CORE_RESET = 1 << 3
+CTRL_LOAD_TAPS = 1 << 4
+CTRL_BIST_RUN = 1 << 5
+
+# Writable registers: reset value and the bits that are kept.
+WRITABLE = {
+    REG_CTRL: (0, 0x0F),
+    REG_SYNC_LEVEL: (128, 0x3FF),
+    REG_GCR_LINE: (19, 0x3FF),
+    REG_GCR_OFFSET: (130, 0x3FF),
+    REG_ADAPT_FIRST: (16, 0x3FF),
+    REG_STEP: (4, 0x3F),
+    REG_LEAK_SHIFT: (12, 0x1F),
+    REG_IIR_CLAMP: (768, 0xFFF),
+    REG_GHOST_MIN: (0x4000, 0xFFFFFFFF),
+}
+
+# SPI TARGETS
+TARGET_REGS = 0
+TARGET_HIST = 1
+TARGET_REF = 2
+TARGET_CAP_IN = 3
+TARGET_CAP_OUT = 4
+TARGET_ACC_A = 5
+TARGET_ACC_B = 6
+TARGET_EST = 7
+TARGET_TAPS = 8
+MEMORY_SHAPE = {                               # words, bits
+    TARGET_HIST: (1024, 16),
+    TARGET_REF: (1024, 16),
+    TARGET_CAP_IN: (1024, 16),
+    TARGET_CAP_OUT: (1024, 16),
+    TARGET_ACC_A: (1024, 32),
+    TARGET_ACC_B: (1024, 32),
+    TARGET_EST: (1024, 32),
+    TARGET_TAPS: (256, 32),
+}
+
+
+# NUMBER FORMATS
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return low if value < low else high if value > high else value
+
+
+def signed(word, bits):
+    word &= (1 << bits) - 1
+    return word - (1 << bits) if word >> (bits - 1) else word
+
+
+def tap_word(value):
+    """A 24-bit tap as stored in u_taps, sign-extended to 32 bits."""
+    return value & 0xFFFFFFFF
+
+
+def tap_value(word):
+    return signed(word, 24)
+
+
+def working_tap(word):
+    return tap_value(word) >> 12
+
+
+@dataclass
+class Timing:
+    """Where the specification leaves a latency free, one choice of it.
+
+    Every figure is in samples. A load takes effect for the output whose index
+    is the given sample index and every later one.
+    """
+    update_loads_after: int = 1        # window end to the first load of an update
+    load_spacing: int = 1              # between consecutive loads
+    load_taps_after: int = 1           # LOAD_TAPS write to the first load
+    placement_after: int = 16384       # seq_done to placement
+
+
+# Bounds that the bench assumes where the specification gives none.
+UPDATE_LOADS_LATEST = 8580             # half of the shortest accepted field
+LOAD_TAPS_LATEST = 48
+PLACEMENT_EARLIEST = 8192
+PLACEMENT_LATEST = 40960
+
+
+def timing_variants(kind="all"):
+    """The choices that the case generator runs to find what a bench can check."""
+    spread = max(1, (UPDATE_LOADS_LATEST - 1) // LOAD_COUNT)
+    variants = [
+        Timing(1, 1, 1, PLACEMENT_EARLIEST),
+        Timing(UPDATE_LOADS_LATEST - LOAD_COUNT, 1, LOAD_TAPS_LATEST - LOAD_COUNT // 8, PLACEMENT_LATEST),
+        Timing(1, spread, 1, PLACEMENT_EARLIEST),
+        Timing(UPDATE_LOADS_LATEST // 3, 7, LOAD_TAPS_LATEST // 2, PLACEMENT_LATEST),
+    ]
+    return variants if kind == "all" else variants[:1]
+
+
+# FRONT END
+@dataclass
+class Window:
+    start: int                         # sample index of w = 0
+    field: int                         # field count when the window began
+    adapt_first: int = 16
+
+
+@dataclass
+class FrontEndResult:
+    line_flag: np.ndarray
+    field_starts: list
+    windows: list
+    field_count: np.ndarray           # field count after each sample
+
+
+def front_end(adc, sync_level=128, gcr_line=19, gcr_offset=130, adapt_first=16):
+    """Sync slicer, line and field counts and GCR windows over a whole stream."""
+    count = len(adc)
+    line_flag = np.zeros(count, dtype=np.int8)
+    field_count_trace = np.zeros(count, dtype=np.int64)
+    low = np.asarray(adc) < sync_level
+    run = 0
+    run_start = 0
+    line_count = 0
+    hsync_since_field = 0
+    field_count = 0
+    windows = []
+    field_starts = []
+    window_end = -1
+    field_has_window = False
+    for n in range(count):
+        if low[n]:
+            if run == 0:
+                run_start = n
+            run = min(run + 1, 1023)
+        elif run:
+            if 48 <= run <= 127:
+                line_flag[n] = 1
+                line_count = min(line_count + 1, 1023)
+                hsync_since_field += 1
+                if line_count == gcr_line and not field_has_window and n > window_end:
+                    start = run_start + gcr_offset
+                    windows.append(Window(start, field_count, adapt_first))
+                    window_end = start + WINDOW - 1
+                    field_has_window = True
+            elif run >= 256 and hsync_since_field >= 4:
+                field_count += 1
+                field_starts.append(n)
+                line_count = 0
+                hsync_since_field = 0
+                field_has_window = False
+            run = 0
+        field_count_trace[n] = field_count & 0xFFFF
+    return FrontEndResult(line_flag, field_starts, windows, field_count_trace)
+
+
+# ACCUMULATOR AND SEQUENCE LOCK
+@dataclass
+class WindowResult:
+    window: Window
+    end: int                           # sample index of w = 1023
+    total: int = 0
+    polarity: int = 0                  # +1, -1 or 0 while undefined
+    level: int | None = None
+    locked_before: bool = False
+    locked_after: bool = False
+    next_position: int | None = None   # 1 to 8 while locked
+    field_ok: bool = False
+    field_sign: int = 0                # 1 for minus
+    seq_done: bool = False
+    seq_buffer: int = 0                # 0 for u_acc_a
+    accumulated: bool = False
+    written: tuple | None = None       # buffer and contents written in the window
+
+
+class Accumulator:
+    def __init__(self):
+        self.sums = []
+        self.polarities = []
+        self.locked = False
+        self.position = None           # position of the next window
+        self.accumulating = False
+        self.active = 0
+        self.buffers = [np.zeros(WINDOW, dtype=np.int64), np.zeros(WINDOW, dtype=np.int64)]
+        self.partial = np.zeros(WINDOW, dtype=np.int64)
+        self.level = 0
+
+    def window(self, window, x):
+        samples = np.asarray(x[window.start:window.start + WINDOW], dtype=np.int64)
+        if len(samples) < WINDOW:
+            samples = np.concatenate([samples, np.zeros(WINDOW - len(samples), dtype=np.int64)])
+        result = WindowResult(window, window.start + WINDOW - 1)
+        first = window.adapt_first
+        total = int(samples[first:first + ADAPT_LEN].sum())
+        result.total = total
+        self.sums = (self.sums + [total])[-8:]
+        result.locked_before = self.locked
+
+        # accumulate with the expected sign while locked
+        result.written = None
+        if self.locked:
+            position = self.position
+            if position == 1:
+                self.accumulating = True
+            if self.accumulating:
+                contribution = SIGNS[position - 1] * samples
+                if position == 1:
+                    self.partial = contribution.copy()
+                else:
+                    self.partial = self.partial + contribution
+                result.written = (self.active, self.partial.copy())
+
+        if len(self.sums) == 8:
+            eight = sum(self.sums)
+            polarity = 1 if 8 * total > eight else -1
+            self.level = eight >> 12
+            result.level = self.level
+            result.polarity = polarity
+            self.polarities = (self.polarities + [polarity])[-8:]
+
+            if self.locked:
+                expected = SIGNS[self.position - 1]
+                if polarity == expected:
+                    result.field_ok = True
+                    result.field_sign = 1 if polarity < 0 else 0
+                    if self.accumulating:
+                        result.accumulated = True
+                        if self.position == 8:
+                            self.buffers[self.active] = self.partial.copy()
+                            result.seq_done = True
+                            result.seq_buffer = self.active
+                            self.active ^= 1
+                    self.position = self.position % 8 + 1
+                else:
+                    self.locked = False
+                    self.accumulating = False
+                    self.position = None
+            if not self.locked:
+                self._try_lock()
+        else:
+            self.polarities = []
+        result.locked_after = self.locked
+        result.next_position = self.position
+        return result
+
+    def _try_lock(self):
+        if len(self.polarities) < 8:
+            return
+        for rotation in range(8):
+            pattern = [SIGNS[(rotation + i) % 8] for i in range(8)]
+            if pattern == self.polarities:
+                self.locked = True
+                self.accumulating = False
+                # the newest polarity sits at position rotation + 8, so the next one follows it
+                self.position = (rotation + 8) % 8 + 1
+                return
+
+
+def acc_word(value):
+    return int(value) & 0xFFFFFFFF
+
+
+# CORRELATOR
+def correlate(acc_words, ref_words):
+    """Channel estimate E[0..1023] from an accumulated line and the reference."""
+    acc = np.array([sat(signed(word, 32), 16) for word in acc_words], dtype=np.int64)
+    ref = np.array([signed(word, 10) for word in ref_words], dtype=np.int64)
+    full = np.correlate(acc, ref, mode="full")          # full[k] = sum acc[m + lag] * ref[m]
+    lags = full[WINDOW - 1:]
+    return [sat(int(value) >> 2, 32) for value in lags]
+
+
+def main_lag(estimate):
+    magnitude = [abs(value) for value in estimate]
+    best = max(magnitude)
+    return magnitude.index(best)
+
+
+def place(estimate, delays, ghost_min, num_clusters=NUM_CLUSTERS):
+    """Cluster placement: returns the main lag, the new delays and the moved clusters."""
+    magnitude = [abs(value) for value in estimate]
+    lag0 = main_lag(estimate)
+    first = lag0 + 47
+    last = min(lag0 + 1012, WINDOW - 1)
+    peaks = []
+    for block in range(first, last + 1, 16):
+        lags = range(block, min(block + 16, last + 1))
+        best = max(lags, key=lambda lag: (magnitude[lag], -lag))
+        if magnitude[best] >= ghost_min:
+            peaks.append((magnitude[best], best - lag0))
+    peaks.sort(key=lambda peak: (-peak[0], peak[1]))
+    peaks = peaks[:num_clusters]
+
+    def strength(delay):
+        values = [magnitude[lag0 + delay + j] if lag0 + delay + j < WINDOW else 0 for j in range(CLUSTER_TAPS)]
+        return max(values)
+
+    strengths = [strength(delay) for delay in delays]
+    held = [False] * num_clusters
+    remaining = []
+    for magnitude_peak, delay in peaks:
+        covering = [c for c in range(num_clusters) if delays[c] <= delay <= delays[c] + 15]
+        if covering:
+            held[covering[0]] = True
+        else:
+            remaining.append((magnitude_peak, delay))
+    new_delays = list(delays)
+    moved = []
+    for magnitude_peak, delay in remaining:
+        free = [c for c in range(num_clusters) if not held[c]]
+        if not free:
+            break
+        target = min(free, key=lambda c: (strengths[c], c))
+        if magnitude_peak > 2 * strengths[target]:
+            new_delays[target] = min(max(delay - 4, DELAY_MIN), DELAY_MAX)
+            held[target] = True
+            moved.append(target)
+    return lag0, new_delays, moved
+
+
+# ADAPTER
+def error_signs(cap_out, ref, level, field_sign, adapt_first):
+    signs = np.zeros(WINDOW, dtype=np.int64)
+    sign = -1 if field_sign else 1
+    for w in range(adapt_first, adapt_first + ADAPT_LEN):
+        error = signed(cap_out[w], 10) - level - sign * signed(ref[w], 10)
+        signs[w] = (error > 0) - (error < 0)
+    return signs
+
+
+def sign_code(sign):
+    return {1: 0b01, -1: 0b11, 0: 0b00}[int(sign)]
+
+
+def tap_update(taps, cap_in, cap_out, signs, adapt_first, step, leak_shift, iir_clamp,
+               num_clusters=NUM_CLUSTERS):
+    """One sign-LMS update of every tap word. Returns the new u_taps contents."""
+    new = list(taps)
+    xc = np.array([signed(word, 16) for word in cap_in], dtype=np.int64)
+    yc = np.array([signed(word, 10) for word in cap_out], dtype=np.int64)
+    pad = 1100
+    xc_pad = np.concatenate([np.zeros(pad, dtype=np.int64), xc, np.zeros(pad, dtype=np.int64)])
+    yc_pad = np.concatenate([np.zeros(pad, dtype=np.int64), yc, np.zeros(pad, dtype=np.int64)])
+    w = np.arange(adapt_first, adapt_first + ADAPT_LEN)
+    sgn = signs[w]
+    limit = iir_clamp << 12
+    for k in range(FIR_TAPS):
+        gradient = int(np.dot(sgn, xc_pad[w + 1 - k + pad]))
+        term = (gradient * step) >> 4
+        new[k] = tap_word(sat(tap_value(taps[k]) - term, 24))
+    for c in range(num_clusters):
+        delay = taps[TAPS_DELAY_BASE + c] & 0x3FF
+        for j in range(CLUSTER_TAPS):
+            address = TAPS_IIR_BASE + CLUSTER_TAPS * c + j
+            gradient = int(np.dot(sgn, yc_pad[w - delay - j + pad]))
+            term = (gradient * step) >> 4
+            value = tap_value(taps[address])
+            leaked = value - (value >> leak_shift) if leak_shift else value
+            updated = sat(leaked - term, 24)
+            updated = min(max(updated, -limit), limit)
+            new[address] = tap_word(updated)
+    return new
+
+
+def initial_taps(taps=None, num_clusters=NUM_CLUSTERS):
+    taps = list(taps) if taps is not None else [0] * 256
+    for address in range(TAPS_IIR_BASE + CLUSTER_TAPS * num_clusters):
+        taps[address] = 0
+    taps[MAIN_TAP] = 1 << 22
+    for c in range(num_clusters):
+        taps[TAPS_DELAY_BASE + c] = 100 + 200 * c
+    return taps
+
+
+def load_list(taps, num_clusters=NUM_CLUSTERS):
+    """The loads of an update or of LOAD_TAPS, in their order: (address, value)."""
+    loads = [(TAPS_DELAY_BASE + c, taps[TAPS_DELAY_BASE + c] & 0x3FF) for c in range(num_clusters)]
+    for address in range(TAPS_IIR_BASE + CLUSTER_TAPS * num_clusters):
+        loads.append((address, working_tap(taps[address])))
+    return loads
+
+
+# CANCELLER
+class Canceller:
+    """Output y[n] for every sample, with the working taps changed at given sample indices."""
+
+    def __init__(self, x, num_clusters=NUM_CLUSTERS):
+        self.num_clusters = num_clusters
+        self.count = len(x)
+        self.pad = 1100
+        self.x = np.concatenate([np.zeros(self.pad, dtype=np.int64), np.asarray(x, dtype=np.int64),
+                                 np.zeros(2, dtype=np.int64)])
+        self.y = np.zeros(self.pad + self.count + 2, dtype=np.int64)
+        self.done = 0
+        self.h = np.zeros(FIR_TAPS, dtype=np.int64)
+        self.h[MAIN_TAP] = 1024
+        self.g = np.zeros((num_clusters, CLUSTER_TAPS), dtype=np.int64)
+        self.delay = [100 + 200 * c for c in range(num_clusters)]
+        self.active_from = [0] * num_clusters
+
+    def outputs(self):
+        return self.y[self.pad:self.pad + self.count]
+
+    def run_to(self, end):
+        """Compute y[done .. end-1] with the taps as they are now."""
+        end = min(end, self.count)
+        while self.done < end:
+            start = self.done
+            stop = end
+            live = []
+            for c in range(self.num_clusters):
+                if self.active_from[c] > start:
+                    stop = min(stop, self.active_from[c])
+                elif self.g[c].any():
+                    live.append(c)
+            if live:
+                stop = min(stop, start + min(self.delay[c] for c in live))
+            index = np.arange(start, stop)
+            segment = self.x[start + 1 - (FIR_TAPS - 1) + self.pad:stop + 1 + self.pad]
+            acc = np.convolve(segment, self.h, mode="valid")
+            for c in live:
+                for j in range(CLUSTER_TAPS):
+                    if self.g[c, j]:
+                        acc = acc + self.g[c, j] * self.y[index - self.delay[c] - j + self.pad]
+            self.y[start + self.pad:stop + self.pad] = np.clip((acc + 512) >> 10, -512, 511)
+            self.done = stop
+
+    def load(self, index, address, value):
+        """A load that takes effect from output index on."""
+        self.run_to(index)
+        if address >= TAPS_DELAY_BASE:
+            c = address - TAPS_DELAY_BASE
+            if c < self.num_clusters and value != self.delay[c]:
+                self.delay[c] = value
+                self.g[c] = 0
+                self.active_from[c] = index + 16
+        elif address < FIR_TAPS:
+            self.h[address] = signed(value, 12)
+        else:
+            c, j = divmod(address - TAPS_IIR_BASE, CLUSTER_TAPS)
+            if c < self.num_clusters:
+                self.g[c, j] = signed(value, 12)
+
+
+# CHIP
+@dataclass
+class Event:
+    index: int
+    kind: str
+    args: tuple = ()
+
+
+@dataclass
+class Record:
+    """What a run of the model leaves for the bench and for the tests."""
+    y: np.ndarray = None
+    line_flag: np.ndarray = None
+    field_count: np.ndarray = None
+    windows: list = field(default_factory=list)
+    updates: list = field(default_factory=list)       # (window end, taps after)
+    correlations: list = field(default_factory=list)  # (placement index, estimate, lag0, delays, moved)
+    loads: list = field(default_factory=list)         # (first index, last index)
+    snapshots: dict = field(default_factory=dict)
+
+
+class Chip:
+    """The datapath from one datapath reset on, over one stream of ADC codes.
+
+    Register and memory writes are events at sample indices. Every read of a
+    memory word or a register takes it as it is at the index of its event.
+    """
+
+    def __init__(self, registers=None, memories=None, num_clusters=NUM_CLUSTERS, timing=None):
+        self.num_clusters = num_clusters
+        self.timing = timing or Timing()
+        self.regs = {address: reset for address, (reset, _) in WRITABLE.items()}
+        if registers:
+            self.regs.update(registers)
+        self.mem = {target: [0] * words for target, (words, _) in MEMORY_SHAPE.items()}
+        if memories:
+            for target, words in memories.items():
+                self.mem[target] = list(words)
+        self.mem[TARGET_TAPS] = initial_taps(self.mem[TARGET_TAPS], num_clusters)
+        self.update_count = 0
+        self.seq_count = 0
+        self.main_lag = 0
+        self.level = 0
+        self.locked = False
+        self.position = None
+        self.field_count = 0
+        self.canceller = None
+
+    def ctrl(self, bit):
+        return bool(self.regs[REG_CTRL] & bit)
+
+    def run(self, adc, events=(), snapshot_at=()):
+        """Simulate a stream. events: Event list of kinds reg, mem and snapshot."""
+        adc = np.asarray(adc, dtype=np.int64)
+        x = adc - 512
+        regs = self.regs
+        fe = front_end(adc, regs[REG_SYNC_LEVEL], regs[REG_GCR_LINE], regs[REG_GCR_OFFSET],
+                       regs[REG_ADAPT_FIRST])
+        canceller = Canceller(x, self.num_clusters)
+        self.canceller = canceller
+        accumulator = Accumulator()
+        record = Record(line_flag=fe.line_flag, field_count=fe.field_count)
+        queue = []
+        sequence = [0]
+
+        # Loads come first at an index, then everything else in the order it was queued.
+        def push(event):
+            sequence[0] += 1
+            heapq.heappush(queue, (event.index, event.kind != "load", sequence[0], event))
+
+        for event in events:
+            push(event)
+        for window in fe.windows:
+            push(Event(window.start + WINDOW - 1, "window", (window,)))
+        for index in snapshot_at:
+            push(Event(index, "snapshot"))
+        correlator_busy = False
+        adapter_busy_until = -1
+
+        while queue:
+            index, _, _, event = heapq.heappop(queue)
+            if event.kind == "load":
+                canceller.load(index, *event.args)
+            elif event.kind == "window":
+                canceller.run_to(index + 1)
+                window = event.args[0]
+                self._capture(window, x, canceller)
+                result = accumulator.window(window, x)
+                record.windows.append(result)
+                if result.level is not None:
+                    self.level = result.level
+                self.locked = result.locked_after
+                self.position = result.next_position
+                if result.written is not None:
+                    buffer, contents = result.written
+                    self.mem[TARGET_ACC_A + buffer] = [acc_word(v) for v in contents]
+                if result.field_ok and self.ctrl(CTRL_ADAPT_EN) and self.ctrl(CTRL_REF_VALID):
+                    adapter_busy_until = self._update(result, index, push, record)
+                if (result.seq_done and self.ctrl(CTRL_CORR_EN) and self.ctrl(CTRL_REF_VALID)
+                        and not correlator_busy):
+                    estimate = correlate(self.mem[TARGET_ACC_A + result.seq_buffer], self.mem[TARGET_REF])
+                    correlator_busy = True
+                    push(Event(index + self.timing.placement_after, "place", (estimate,)))
+            elif event.kind == "place":
+                if index <= adapter_busy_until:
+                    push(Event(adapter_busy_until + 1, "place", event.args))
+                    continue
+                estimate = event.args[0]
+                delays = [self.mem[TARGET_TAPS][TAPS_DELAY_BASE + c] & 0x3FF for c in range(self.num_clusters)]
+                lag0, new_delays, moved = place(estimate, delays, self.regs[REG_GHOST_MIN], self.num_clusters)
+                self.mem[TARGET_EST] = [value & 0xFFFFFFFF for value in estimate]
+                for c in moved:
+                    self.mem[TARGET_TAPS][TAPS_DELAY_BASE + c] = new_delays[c]
+                    for j in range(CLUSTER_TAPS):
+                        self.mem[TARGET_TAPS][TAPS_IIR_BASE + CLUSTER_TAPS * c + j] = 0
+                self.main_lag = lag0
+                self.seq_count += 1
+                correlator_busy = False
+                record.correlations.append((index, estimate, lag0, new_delays, moved))
+            elif event.kind == "reg":
+                address, value = event.args
+                if address == REG_CTRL and value & CTRL_LOAD_TAPS:
+                    self._schedule_loads(index + self.timing.load_taps_after, push, record)
+                if address in WRITABLE:
+                    self.regs[address] = value & WRITABLE[address][1]
+            elif event.kind == "mem":
+                target, address, value = event.args
+                words, bits = MEMORY_SHAPE[target]
+                self.mem[target][address % words] = value & ((1 << bits) - 1)
+            elif event.kind == "snapshot":
+                canceller.run_to(index + 1)
+                self.field_count = int(fe.field_count[min(index, len(adc) - 1)])
+                record.snapshots[index] = self.state()
+        canceller.run_to(len(adc))
+        self.field_count = int(fe.field_count[-1]) if len(adc) else 0
+        record.y = canceller.outputs().copy()
+        return record
+
+    def _capture(self, window, x, canceller):
+        y = canceller.outputs()
+        for w in range(WINDOW):
+            n = window.start + w
+            self.mem[TARGET_CAP_IN][w] = (int(x[n]) if n < len(x) else 0) & 0xFFFF
+            self.mem[TARGET_CAP_OUT][w] = (int(y[n]) if n < len(y) else 0) & 0x3FF
+
+    def _update(self, result, index, push, record):
+        first = self.regs[REG_ADAPT_FIRST]
+        signs = error_signs(self.mem[TARGET_CAP_OUT], self.mem[TARGET_REF], self.level,
+                            result.field_sign, first)
+        for w in range(first, first + ADAPT_LEN):
+            self.mem[TARGET_CAP_OUT][w] = (self.mem[TARGET_CAP_OUT][w] & 0x3FF) | (sign_code(signs[w]) << 14)
+        self.mem[TARGET_TAPS] = tap_update(self.mem[TARGET_TAPS], self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT],
+                                           signs, first, self.regs[REG_STEP], self.regs[REG_LEAK_SHIFT],
+                                           self.regs[REG_IIR_CLAMP], self.num_clusters)
+        self.update_count += 1
+        record.updates.append((index, list(self.mem[TARGET_TAPS])))
+        return self._schedule_loads(index + self.timing.update_loads_after, push, record)
+
+    def _schedule_loads(self, first, push, record):
+        loads = load_list(self.mem[TARGET_TAPS], self.num_clusters)
+        for i, (address, value) in enumerate(loads):
+            push(Event(first + i * self.timing.load_spacing, "load", (address, value)))
+        last = first + (len(loads) - 1) * self.timing.load_spacing
+        record.loads.append((first, last))
+        return last
+
+    def state(self):
+        return {
+            "mem": {target: list(words) for target, words in self.mem.items()},
+            "regs": self.registers(),
+        }
+
+    def registers(self):
+        """Register words as an SPI read returns them, STATUS aside."""
+        delays = self.canceller.delay if self.canceller else [100 + 200 * c for c in range(self.num_clusters)]
+        values = {address: value for address, value in self.regs.items()}
+        values[REG_ID] = CHIP_ID
+        values[REG_FIELD_COUNT] = self.field_count & 0xFFFF
+        values[REG_UPDATE_COUNT] = self.update_count & 0xFFFF
+        values[REG_SEQ_COUNT] = self.seq_count & 0xFFFF
+        values[REG_MAIN_LAG] = self.main_lag & 0x3FF
+        values[REG_LEVEL] = self.level & 0x3FF
+        for c in range(5):
+            values[REG_DELAY0 + c] = delays[c] if c < self.num_clusters else 0
+        values[REG_STATUS] = int(self.locked) | (((self.position or 1) - 1) << 8)
+        return values

@@ -1,0 +1,137 @@
+"""Synthetic composite video with a GCR line, ghosts and noise, as ADC codes."""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from lilac_gc_model import SIGNS
+
+LINE = 858
+HALF_LINE = LINE // 2
+HSYNC = 63
+BROAD = 370
+EQUALIZING = 31
+SYNC_CODE = 40
+BLANK_CODE = 300
+VERTICAL_LINES = 3                     # one of equalizing pulses, two of broad pulses
+ACTIVE_START = 122
+ACTIVE_END = 842
+
+
+def gcr_waveform(amplitude=150.0, flat=24, edge=8):
+    """A bar with raised-cosine edges, short enough that its autocorrelation ends before lag 47."""
+    rise = 0.5 - 0.5 * np.cos(np.pi * (np.arange(edge) + 0.5) / edge)
+    return amplitude * np.concatenate([rise, np.ones(flat), rise[::-1]])
+
+
+@dataclass
+class VideoSpec:
+    fields: int = 20
+    lines: int = 20
+    start_position: int = 1            # sequence position of the first field's GCR
+    gcr_line: int = 5                  # line count of the GCR line
+    gcr_offset: int = 130
+    bar_at: int = 60                   # window index of the bar's first sample
+    bar_amplitude: float = 150.0
+    ghosts: list = field(default_factory=list)       # (delay in samples, amplitude)
+    noise: float = 0.0
+    seed: int = 1
+    jumps: dict = field(default_factory=dict)        # field index: new sequence position
+    picture: bool = True
+    lead_in: int = 0                   # samples at mid scale before the first field
+    blank: int = BLANK_CODE
+    sync: int = SYNC_CODE
+
+
+def picture_line(line, rng_phase):
+    samples = np.zeros(LINE)
+    span = np.arange(ACTIVE_START, ACTIVE_END)
+    steps = ((span - ACTIVE_START) // 90) % 8
+    samples[span] = 40.0 * steps + 60.0 * np.sin(2 * np.pi * (span + 37 * line + rng_phase) / 211.0) + 80.0
+    return samples
+
+
+def clean_field(spec, field_index, sign):
+    """One field relative to blanking, before ghosts and noise."""
+    video = np.zeros(spec.lines * LINE)
+    sync = spec.sync - spec.blank
+
+    # vertical interval
+    for pulse in range(2):
+        start = pulse * HALF_LINE
+        video[start:start + EQUALIZING] = sync
+    for line in (1, 2):
+        for pulse in range(2):
+            start = line * LINE + pulse * HALF_LINE
+            video[start:start + BROAD] = sync
+
+    # lines with horizontal sync
+    bar = gcr_waveform(spec.bar_amplitude)
+    for line in range(VERTICAL_LINES, spec.lines):
+        start = line * LINE
+        video[start:start + HSYNC] = sync
+        count = line - VERTICAL_LINES + 1
+        if count == spec.gcr_line:
+            at = start + spec.gcr_offset + spec.bar_at
+            video[at:at + len(bar)] += sign * bar
+        elif spec.picture:
+            video[start:start + LINE] += picture_line(line, 13 * field_index)
+    return video
+
+
+def delayed(signal, delay):
+    """signal delayed by a possibly fractional number of samples, linear interpolation."""
+    whole = int(np.floor(delay))
+    fraction = delay - whole
+    out = np.zeros_like(signal)
+    if whole < len(signal):
+        out[whole:] += (1.0 - fraction) * signal[:len(signal) - whole]
+    if whole + 1 < len(signal):
+        out[whole + 1:] += fraction * signal[:len(signal) - whole - 1]
+    return out
+
+
+@dataclass
+class Stream:
+    adc: np.ndarray
+    signs: list                        # GCR sign of each field
+    positions: list                    # sequence position of each field
+    field_starts: list                 # sample index of each field's first line
+
+
+def make_stream(spec):
+    parts = [np.zeros(spec.lead_in)]
+    signs = []
+    positions = []
+    field_starts = []
+    position = spec.start_position
+    offset = spec.lead_in
+    for index in range(spec.fields):
+        if index in spec.jumps:
+            position = spec.jumps[index]
+        sign = SIGNS[position - 1]
+        signs.append(sign)
+        positions.append(position)
+        field_starts.append(offset)
+        part = clean_field(spec, index, sign)
+        parts.append(part)
+        offset += len(part)
+        position = position % 8 + 1
+    video = np.concatenate(parts)
+    received = video.copy()
+    for delay, amplitude in spec.ghosts:
+        received += amplitude * delayed(video, delay)
+    if spec.noise:
+        received += np.random.default_rng(spec.seed).normal(0.0, spec.noise, len(received))
+    codes = np.rint(spec.blank + received)
+    codes[:spec.lead_in] = 512
+    return Stream(np.clip(codes, 0, 1023).astype(np.int64), signs, positions, field_starts)
+
+
+def reference_words(spec):
+    """The ideal GCR for u_ref: the bar at its window index, as 10-bit words."""
+    words = [0] * 1024
+    bar = np.rint(gcr_waveform(spec.bar_amplitude)).astype(int)
+    for i, value in enumerate(bar):
+        words[spec.bar_at + i] = int(value) & 0x3FF
+    return words

@@ -1,0 +1,734 @@
+// Sign-error LMS adapter: error signs, tap gradients, locked tap updates and tap loading.
+module gc_adapter
+  import gc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        adapt_en,
+  input  logic        ref_valid,
+  input  logic        load_taps,
+  input  logic [9:0]  adapt_first,
+  input  logic [5:0]  step,
+  input  logic [4:0]  leak_shift,
+  input  logic [11:0] iir_clamp,
+  input  logic        field_ok,
+  input  logic        field_sign,
+  input  logic [9:0]  level,
+  input  logic        corr_placing,
+  output logic        busy,
+  output logic [15:0] update_count,
+  output logic        load_valid,
+  output logic [7:0]  load_addr,
+  output logic [11:0] load_data,
+  input  logic        load_ack,
+  output logic        cap_in_req,
+  output logic [9:0]  cap_in_addr,
+  input  logic        cap_in_gnt,
+  input  logic [15:0] cap_in_rdata,
+  output logic        cap_out_req,
+  output logic        cap_out_we,
+  output logic [9:0]  cap_out_addr,
+  output logic [15:0] cap_out_wdata,
+  input  logic        cap_out_gnt,
+  input  logic [15:0] cap_out_rdata,
+  output logic        ref_req,
+  output logic [9:0]  ref_addr,
+  input  logic        ref_gnt,
+  input  logic [15:0] ref_rdata,
+  output logic        taps_req,
+  output logic        taps_we,
+  output logic        taps_lock,
+  output logic [7:0]  taps_addr,
+  output logic [31:0] taps_wdata,
+  input  logic        taps_gnt,
+  input  logic [31:0] taps_rdata
+);
+
+  localparam int TAP_WORDS = FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS;
+  localparam int GROUPS = TAP_WORDS / 4;
+  localparam int FIR_GROUPS = FIR_TAPS / 4;
+  localparam logic [9:0] STREAM_LEN = 10'(ADAPT_LEN + 3);     // three samples fill the regressor window
+  localparam logic [9:0] SIGN_LEN = 10'(ADAPT_LEN);
+  localparam logic [7:0] FIRST_DELAY = 8'(TAPS_DELAY_BASE);
+  localparam logic [7:0] LAST_DELAY = 8'(TAPS_DELAY_BASE + NUM_CLUSTERS - 1);
+  localparam logic [7:0] LAST_TAP = 8'(TAP_WORDS - 1);
+  localparam logic [4:0] LAST_GROUP = 5'(GROUPS - 1);
+
+  typedef enum logic [3:0] {
+    ST_INIT,
+    ST_IDLE,
+    ST_START,
+    ST_SIGN,
+    ST_DRAIN,
+    ST_DELAY_READ,
+    ST_DELAY_WAIT,
+    ST_GROUP,
+    ST_STREAM,
+    ST_TAP_READ,
+    ST_TAP_WAIT,
+    ST_TAP_WRITE,
+    ST_LOAD_READ,
+    ST_LOAD_WAIT,
+    ST_LOAD_HOLD
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+
+  // DATAPATH CLOCK
+  // Everything but the job control runs on a clock that stops while the
+  // adapter is idle. busy is exactly state != ST_IDLE.
+  logic gclk;
+
+  gc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .test_mode (test_mode),
+    .gclk      (gclk)
+  );
+
+  // MEMORY PORT STATUS
+  logic       cap_in_free;
+  logic       cap_out_free;
+  logic       ref_free;
+  logic       taps_free;
+  logic [1:0] cap_in_back;            // bit 1: our read data is on cap_in_rdata
+  logic [1:0] cap_out_back;
+  logic [1:0] ref_back;
+  logic [1:0] taps_back;
+
+  assign cap_in_free = !cap_in_req || cap_in_gnt;
+  assign cap_out_free = !cap_out_req || cap_out_gnt;
+  assign ref_free = !ref_req || ref_gnt;
+  assign taps_free = !taps_req || taps_gnt;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_in_back <= '0;
+      cap_out_back <= '0;
+      ref_back <= '0;
+      taps_back <= '0;
+    end else begin
+      cap_in_back <= {cap_in_back[0], cap_in_req && cap_in_gnt};
+      cap_out_back <= {cap_out_back[0], cap_out_req && cap_out_gnt && !cap_out_we};
+      ref_back <= {ref_back[0], ref_req && ref_gnt};
+      taps_back <= {taps_back[0], taps_req && taps_gnt && !taps_we};
+    end
+  end
+
+  // JOB REQUESTS
+  logic is_update;                    // the job is an update, not a plain load
+  logic update_running;
+  logic load_begin;
+  logic sign_minus;
+  logic [9:0] level_q;
+  logic pending_update;
+  logic pending_load;
+
+  assign update_running = busy && is_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_update <= 1'b0;
+      sign_minus <= 1'b0;
+      level_q <= '0;
+    end else if (!adapt_en || !ref_valid) begin
+      pending_update <= 1'b0;
+    end else if (field_ok && !update_running) begin
+      pending_update <= 1'b1;
+      sign_minus <= field_sign;
+      level_q <= level;
+    end else if (state == ST_IDLE && state_next == ST_START) begin
+      pending_update <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_load <= 1'b0;
+    end else begin
+      pending_load <= load_taps || (pending_load && !load_begin);
+    end
+  end
+
+  // SETTINGS OF THE RUNNING UPDATE
+  logic [9:0]  first_q;
+  logic [5:0]  step_q;
+  logic [4:0]  leak_q;
+  logic [11:0] clamp_q;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= '0;
+      step_q <= '0;
+      leak_q <= '0;
+      clamp_q <= '0;
+    end else if (state == ST_START) begin
+      first_q <= adapt_first;
+      step_q <= step;
+      leak_q <= leak_shift;
+      clamp_q <= iir_clamp;
+    end
+  end
+
+  // STREAM COUNTERS
+  // The regressor stream holds ADAPT_LEN + 3 samples per group of four taps,
+  // starting three before the first one that tap 0 of the group needs.
+  logic [4:0]  group;
+  logic [1:0]  lane;
+  logic [7:0]  word;
+  logic        fir_group;
+  logic [11:0] issue_index;           // next regressor sample, or next ref word in the sign pass
+  logic [9:0]  issue_count;
+  logic        issue_sign;            // IIR stream: the slot after a sample carries its sign read
+  logic [9:0]  sign_addr;
+  logic [9:0]  sign_count;
+  logic [11:0] use_index;
+  logic [9:0]  use_count;
+  logic [NUM_CLUSTERS-1:0][9:0] delay;
+  logic [2:0]  cluster;
+  logic [9:0]  cluster_delay;
+  logic [11:0] group_start;
+
+  assign fir_group = group < 5'(FIR_GROUPS);
+  assign cluster = 3'((group - 5'(FIR_GROUPS)) >> 2);
+  assign cluster_delay = delay[cluster];
+  assign group_start = fir_group ? {2'b00, first_q} - {5'd0, group, 2'b10}
+                                 : {2'b00, first_q} - {2'b00, cluster_delay} - {8'd0, group[1:0], 2'b11};
+
+  // ISSUE
+  logic       issue_in_range;
+  logic       issue_left;
+  logic       iir_wanted;
+  logic       fir_sample_load;
+  logic       fir_advance;
+  logic       iir_load;
+  logic       iir_advance;
+  logic       out_read_load;
+  logic       out_write_load;
+  logic       ref_load;
+  logic [2:0] reserved_out;           // reads owed to the cap_out queue
+  logic [2:0] reserved_in;            // reads owed to the cap_in and ref queue
+
+  assign issue_in_range = issue_index[11:10] == 2'b00;
+  assign issue_left = issue_count != STREAM_LEN;
+  assign iir_wanted = issue_sign ? issue_count >= 10'd3 : issue_in_range;
+
+  assign fir_sample_load = state == ST_STREAM && fir_group && issue_left && issue_in_range
+                           && cap_in_free && reserved_in != 3'd4;
+  assign fir_advance = state == ST_STREAM && fir_group && issue_left
+                       && (fir_sample_load || !issue_in_range);
+  assign iir_load = state == ST_STREAM && !fir_group && issue_left && iir_wanted
+                    && cap_out_free && reserved_out != 3'd4;
+  assign iir_advance = state == ST_STREAM && !fir_group && issue_left && (iir_load || !iir_wanted);
+
+  logic       wb_valid;               // sign code waiting for its write
+  logic [9:0] wb_addr;
+  logic [15:0] wb_data;
+
+  assign out_write_load = state == ST_SIGN && wb_valid && cap_out_free;
+
+  always_comb begin
+    out_read_load = iir_load;
+    if ((state == ST_SIGN && !wb_valid) || (state == ST_STREAM && fir_group)) begin
+      out_read_load = sign_count != SIGN_LEN && cap_out_free && reserved_out != 3'd4;
+    end
+  end
+
+  assign ref_load = state == ST_SIGN && issue_count != SIGN_LEN && ref_free && reserved_in != 3'd4;
+
+  // CONSUME
+  logic        use_in_range;
+  logic        use_sign;
+  logic [1:0]  use_needs;
+  logic        use_ready;
+  logic        sign_ready;
+  logic [1:0]  pop_out;
+  logic        pop_in;
+  logic [2:0]  out_count;
+  logic [2:0]  in_count;
+  logic [15:0] out_head;
+  logic [15:0] out_next;
+  logic [9:0]  in_head;
+  logic [9:0]  use_sample;
+  logic [1:0]  use_code;
+
+  assign use_in_range = use_index[11:10] == 2'b00;
+  assign use_sign = use_count >= 10'd3;
+  assign use_needs = {1'b0, use_in_range} + {1'b0, use_sign};
+
+  always_comb begin
+    if (fir_group) begin
+      use_ready = (!use_in_range || in_count != 3'd0) && (!use_sign || out_count != 3'd0);
+      use_sample = use_in_range ? in_head : 10'd0;
+      use_code = out_head[15:14];
+    end else begin
+      use_ready = out_count >= {1'b0, use_needs};
+      use_sample = use_in_range ? out_head[9:0] : 10'd0;
+      use_code = use_in_range ? out_next[15:14] : out_head[15:14];
+    end
+    use_ready = use_ready && state == ST_STREAM && use_count != STREAM_LEN;
+  end
+
+  assign sign_ready = state == ST_SIGN && use_count != SIGN_LEN && out_count != 3'd0
+                      && in_count != 3'd0 && (!wb_valid || out_write_load);
+
+  always_comb begin
+    pop_out = 2'd0;
+    pop_in = 1'b0;
+    if (state == ST_DRAIN) begin
+      pop_out = {1'b0, out_count != 3'd0};
+      pop_in = in_count != 3'd0;
+    end else if (sign_ready) begin
+      pop_out = 2'd1;
+      pop_in = 1'b1;
+    end else if (use_ready && fir_group) begin
+      pop_out = {1'b0, use_sign};
+      pop_in = use_in_range;
+    end else if (use_ready) begin
+      pop_out = use_needs;
+    end
+  end
+
+  gc_adapter_fifo #(.BITS(16)) u_out_queue (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .push      (cap_out_back[1]),
+    .push_data (cap_out_rdata),
+    .pop       (pop_out),
+    .count     (out_count),
+    .head      (out_head),
+    .next      (out_next)
+  );
+
+  gc_adapter_fifo #(.BITS(10)) u_in_queue (
+    .clk       (gclk),
+    .rst_n     (rst_n),
+    .push      (cap_in_back[1] || ref_back[1]),
+    .push_data (cap_in_back[1] ? cap_in_rdata[9:0] : ref_rdata[9:0]),
+    .pop       ({1'b0, pop_in}),
+    .count     (in_count),
+    .head      (in_head),
+    .next      ()
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_out <= '0;
+      reserved_in <= '0;
+    end else begin
+      reserved_out <= reserved_out + {2'b00, out_read_load} - {1'b0, pop_out};
+      reserved_in <= reserved_in + {2'b00, fir_sample_load || ref_load} - {2'b00, pop_in};
+    end
+  end
+
+  // ERROR SIGN
+  // e = y - level - s * r, with the code in bits 15:14 of the cap_out word.
+  logic [11:0] error;
+  logic [1:0]  error_code;
+
+  assign error = {{2{out_head[9]}}, out_head[9:0]} - {{2{level_q[9]}}, level_q}
+                 + (sign_minus ? {{2{in_head[9]}}, in_head} : -{{2{in_head[9]}}, in_head});
+  assign error_code = (error == 12'd0) ? 2'b00 : {error[11], 1'b1};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_addr <= '0;
+      wb_data <= '0;
+    end else if (sign_ready) begin
+      wb_valid <= 1'b1;
+      wb_addr <= use_index[9:0];
+      wb_data <= {error_code, out_head[13:0]};
+    end else if (out_write_load || state == ST_START) begin
+      wb_valid <= 1'b0;
+    end
+  end
+
+  // GRADIENTS
+  // Four taps in parallel: lane i of the group takes the sample i places
+  // back in the stream, so one read feeds all four.
+  logic        acc_valid;
+  logic        acc_sign;              // element carries a sign, so it is summed
+  logic [9:0]  acc_sample;
+  logic [1:0]  acc_code;
+  logic [2:0][9:0] history;
+  logic [3:0][9:0] lane_sample;
+  logic [3:0][19:0] gradient;
+
+  assign lane_sample = {history, acc_sample};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      acc_sign <= 1'b0;
+      acc_sample <= '0;
+      acc_code <= '0;
+    end else begin
+      acc_valid <= use_ready;
+      if (use_ready) begin
+        acc_sign <= use_sign;
+        acc_sample <= use_sample;
+        acc_code <= use_code;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      gradient <= '0;
+    end else if (state == ST_GROUP) begin
+      gradient <= '0;
+    end else if (acc_valid) begin
+      history <= lane_sample[2:0];
+      for (int i = 0; i < 4; i++) begin
+        if (acc_sign && acc_code[0]) begin
+          gradient[i] <= acc_code[1] ? gradient[i] - {{10{lane_sample[i][9]}}, lane_sample[i]}
+                                     : gradient[i] + {{10{lane_sample[i][9]}}, lane_sample[i]};
+        end
+      end
+    end
+  end
+
+  // TAP UPDATE
+  logic        tap_ready;
+  logic [31:0] tap_result;
+
+  gc_adapter_tap u_tap (
+    .clk        (gclk),
+    .rst_n      (rst_n),
+    .start      (state == ST_TAP_READ),
+    .gradient   (gradient[lane]),
+    .step       (step_q),
+    .cluster    (!fir_group),
+    .leak_shift (leak_q),
+    .iir_clamp  (clamp_q),
+    .read_valid (state == ST_TAP_WAIT && taps_back[1]),
+    .read_data  (taps_rdata[23:0]),
+    .ready      (tap_ready),
+    .result     (tap_result)
+  );
+
+  // CONTROL
+  // The correlator starts placing only while busy is low, and busy rises one
+  // cycle after the decision to start. A placement that began in that same
+  // cycle is therefore seen in ST_START, which waits for it to end.
+  logic init_done;
+  logic sign_done;
+  logic stream_done;
+
+  assign init_done = word == LAST_DELAY + 8'd1 && taps_free;
+  assign sign_done = use_count == SIGN_LEN && !wb_valid && cap_out_free;
+  assign stream_done = use_count == STREAM_LEN && !acc_valid;
+  assign load_begin = state_next == ST_LOAD_READ && (state == ST_START || state == ST_TAP_WRITE || state == ST_INIT);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      ST_INIT: begin
+        if (init_done) begin
+          state_next = ST_LOAD_READ;
+        end
+      end
+      ST_IDLE: begin
+        if (!corr_placing && (pending_update || pending_load)) begin
+          state_next = ST_START;
+        end
+      end
+      ST_START: begin
+        if (!corr_placing) begin
+          state_next = is_update ? ST_SIGN : ST_LOAD_READ;
+        end
+      end
+      ST_SIGN: begin
+        if (!adapt_en || !ref_valid) begin
+          state_next = ST_DRAIN;
+        end else if (sign_done) begin
+          state_next = ST_DELAY_READ;
+        end
+      end
+      ST_DRAIN: begin
+        if (reserved_out == 3'd0 && reserved_in == 3'd0 && cap_out_free) begin
+          state_next = ST_IDLE;
+        end
+      end
+      ST_DELAY_READ: begin
+        state_next = ST_DELAY_WAIT;
+      end
+      ST_DELAY_WAIT: begin
+        if (taps_back[1]) begin
+          state_next = (word == LAST_DELAY) ? ST_GROUP : ST_DELAY_READ;
+        end
+      end
+      ST_GROUP: begin
+        state_next = ST_STREAM;
+      end
+      ST_STREAM: begin
+        if (stream_done) begin
+          state_next = ST_TAP_READ;
+        end
+      end
+      ST_TAP_READ: begin
+        state_next = ST_TAP_WAIT;
+      end
+      ST_TAP_WAIT: begin
+        if (tap_ready) begin
+          state_next = ST_TAP_WRITE;
+        end
+      end
+      ST_TAP_WRITE: begin
+        if (taps_gnt) begin
+          if (lane != 2'd3) begin
+            state_next = ST_TAP_READ;
+          end else if (group != LAST_GROUP) begin
+            state_next = ST_GROUP;
+          end else begin
+            state_next = ST_LOAD_READ;
+          end
+        end
+      end
+      ST_LOAD_READ: begin
+        state_next = ST_LOAD_WAIT;
+      end
+      ST_LOAD_WAIT: begin
+        if (taps_back[1]) begin
+          state_next = ST_LOAD_HOLD;
+        end
+      end
+      ST_LOAD_HOLD: begin
+        if (load_ack && word == LAST_TAP) begin
+          state_next = ST_IDLE;
+        end else if (load_ack) begin
+          state_next = ST_LOAD_READ;
+        end
+      end
+    endcase
+  end
+
+  // busy and the state reset to the initial tap writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_INIT;
+      busy <= 1'b1;
+      is_update <= 1'b0;
+      update_count <= '0;
+    end else begin
+      state <= state_next;
+      busy <= state_next != ST_IDLE;
+      if (state == ST_IDLE && state_next == ST_START) begin
+        is_update <= pending_update;
+      end
+      if (state == ST_LOAD_HOLD && state_next == ST_IDLE && is_update) begin
+        update_count <= update_count + 16'd1;
+      end
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      group <= '0;
+      lane <= '0;
+      word <= '0;
+    end else begin
+      if (state == ST_INIT && taps_free && word != LAST_DELAY + 8'd1) begin
+        word <= word + 8'd1;
+      end
+      if (load_begin || (state == ST_SIGN && state_next == ST_DELAY_READ)) begin
+        word <= FIRST_DELAY;
+      end
+      if (state == ST_DELAY_WAIT && taps_back[1]) begin
+        word <= word + 8'd1;
+      end
+      if (state == ST_LOAD_HOLD && load_ack) begin
+        word <= (word == LAST_DELAY) ? 8'd0 : word + 8'd1;
+      end
+      if (state == ST_DELAY_WAIT && state_next == ST_GROUP) begin
+        group <= '0;
+      end
+      if (state == ST_TAP_WRITE && taps_gnt) begin
+        lane <= lane + 2'd1;
+        if (lane == 2'd3) begin
+          group <= group + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else if (state == ST_DELAY_WAIT && taps_back[1]) begin
+      delay[word[2:0]] <= taps_rdata[9:0];
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_index <= '0;
+      issue_count <= '0;
+      issue_sign <= 1'b0;
+      sign_addr <= '0;
+      sign_count <= '0;
+      use_index <= '0;
+      use_count <= '0;
+    end else if (state == ST_START) begin
+      issue_index <= {2'b00, adapt_first};
+      issue_count <= '0;
+      sign_addr <= adapt_first;
+      sign_count <= '0;
+      use_index <= {2'b00, adapt_first};
+      use_count <= '0;
+    end else if (state == ST_GROUP) begin
+      issue_index <= group_start;
+      issue_count <= '0;
+      issue_sign <= 1'b0;
+      sign_addr <= first_q;
+      sign_count <= '0;
+      use_index <= group_start;
+      use_count <= '0;
+    end else begin
+      if (ref_load || fir_advance || (iir_advance && issue_sign)) begin
+        issue_index <= issue_index + 12'd1;
+        issue_count <= issue_count + 10'd1;
+      end
+      if (iir_advance) begin
+        issue_sign <= !issue_sign;
+      end
+      if (out_read_load && (state == ST_SIGN || fir_group || issue_sign)) begin
+        sign_addr <= sign_addr + 10'd1;
+        sign_count <= sign_count + 10'd1;
+      end
+      if (sign_ready || use_ready) begin
+        use_index <= use_index + 12'd1;
+        use_count <= use_count + 10'd1;
+      end
+    end
+  end
+
+  // MEMORY REQUESTS
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_in_req <= 1'b0;
+      cap_in_addr <= '0;
+    end else if (fir_sample_load) begin
+      cap_in_req <= 1'b1;
+      cap_in_addr <= issue_index[9:0];
+    end else if (cap_in_gnt) begin
+      cap_in_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_req <= 1'b0;
+      ref_addr <= '0;
+    end else if (ref_load) begin
+      ref_req <= 1'b1;
+      ref_addr <= issue_index[9:0];
+    end else if (ref_gnt) begin
+      ref_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_out_req <= 1'b0;
+      cap_out_we <= 1'b0;
+      cap_out_addr <= '0;
+      cap_out_wdata <= '0;
+    end else if (out_read_load) begin
+      cap_out_req <= 1'b1;
+      cap_out_we <= 1'b0;
+      cap_out_addr <= (state == ST_STREAM && !fir_group && !issue_sign) ? issue_index[9:0] : sign_addr;
+    end else if (out_write_load) begin
+      cap_out_req <= 1'b1;
+      cap_out_we <= 1'b1;
+      cap_out_addr <= wb_addr;
+      cap_out_wdata <= wb_data;
+    end else if (cap_out_gnt) begin
+      cap_out_req <= 1'b0;
+    end
+  end
+
+  // Word 1 is the FIR main tap at 1.0, delay c starts at 100 + 200 c.
+  logic [31:0] init_data;
+
+  always_comb begin
+    init_data = '0;
+    if (word == 8'(TAPS_FIR_BASE + MAIN_TAP)) begin
+      init_data = 32'h0040_0000;
+    end else if (word[7]) begin
+      init_data = 32'd100 + 32'd200 * {29'd0, word[2:0]};
+    end
+  end
+
+  // The lock is raised with a tap's read and dropped when its write-back is
+  // granted, so no SPI write lands between the two.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      taps_req <= 1'b0;
+      taps_we <= 1'b0;
+      taps_lock <= 1'b0;
+      taps_addr <= '0;
+      taps_wdata <= '0;
+    end else begin
+      case (state)
+        ST_INIT: begin
+          if (taps_free && word != LAST_DELAY + 8'd1) begin
+            taps_req <= 1'b1;
+            taps_we <= 1'b1;
+            taps_addr <= word;
+            taps_wdata <= init_data;
+          end else if (taps_gnt) begin
+            taps_req <= 1'b0;
+          end
+        end
+        ST_DELAY_READ, ST_LOAD_READ: begin
+          taps_req <= 1'b1;
+          taps_we <= 1'b0;
+          taps_addr <= word;
+        end
+        ST_TAP_READ: begin
+          taps_req <= 1'b1;
+          taps_we <= 1'b0;
+          taps_lock <= 1'b1;
+          taps_addr <= {1'b0, group, lane};
+        end
+        ST_TAP_WAIT: begin
+          if (tap_ready) begin
+            taps_req <= 1'b1;
+            taps_we <= 1'b1;
+            taps_wdata <= tap_result;
+          end else if (taps_gnt) begin
+            taps_req <= 1'b0;
+          end
+        end
+        default: begin
+          if (taps_gnt) begin
+            taps_req <= 1'b0;
+            taps_lock <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // LOAD
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+      load_addr <= '0;
+      load_data <= '0;
+    end else if (state == ST_LOAD_WAIT && taps_back[1]) begin
+      load_valid <= 1'b1;
+      load_addr <= word;
+      load_data <= word[7] ? {2'b00, taps_rdata[9:0]} : taps_rdata[23:12];
+    end else if (load_ack) begin
+      load_valid <= 1'b0;
+    end
+  end
+
+endmodule
