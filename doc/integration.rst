@@ -83,9 +83,9 @@ grid from all twelve.
    * - ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``, ``adc_data[9:0]``,
        ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``bist_start``
      - ``sg13g2_IOPadIn``
-   * - ``adc_clk``, ``vid_clk``
+   * - ``adc_clk``, ``vid_clk``, ``vid_data[9:0]``, ``vid_line``
      - ``sg13g2_IOPadOut16mA``
-   * - ``vid_data[9:0]``, ``vid_line``, ``bist_done``, ``bist_fail``
+   * - ``bist_done``, ``bist_fail``
      - ``sg13g2_IOPadOut4mA``
    * - ``spi_miso``
      - ``sg13g2_IOPadTriOut4mA``
