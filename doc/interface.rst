@@ -368,8 +368,8 @@ Registers
      - ``DELAY0`` to ``DELAY4``
      - read
      - 100, 300, 500, 700, 900
-     - bits 9:0, the canceller's current delay of clusters 0 to 4 (0 for a
-       cluster that is not built)
+     - bits 9:0, the canceller's current delay of clusters 0 to 4; a cluster
+       that is not built reads 0
 
 ``LOAD_TAPS`` and ``BIST_RUN`` read 0. Writing 1 to either starts that
 action once. A write of 1 to ``LOAD_TAPS`` while the adapter is busy or the

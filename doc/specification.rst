@@ -64,6 +64,9 @@ slot. They keep running while only the datapath is in reset.
   ``y[n]``. It never varies.
 * ``x[n]`` and ``y[n]`` are zero for ``n < 0``. Before ``y[0]`` is loaded the
   output register holds zero, so ``vid_data`` reads 512 and ``vid_line`` 0.
+* The datapath reset (``CORE_RESET`` or BIST) is applied and released at the
+  edge that starts phase 4, so ``vid_data`` changes only on that edge. The
+  chip reset ``rst_n`` acts at once.
 
 Canceller
 ---------
@@ -163,6 +166,10 @@ defined once eight windows have been seen since reset.
 The GCR waveform must have a clearly nonzero sum over the range for this to
 work, which holds for the bar-shaped reference.
 
+Note that a ghost of the sync pulse just before the window lands in the
+adapt range while its cause lies outside the window. No tap can learn that
+part of the error, which stays as a small residual.
+
 Lock
 ~~~~
 
@@ -217,8 +224,11 @@ range, which lies within the GCR line, take part.
 Tap update
 ~~~~~~~~~~
 
-With ``xc[i] = u_cap_in[i]`` and ``yc[i] = u_cap_out[i]`` bits 9:0 for
-``0 <= i <= 1023``, and 0 otherwise::
+The regressors are taken relative to the line level, because the blanking
+level of real video lies far from code 512 and its constant part would
+otherwise dominate every sum. With ``xc[i] = u_cap_in[i] - level`` and
+``yc[i] = u_cap_out[i]`` bits 9:0 ``- level`` for ``0 <= i <= 1023``, and 0
+otherwise::
 
     G_fir[k]     = sum(w in range) sgn[w] * xc[w + 1 - k]
     G_iir[c][j]  = sum(w in range) sgn[w] * yc[w - D[c] - j]
@@ -287,7 +297,9 @@ strength ``P[c]`` is the largest ``|E|`` over the lags ``L0 + D[c]`` to
 2. The remaining peaks, strongest first, each take the cluster that is not
    held and has the smallest ``P`` (the lowest index on ties), if the peak's
    ``|E|`` is more than twice that ``P``. That cluster gets
-   ``D = clamp(d - 4, 2, 1008)`` and is then held.
+   ``D = clamp(d - 4, 2, 1008)`` and is then held. A remaining peak whose
+   delay a cluster moved in this step now covers is dropped, so one ghost
+   whose peak straddles two blocks takes one cluster.
 
 So a ghost that stays inside a cluster's span never moves it, and a cluster
 moves only for a clearly stronger ghost that no cluster covers. For each

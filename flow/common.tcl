@@ -24,7 +24,9 @@ proc save_stage {} {
 
 # Stops the stage on an endpoint that no clock or path delay reaches, a
 # register clock pin without a clock, a loop or a generated clock cut from its
-# master. A forwarded clock's own port is no data endpoint.
+# master. A forwarded clock's own port is no data endpoint, a pin tied to a
+# constant (the spare cells) is idle, and scan inputs wait for the chains to
+# be stitched.
 proc require_constrained {mode} {
   set sources {}
   foreach clock [all_clocks] {
@@ -40,7 +42,9 @@ proc require_constrained {mode} {
       if {![llength $pins]} {
         set pins [get_ports -quiet $name]
       }
+      if {[llength $pins] && [sta::pin_sim_logic_value $pins] in {0 1}} continue
       if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} continue
+      if {[llength $pins] && [regexp {/(SCD|SCE)$} $name] && [[sta::sta_to_db_pin $pins] getNet] eq "NULL"} continue
       lappend loose "[lindex $finding 0] $name"
     }
   }

@@ -26,7 +26,7 @@ set sdc(shift) constraints/lilac_gc_shift.sdc
 
 # FLOORPLAN
 set core_utilization 0.53
-set core_side_um ""                      ;# empty: derived from the netlist
+set core_side_um 1640                    ;# empty: derived from the netlist
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -67,7 +67,7 @@ set macro_row(north) {u_acc_a u_acc_b u_est}
 set macro_row(south) {u_cap_in u_ref u_hist u_cap_out u_taps}
 set macro_orient(north) R0
 set macro_orient(south) MX
-set macro_spacing 0.0                    ;# abutted, see the floorplan notes
+set macro_spacing 1.92                   ;# NWell reaches the macro edge
 set macro_halo 10.0                      ;# no standard cell this close to a macro
 
 # POWER GRID
@@ -96,15 +96,15 @@ set scan_excluded_clocks {spi_sck}
 # PLACEMENT
 set place_density 0.60
 set decap_cell sg13g2_decap_8
-set decap_fraction 0.05
+set decap_fraction 0.06                  ;# 0.05 required, the rest for repair buffers
 set decap_reach_um 100.0
 set decap_pitch_um 65.0
-set spare_fraction 0.015
+set spare_fraction 0.02                  ;# 0.015 required, the rest for repair buffers
 set spare_reach_um 150.0
 set spare_pitch_um 200.0
 set spare_group {
-  sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
-  sg13g2_inv_4 sg13g2_inv_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
+  sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4
+  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
 }
 
 # REPAIR

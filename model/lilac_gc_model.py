@@ -1,5 +1,3 @@
-"""Bit-accurate reference model of the Lilac-GC datapath, registers and memories."""
-
 import heapq
 from dataclasses import dataclass, field
 
@@ -127,7 +125,7 @@ PLACEMENT_EARLIEST = 8192
 PLACEMENT_LATEST = 40960
 
 
-def timing_variants(kind="all"):
+def timing_variants():
     """The choices that the case generator runs to find what a bench can check."""
     spread = max(1, (UPDATE_LOADS_LATEST - 1) // LOAD_COUNT)
     variants = [
@@ -136,7 +134,7 @@ def timing_variants(kind="all"):
         Timing(1, spread, 1, PLACEMENT_EARLIEST),
         Timing(UPDATE_LOADS_LATEST // 3, 7, LOAD_TAPS_LATEST // 2, PLACEMENT_LATEST),
     ]
-    return variants if kind == "all" else variants[:1]
+    return variants
 
 
 # FRONT END
@@ -180,6 +178,7 @@ def front_end(adc, sync_level=128, gcr_line=19, gcr_offset=130, adapt_first=16):
                 line_flag[n] = 1
                 line_count = min(line_count + 1, 1023)
                 hsync_since_field += 1
+                # a window that would open while another is still open is dropped
                 if line_count == gcr_line and not field_has_window and n > window_end:
                     start = run_start + gcr_offset
                     windows.append(Window(start, field_count, adapt_first))
@@ -252,6 +251,8 @@ class Accumulator:
                     self.partial = self.partial + contribution
                 result.written = (self.active, self.partial.copy())
 
+        # A polarity needs eight sums, and a lock eight polarities, so the
+        # first lock after a reset comes at the fifteenth window.
         if len(self.sums) == 8:
             eight = sum(self.sums)
             polarity = 1 if 8 * total > eight else -1
@@ -313,6 +314,7 @@ def correlate(acc_words, ref_words):
 
 
 def main_lag(estimate):
+    # |-2^31| is taken as 2^31
     magnitude = [abs(value) for value in estimate]
     best = max(magnitude)
     return magnitude.index(best)
@@ -376,8 +378,9 @@ def sign_code(sign):
 
 def tap_update(taps, cap_in, cap_out, signs, adapt_first, step, leak_shift, iir_clamp,
                num_clusters=NUM_CLUSTERS):
-    """One sign-LMS update of every tap word. Returns the new u_taps contents."""
+    """One sign-LMS update of every tap word. Returns the new u_taps contents and each tap's step term."""
     new = list(taps)
+    terms = {}
     xc = np.array([signed(word, 16) for word in cap_in], dtype=np.int64)
     yc = np.array([signed(word, 10) for word in cap_out], dtype=np.int64)
     pad = 1100
@@ -389,6 +392,7 @@ def tap_update(taps, cap_in, cap_out, signs, adapt_first, step, leak_shift, iir_
     for k in range(FIR_TAPS):
         gradient = int(np.dot(sgn, xc_pad[w + 1 - k + pad]))
         term = (gradient * step) >> 4
+        terms[k] = term
         new[k] = tap_word(sat(tap_value(taps[k]) - term, 24))
     for c in range(num_clusters):
         delay = taps[TAPS_DELAY_BASE + c] & 0x3FF
@@ -396,12 +400,23 @@ def tap_update(taps, cap_in, cap_out, signs, adapt_first, step, leak_shift, iir_
             address = TAPS_IIR_BASE + CLUSTER_TAPS * c + j
             gradient = int(np.dot(sgn, yc_pad[w - delay - j + pad]))
             term = (gradient * step) >> 4
+            terms[address] = term
             value = tap_value(taps[address])
             leaked = value - (value >> leak_shift) if leak_shift else value
             updated = sat(leaked - term, 24)
             updated = min(max(updated, -limit), limit)
             new[address] = tap_word(updated)
-    return new
+    return new, terms
+
+
+def updated_tap(address, word, term, leak_shift, iir_clamp):
+    """The word that an update with this step term leaves for a tap that held word."""
+    value = tap_value(word)
+    if address < FIR_TAPS:
+        return tap_word(sat(value - term, 24))
+    leaked = value - (value >> leak_shift) if leak_shift else value
+    limit = iir_clamp << 12
+    return tap_word(min(max(sat(leaked - term, 24), -limit), limit))
 
 
 def initial_taps(taps=None, num_clusters=NUM_CLUSTERS):
@@ -455,16 +470,32 @@ class Canceller:
                     stop = min(stop, self.active_from[c])
                 elif self.g[c].any():
                     live.append(c)
-            if live:
-                stop = min(stop, start + min(self.delay[c] for c in live))
+            # Short delays are summed sample by sample, the rest a block at a time.
+            near = [c for c in live if self.delay[c] < 64]
+            far = [c for c in live if c not in near]
+            if far:
+                stop = min(stop, start + min(self.delay[c] for c in far))
             index = np.arange(start, stop)
             segment = self.x[start + 1 - (FIR_TAPS - 1) + self.pad:stop + 1 + self.pad]
             acc = np.convolve(segment, self.h, mode="valid")
-            for c in live:
+            for c in far:
                 for j in range(CLUSTER_TAPS):
                     if self.g[c, j]:
                         acc = acc + self.g[c, j] * self.y[index - self.delay[c] - j + self.pad]
-            self.y[start + self.pad:stop + self.pad] = np.clip((acc + 512) >> 10, -512, 511)
+            if near:
+                y = self.y
+                pad = self.pad
+                taps = [(self.delay[c], [int(v) for v in self.g[c]]) for c in near]
+                base = [int(v) for v in acc]
+                for i, n in enumerate(range(start, stop)):
+                    total = base[i]
+                    for delay, g in taps:
+                        newest = n - delay + pad
+                        window = y[newest - CLUSTER_TAPS + 1:newest + 1].tolist()
+                        total += sum(g[j] * window[CLUSTER_TAPS - 1 - j] for j in range(CLUSTER_TAPS))
+                    y[n + pad] = min(max((total + 512) >> 10, -512), 511)
+            else:
+                self.y[start + self.pad:stop + self.pad] = np.clip((acc + 512) >> 10, -512, 511)
             self.done = stop
 
     def load(self, index, address, value):
@@ -486,6 +517,15 @@ class Canceller:
 
 # CHIP
 @dataclass
+class Update:
+    index: int                         # window end
+    before: list
+    after: list
+    terms: dict
+    cap_out: list                      # with the error signs in bits 15:14
+
+
+@dataclass
 class Event:
     index: int
     kind: str
@@ -499,10 +539,9 @@ class Record:
     line_flag: np.ndarray = None
     field_count: np.ndarray = None
     windows: list = field(default_factory=list)
-    updates: list = field(default_factory=list)       # (window end, taps after)
+    updates: list = field(default_factory=list)       # Update of each tap update
     correlations: list = field(default_factory=list)  # (placement index, estimate, lag0, delays, moved)
     loads: list = field(default_factory=list)         # (first index, last index)
-    snapshots: dict = field(default_factory=dict)
 
 
 class Chip:
@@ -522,7 +561,8 @@ class Chip:
         if memories:
             for target, words in memories.items():
                 self.mem[target] = list(words)
-        self.mem[TARGET_TAPS] = initial_taps(self.mem[TARGET_TAPS], num_clusters)
+        if not memories or TARGET_TAPS not in memories:
+            self.mem[TARGET_TAPS] = initial_taps(self.mem[TARGET_TAPS], num_clusters)
         self.update_count = 0
         self.seq_count = 0
         self.main_lag = 0
@@ -535,8 +575,8 @@ class Chip:
     def ctrl(self, bit):
         return bool(self.regs[REG_CTRL] & bit)
 
-    def run(self, adc, events=(), snapshot_at=()):
-        """Simulate a stream. events: Event list of kinds reg, mem and snapshot."""
+    def run(self, adc, events=()):
+        """Simulate a stream. events: Event list of kinds reg, mem and load."""
         adc = np.asarray(adc, dtype=np.int64)
         x = adc - 512
         regs = self.regs
@@ -558,8 +598,6 @@ class Chip:
             push(event)
         for window in fe.windows:
             push(Event(window.start + WINDOW - 1, "window", (window,)))
-        for index in snapshot_at:
-            push(Event(index, "snapshot"))
         correlator_busy = False
         adapter_busy_until = -1
 
@@ -613,33 +651,33 @@ class Chip:
                 target, address, value = event.args
                 words, bits = MEMORY_SHAPE[target]
                 self.mem[target][address % words] = value & ((1 << bits) - 1)
-            elif event.kind == "snapshot":
-                canceller.run_to(index + 1)
-                self.field_count = int(fe.field_count[min(index, len(adc) - 1)])
-                record.snapshots[index] = self.state()
         canceller.run_to(len(adc))
         self.field_count = int(fe.field_count[-1]) if len(adc) else 0
         record.y = canceller.outputs().copy()
         return record
 
+    # The canceller's word keeps bits 15:14 zero for the signs, so y is taken
+    # as sign-extended through bit 13.
     def _capture(self, window, x, canceller):
         y = canceller.outputs()
         for w in range(WINDOW):
             n = window.start + w
             self.mem[TARGET_CAP_IN][w] = (int(x[n]) if n < len(x) else 0) & 0xFFFF
-            self.mem[TARGET_CAP_OUT][w] = (int(y[n]) if n < len(y) else 0) & 0x3FF
+            self.mem[TARGET_CAP_OUT][w] = (int(y[n]) if n < len(y) else 0) & 0x3FFF
 
     def _update(self, result, index, push, record):
         first = self.regs[REG_ADAPT_FIRST]
         signs = error_signs(self.mem[TARGET_CAP_OUT], self.mem[TARGET_REF], self.level,
                             result.field_sign, first)
         for w in range(first, first + ADAPT_LEN):
-            self.mem[TARGET_CAP_OUT][w] = (self.mem[TARGET_CAP_OUT][w] & 0x3FF) | (sign_code(signs[w]) << 14)
-        self.mem[TARGET_TAPS] = tap_update(self.mem[TARGET_TAPS], self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT],
-                                           signs, first, self.regs[REG_STEP], self.regs[REG_LEAK_SHIFT],
-                                           self.regs[REG_IIR_CLAMP], self.num_clusters)
+            self.mem[TARGET_CAP_OUT][w] = (self.mem[TARGET_CAP_OUT][w] & 0x3FFF) | (sign_code(signs[w]) << 14)
+        before = list(self.mem[TARGET_TAPS])
+        self.mem[TARGET_TAPS], terms = tap_update(before, self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT],
+                                                  signs, first, self.regs[REG_STEP], self.regs[REG_LEAK_SHIFT],
+                                                  self.regs[REG_IIR_CLAMP], self.num_clusters)
         self.update_count += 1
-        record.updates.append((index, list(self.mem[TARGET_TAPS])))
+        record.updates.append(Update(index, before, list(self.mem[TARGET_TAPS]), terms,
+                                     list(self.mem[TARGET_CAP_OUT])))
         return self._schedule_loads(index + self.timing.update_loads_after, push, record)
 
     def _schedule_loads(self, first, push, record):
@@ -649,12 +687,6 @@ class Chip:
         last = first + (len(loads) - 1) * self.timing.load_spacing
         record.loads.append((first, last))
         return last
-
-    def state(self):
-        return {
-            "mem": {target: list(words) for target, words in self.mem.items()},
-            "regs": self.registers(),
-        }
 
     def registers(self):
         """Register words as an SPI read returns them, STATUS aside."""

@@ -1,5 +1,3 @@
-"""Synthetic composite video with a GCR line, ghosts and noise, as ADC codes."""
-
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -18,8 +16,8 @@ ACTIVE_START = 122
 ACTIVE_END = 842
 
 
-def gcr_waveform(amplitude=150.0, flat=24, edge=8):
-    """A bar with raised-cosine edges, short enough that its autocorrelation ends before lag 47."""
+def gcr_waveform(amplitude=150.0, flat=4, edge=4):
+    """A bar with raised-cosine edges, so short that its autocorrelation falls within one cluster."""
     rise = 0.5 - 0.5 * np.cos(np.pi * (np.arange(edge) + 0.5) / edge)
     return amplitude * np.concatenate([rise, np.ones(flat), rise[::-1]])
 
@@ -27,12 +25,14 @@ def gcr_waveform(amplitude=150.0, flat=24, edge=8):
 @dataclass
 class VideoSpec:
     fields: int = 20
-    lines: int = 20
+    lines: object = 20                 # lines of every field, or a list with one count a field
     start_position: int = 1            # sequence position of the first field's GCR
     gcr_line: int = 5                  # line count of the GCR line
     gcr_offset: int = 130
     bar_at: int = 60                   # window index of the bar's first sample
     bar_amplitude: float = 150.0
+    bar_flat: int = 4
+    bar_edge: int = 4
     ghosts: list = field(default_factory=list)       # (delay in samples, amplitude)
     noise: float = 0.0
     seed: int = 1
@@ -51,31 +51,42 @@ def picture_line(line, rng_phase):
     return samples
 
 
+def field_lines(spec, field_index):
+    return spec.lines if isinstance(spec.lines, int) else spec.lines[field_index]
+
+
 def clean_field(spec, field_index, sign):
-    """One field relative to blanking, before ghosts and noise."""
-    video = np.zeros(spec.lines * LINE)
+    """One field relative to blanking, before ghosts and noise.
+
+    A field of fewer than 12 lines has a vertical interval of one line of two
+    broad pulses, enough for the field count.
+    """
+    lines = field_lines(spec, field_index)
+    video = np.zeros(lines * LINE)
     sync = spec.sync - spec.blank
 
     # vertical interval
-    for pulse in range(2):
-        start = pulse * HALF_LINE
-        video[start:start + EQUALIZING] = sync
-    for line in (1, 2):
+    vertical = VERTICAL_LINES if lines >= 12 else 1
+    if vertical == VERTICAL_LINES:
+        for pulse in range(2):
+            start = pulse * HALF_LINE
+            video[start:start + EQUALIZING] = sync
+    for line in range(vertical - 2 if vertical > 1 else 0, vertical):
         for pulse in range(2):
             start = line * LINE + pulse * HALF_LINE
             video[start:start + BROAD] = sync
 
     # lines with horizontal sync
-    bar = gcr_waveform(spec.bar_amplitude)
-    for line in range(VERTICAL_LINES, spec.lines):
+    bar = gcr_waveform(spec.bar_amplitude, spec.bar_flat, spec.bar_edge)
+    for line in range(vertical, lines):
         start = line * LINE
         video[start:start + HSYNC] = sync
-        count = line - VERTICAL_LINES + 1
+        count = line - vertical + 1
         if count == spec.gcr_line:
             at = start + spec.gcr_offset + spec.bar_at
             video[at:at + len(bar)] += sign * bar
         elif spec.picture:
-            video[start:start + LINE] += picture_line(line, 13 * field_index)
+            video[start:start + LINE] += picture_line(count, 0)
     return video
 
 
@@ -131,7 +142,7 @@ def make_stream(spec):
 def reference_words(spec):
     """The ideal GCR for u_ref: the bar at its window index, as 10-bit words."""
     words = [0] * 1024
-    bar = np.rint(gcr_waveform(spec.bar_amplitude)).astype(int)
+    bar = np.rint(gcr_waveform(spec.bar_amplitude, spec.bar_flat, spec.bar_edge)).astype(int)
     for i, value in enumerate(bar):
         words[spec.bar_at + i] = int(value) & 0x3FF
     return words

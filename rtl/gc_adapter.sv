@@ -1,4 +1,4 @@
-// Sign-error LMS adapter: error signs, tap gradients, locked tap updates and tap loading.
+// Sign-error LMS adapter that updates the taps once per confirmed GCR field and loads them.
 module gc_adapter
   import gc_pkg::*;
 (
@@ -48,7 +48,7 @@ module gc_adapter
   localparam int TAP_WORDS = FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS;
   localparam int GROUPS = TAP_WORDS / 4;
   localparam int FIR_GROUPS = FIR_TAPS / 4;
-  localparam logic [9:0] STREAM_LEN = 10'(ADAPT_LEN + 3);     // three samples fill the regressor window
+  localparam logic [9:0] STREAM_LEN = 10'(ADAPT_LEN + 3);
   localparam logic [9:0] SIGN_LEN = 10'(ADAPT_LEN);
   localparam logic [7:0] FIRST_DELAY = 8'(TAPS_DELAY_BASE);
   localparam logic [7:0] LAST_DELAY = 8'(TAPS_DELAY_BASE + NUM_CLUSTERS - 1);
@@ -118,15 +118,14 @@ module gc_adapter
   end
 
   // JOB REQUESTS
-  logic is_update;                    // the job is an update, not a plain load
-  logic update_running;
-  logic load_begin;
-  logic sign_minus;
+  // A field_ok that comes while an update runs is dropped. One that comes
+  // during a plain load is kept and served after it.
+  logic       is_update;              // the job is an update, not a plain load
+  logic       load_begin;
+  logic       sign_minus;
   logic [9:0] level_q;
-  logic pending_update;
-  logic pending_load;
-
-  assign update_running = busy && is_update;
+  logic       pending_update;
+  logic       pending_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,7 +134,7 @@ module gc_adapter
       level_q <= '0;
     end else if (!adapt_en || !ref_valid) begin
       pending_update <= 1'b0;
-    end else if (field_ok && !update_running) begin
+    end else if (field_ok && !(busy && is_update)) begin
       pending_update <= 1'b1;
       sign_minus <= field_sign;
       level_q <= level;
@@ -172,78 +171,37 @@ module gc_adapter
     end
   end
 
-  // STREAM COUNTERS
-  // The regressor stream holds ADAPT_LEN + 3 samples per group of four taps,
-  // starting three before the first one that tap 0 of the group needs.
+  // STREAM POSITION
+  // A group of four taps reads ADAPT_LEN + 3 regressor samples, starting
+  // three before the first one that the group's tap 0 needs. Samples outside
+  // 0 to 1023 are not read and count as zero.
   logic [4:0]  group;
   logic [1:0]  lane;
   logic [7:0]  word;
   logic        fir_group;
   logic [11:0] issue_index;           // next regressor sample, or next ref word in the sign pass
   logic [9:0]  issue_count;
-  logic        issue_sign;            // IIR stream: the slot after a sample carries its sign read
+  logic        issue_sign;            // IIR stream: this slot carries a sign read
   logic [9:0]  sign_addr;
   logic [9:0]  sign_count;
   logic [11:0] use_index;
   logic [9:0]  use_count;
   logic [NUM_CLUSTERS-1:0][9:0] delay;
   logic [2:0]  cluster;
-  logic [9:0]  cluster_delay;
   logic [11:0] group_start;
 
   assign fir_group = group < 5'(FIR_GROUPS);
   assign cluster = 3'((group - 5'(FIR_GROUPS)) >> 2);
-  assign cluster_delay = delay[cluster];
-  assign group_start = fir_group ? {2'b00, first_q} - {5'd0, group, 2'b10}
-                                 : {2'b00, first_q} - {2'b00, cluster_delay} - {8'd0, group[1:0], 2'b11};
-
-  // ISSUE
-  logic       issue_in_range;
-  logic       issue_left;
-  logic       iir_wanted;
-  logic       fir_sample_load;
-  logic       fir_advance;
-  logic       iir_load;
-  logic       iir_advance;
-  logic       out_read_load;
-  logic       out_write_load;
-  logic       ref_load;
-  logic [2:0] reserved_out;           // reads owed to the cap_out queue
-  logic [2:0] reserved_in;            // reads owed to the cap_in and ref queue
-
-  assign issue_in_range = issue_index[11:10] == 2'b00;
-  assign issue_left = issue_count != STREAM_LEN;
-  assign iir_wanted = issue_sign ? issue_count >= 10'd3 : issue_in_range;
-
-  assign fir_sample_load = state == ST_STREAM && fir_group && issue_left && issue_in_range
-                           && cap_in_free && reserved_in != 3'd4;
-  assign fir_advance = state == ST_STREAM && fir_group && issue_left
-                       && (fir_sample_load || !issue_in_range);
-  assign iir_load = state == ST_STREAM && !fir_group && issue_left && iir_wanted
-                    && cap_out_free && reserved_out != 3'd4;
-  assign iir_advance = state == ST_STREAM && !fir_group && issue_left && (iir_load || !iir_wanted);
-
-  logic       wb_valid;               // sign code waiting for its write
-  logic [9:0] wb_addr;
-  logic [15:0] wb_data;
-
-  assign out_write_load = state == ST_SIGN && wb_valid && cap_out_free;
 
   always_comb begin
-    out_read_load = iir_load;
-    if ((state == ST_SIGN && !wb_valid) || (state == ST_STREAM && fir_group)) begin
-      out_read_load = sign_count != SIGN_LEN && cap_out_free && reserved_out != 3'd4;
+    if (fir_group) begin
+      group_start = {2'b00, first_q} - {5'd0, group, 2'b10};
+    end else begin
+      group_start = {2'b00, first_q} - {2'b00, delay[cluster]} - {8'd0, group[1:0], 2'b11};
     end
   end
 
-  assign ref_load = state == ST_SIGN && issue_count != SIGN_LEN && ref_free && reserved_in != 3'd4;
-
-  // CONSUME
-  logic        use_in_range;
-  logic        use_sign;
-  logic [1:0]  use_needs;
-  logic        use_ready;
-  logic        sign_ready;
+  // READ QUEUES
   logic [1:0]  pop_out;
   logic        pop_in;
   logic [2:0]  out_count;
@@ -251,45 +209,6 @@ module gc_adapter
   logic [15:0] out_head;
   logic [15:0] out_next;
   logic [9:0]  in_head;
-  logic [9:0]  use_sample;
-  logic [1:0]  use_code;
-
-  assign use_in_range = use_index[11:10] == 2'b00;
-  assign use_sign = use_count >= 10'd3;
-  assign use_needs = {1'b0, use_in_range} + {1'b0, use_sign};
-
-  always_comb begin
-    if (fir_group) begin
-      use_ready = (!use_in_range || in_count != 3'd0) && (!use_sign || out_count != 3'd0);
-      use_sample = use_in_range ? in_head : 10'd0;
-      use_code = out_head[15:14];
-    end else begin
-      use_ready = out_count >= {1'b0, use_needs};
-      use_sample = use_in_range ? out_head[9:0] : 10'd0;
-      use_code = use_in_range ? out_next[15:14] : out_head[15:14];
-    end
-    use_ready = use_ready && state == ST_STREAM && use_count != STREAM_LEN;
-  end
-
-  assign sign_ready = state == ST_SIGN && use_count != SIGN_LEN && out_count != 3'd0
-                      && in_count != 3'd0 && (!wb_valid || out_write_load);
-
-  always_comb begin
-    pop_out = 2'd0;
-    pop_in = 1'b0;
-    if (state == ST_DRAIN) begin
-      pop_out = {1'b0, out_count != 3'd0};
-      pop_in = in_count != 3'd0;
-    end else if (sign_ready) begin
-      pop_out = 2'd1;
-      pop_in = 1'b1;
-    end else if (use_ready && fir_group) begin
-      pop_out = {1'b0, use_sign};
-      pop_in = use_in_range;
-    end else if (use_ready) begin
-      pop_out = use_needs;
-    end
-  end
 
   gc_adapter_fifo #(.BITS(16)) u_out_queue (
     .clk       (gclk),
@@ -313,6 +232,97 @@ module gc_adapter
     .next      ()
   );
 
+  // CONSUME
+  // In an IIR group each sample in range is followed by its sign word in
+  // the same queue, so up to two entries are taken at once.
+  logic        use_in_range;
+  logic        use_sign;
+  logic [1:0]  use_needs;
+  logic        use_ready;
+  logic        sign_wanted;
+  logic        sign_ready;
+  logic [9:0]  use_sample;
+  logic [1:0]  use_code;
+
+  assign use_in_range = use_index[11:10] == 2'b00;
+  assign use_sign = use_count >= 10'd3;
+  assign use_needs = {1'b0, use_in_range} + {1'b0, use_sign};
+
+  always_comb begin
+    if (fir_group) begin
+      use_ready = (!use_in_range || in_count != 3'd0) && (!use_sign || out_count != 3'd0);
+      use_sample = use_in_range ? in_head : 10'd0;
+      use_code = out_head[15:14];
+    end else begin
+      use_ready = out_count >= {1'b0, use_needs};
+      use_sample = use_in_range ? out_head[9:0] : 10'd0;
+      use_code = use_in_range ? out_next[15:14] : out_head[15:14];
+    end
+    use_ready = use_ready && state == ST_STREAM && use_count != STREAM_LEN;
+  end
+
+  // Sign pass write-back
+  assign sign_wanted = state == ST_SIGN && use_count != SIGN_LEN && out_count != 3'd0 && in_count != 3'd0;
+  assign sign_ready = sign_wanted && cap_out_free;
+
+  always_comb begin
+    pop_out = 2'd0;
+    pop_in = 1'b0;
+    if (state == ST_DRAIN) begin
+      pop_out = {1'b0, out_count != 3'd0};
+      pop_in = in_count != 3'd0;
+    end else if (sign_ready) begin
+      pop_out = 2'd1;
+      pop_in = 1'b1;
+    end else if (use_ready && fir_group) begin
+      pop_out = {1'b0, use_sign};
+      pop_in = use_in_range;
+    end else if (use_ready) begin
+      pop_out = use_needs;
+    end
+  end
+
+  // ISSUE
+  // A queue entry is reserved when its read is requested. A stream pop frees
+  // its entry in the same cycle, which sustains one read per cycle. A sign
+  // pass pop depends on a grant, so its entry is freed a cycle later to keep
+  // the grants off the long paths.
+  logic       issue_in_range;
+  logic       issue_left;
+  logic       iir_wanted;
+  logic       room_out;
+  logic       room_in;
+  logic       fir_sample_load;
+  logic       fir_advance;
+  logic       iir_load;
+  logic       iir_advance;
+  logic       out_read_load;
+  logic       ref_load;
+  logic [2:0] reserved_out;
+  logic [2:0] reserved_in;
+
+  assign issue_in_range = issue_index[11:10] == 2'b00;
+  assign issue_left = issue_count != STREAM_LEN;
+  assign iir_wanted = issue_sign ? issue_count >= 10'd3 : issue_in_range;
+  assign room_out = reserved_out != 3'd4 || (use_ready && use_sign) || (use_ready && !fir_group && use_in_range);
+  assign room_in = reserved_in != 3'd4 || (use_ready && fir_group && use_in_range);
+
+  assign fir_sample_load = state == ST_STREAM && fir_group && issue_left && issue_in_range
+                           && cap_in_free && room_in;
+  assign fir_advance = state == ST_STREAM && fir_group && issue_left
+                       && (fir_sample_load || !issue_in_range);
+  assign iir_load = state == ST_STREAM && !fir_group && issue_left && iir_wanted
+                    && cap_out_free && room_out;
+  assign iir_advance = state == ST_STREAM && !fir_group && issue_left && (iir_load || !iir_wanted);
+  assign ref_load = state == ST_SIGN && issue_count != SIGN_LEN && ref_free && room_in;
+
+  always_comb begin
+    out_read_load = iir_load;
+    if ((state == ST_SIGN && !sign_wanted) || (state == ST_STREAM && fir_group)) begin
+      out_read_load = sign_count != SIGN_LEN && cap_out_free && room_out;
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       reserved_out <= '0;
@@ -324,7 +334,6 @@ module gc_adapter
   end
 
   // ERROR SIGN
-  // e = y - level - s * r, with the code in bits 15:14 of the cap_out word.
   logic [11:0] error;
   logic [1:0]  error_code;
 
@@ -332,27 +341,12 @@ module gc_adapter
                  + (sign_minus ? {{2{in_head[9]}}, in_head} : -{{2{in_head[9]}}, in_head});
   assign error_code = (error == 12'd0) ? 2'b00 : {error[11], 1'b1};
 
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      wb_valid <= 1'b0;
-      wb_addr <= '0;
-      wb_data <= '0;
-    end else if (sign_ready) begin
-      wb_valid <= 1'b1;
-      wb_addr <= use_index[9:0];
-      wb_data <= {error_code, out_head[13:0]};
-    end else if (out_write_load || state == ST_START) begin
-      wb_valid <= 1'b0;
-    end
-  end
-
   // GRADIENTS
-  // Four taps in parallel: lane i of the group takes the sample i places
-  // back in the stream, so one read feeds all four.
+  // Lane i of the group takes the sample i places back in the stream, so one
+  // read feeds all four taps.
   logic        acc_valid;
-  logic        acc_sign;              // element carries a sign, so it is summed
   logic [9:0]  acc_sample;
-  logic [1:0]  acc_code;
+  logic [1:0]  acc_code;              // 00 for the three samples before the first sign
   logic [2:0][9:0] history;
   logic [3:0][9:0] lane_sample;
   logic [3:0][19:0] gradient;
@@ -362,15 +356,13 @@ module gc_adapter
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
-      acc_sign <= 1'b0;
       acc_sample <= '0;
       acc_code <= '0;
     end else begin
       acc_valid <= use_ready;
       if (use_ready) begin
-        acc_sign <= use_sign;
         acc_sample <= use_sample;
-        acc_code <= use_code;
+        acc_code <= use_sign ? use_code : 2'b00;
       end
     end
   end
@@ -378,38 +370,53 @@ module gc_adapter
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-      gradient <= '0;
-    end else if (state == ST_GROUP) begin
-      gradient <= '0;
     end else if (acc_valid) begin
       history <= lane_sample[2:0];
-      for (int i = 0; i < 4; i++) begin
-        if (acc_sign && acc_code[0]) begin
-          gradient[i] <= acc_code[1] ? gradient[i] - {{10{lane_sample[i][9]}}, lane_sample[i]}
-                                     : gradient[i] + {{10{lane_sample[i][9]}}, lane_sample[i]};
-        end
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    logic [19:0] sum;
+    logic [19:0] term;
+
+    assign term = {{10{lane_sample[i][9]}}, lane_sample[i]};
+    assign gradient[i] = sum;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum <= '0;
+      end else if (state == ST_GROUP) begin
+        sum <= '0;
+      end else if (acc_valid && acc_code[0]) begin
+        sum <= acc_code[1] ? sum - term : sum + term;
       end
     end
   end
 
   // TAP UPDATE
+  // The tap register of u_tap also holds the initial words, so it drives
+  // taps_wdata for every write. Every tap word fits 24 bits.
+  logic        init_load;
+  logic [23:0] init_data;
   logic        tap_ready;
-  logic [31:0] tap_result;
+  logic [23:0] tap_result;
 
   gc_adapter_tap u_tap (
     .clk        (gclk),
     .rst_n      (rst_n),
-    .start      (state == ST_TAP_READ),
+    .start      (state == ST_TAP_WAIT && taps_back[1]),
     .gradient   (gradient[lane]),
     .step       (step_q),
     .cluster    (!fir_group),
     .leak_shift (leak_q),
     .iir_clamp  (clamp_q),
-    .read_valid (state == ST_TAP_WAIT && taps_back[1]),
-    .read_data  (taps_rdata[23:0]),
+    .load       (init_load || (state == ST_TAP_WAIT && taps_back[1])),
+    .load_data  (init_load ? init_data : taps_rdata[23:0]),
     .ready      (tap_ready),
     .result     (tap_result)
   );
+
+  assign taps_wdata = {{8{tap_result[23]}}, tap_result};
 
   // CONTROL
   // The correlator starts placing only while busy is low, and busy rises one
@@ -420,9 +427,10 @@ module gc_adapter
   logic stream_done;
 
   assign init_done = word == LAST_DELAY + 8'd1 && taps_free;
-  assign sign_done = use_count == SIGN_LEN && !wb_valid && cap_out_free;
+  assign sign_done = use_count == SIGN_LEN && cap_out_free;
   assign stream_done = use_count == STREAM_LEN && !acc_valid;
-  assign load_begin = state_next == ST_LOAD_READ && (state == ST_START || state == ST_TAP_WRITE || state == ST_INIT);
+  assign load_begin = state_next == ST_LOAD_READ
+                      && (state == ST_START || state == ST_TAP_WRITE || state == ST_INIT);
 
   always_comb begin
     state_next = state;
@@ -439,7 +447,11 @@ module gc_adapter
       end
       ST_START: begin
         if (!corr_placing) begin
-          state_next = is_update ? ST_SIGN : ST_LOAD_READ;
+          if (is_update) begin
+            state_next = ST_SIGN;
+          end else begin
+            state_next = ST_LOAD_READ;
+          end
         end
       end
       ST_SIGN: begin
@@ -459,7 +471,11 @@ module gc_adapter
       end
       ST_DELAY_WAIT: begin
         if (taps_back[1]) begin
-          state_next = (word == LAST_DELAY) ? ST_GROUP : ST_DELAY_READ;
+          if (word == LAST_DELAY) begin
+            state_next = ST_GROUP;
+          end else begin
+            state_next = ST_DELAY_READ;
+          end
         end
       end
       ST_GROUP: begin
@@ -507,7 +523,7 @@ module gc_adapter
     endcase
   end
 
-  // busy and the state reset to the initial tap writes.
+  // busy resets high because the initial tap writes start at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_INIT;
@@ -533,7 +549,7 @@ module gc_adapter
       lane <= '0;
       word <= '0;
     end else begin
-      if (state == ST_INIT && taps_free && word != LAST_DELAY + 8'd1) begin
+      if (init_load) begin
         word <= word + 8'd1;
       end
       if (load_begin || (state == ST_SIGN && state_next == ST_DELAY_READ)) begin
@@ -609,13 +625,25 @@ module gc_adapter
   end
 
   // MEMORY REQUESTS
+  // cap_in and ref never stream at the same time, so they share one address register.
+  logic [9:0] in_addr;
+
+  assign cap_in_addr = in_addr;
+  assign ref_addr = in_addr;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_addr <= '0;
+    end else if (fir_sample_load || ref_load) begin
+      in_addr <= issue_index[9:0];
+    end
+  end
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       cap_in_req <= 1'b0;
-      cap_in_addr <= '0;
     end else if (fir_sample_load) begin
       cap_in_req <= 1'b1;
-      cap_in_addr <= issue_index[9:0];
     end else if (cap_in_gnt) begin
       cap_in_req <= 1'b0;
     end
@@ -624,10 +652,8 @@ module gc_adapter
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ref_req <= 1'b0;
-      ref_addr <= '0;
     end else if (ref_load) begin
       ref_req <= 1'b1;
-      ref_addr <= issue_index[9:0];
     end else if (ref_gnt) begin
       ref_req <= 1'b0;
     end
@@ -643,25 +669,25 @@ module gc_adapter
       cap_out_req <= 1'b1;
       cap_out_we <= 1'b0;
       cap_out_addr <= (state == ST_STREAM && !fir_group && !issue_sign) ? issue_index[9:0] : sign_addr;
-    end else if (out_write_load) begin
+    end else if (sign_ready) begin
       cap_out_req <= 1'b1;
       cap_out_we <= 1'b1;
-      cap_out_addr <= wb_addr;
-      cap_out_wdata <= wb_data;
+      cap_out_addr <= use_index[9:0];
+      cap_out_wdata <= {error_code, out_head[13:0]};
     end else if (cap_out_gnt) begin
       cap_out_req <= 1'b0;
     end
   end
 
-  // Word 1 is the FIR main tap at 1.0, delay c starts at 100 + 200 c.
-  logic [31:0] init_data;
+  // INITIAL TAPS
+  assign init_load = state == ST_INIT && taps_free && word != LAST_DELAY + 8'd1;
 
   always_comb begin
     init_data = '0;
     if (word == 8'(TAPS_FIR_BASE + MAIN_TAP)) begin
-      init_data = 32'h0040_0000;
+      init_data = 24'h40_0000;                // main tap, 1.0
     end else if (word[7]) begin
-      init_data = 32'd100 + 32'd200 * {29'd0, word[2:0]};
+      init_data = 24'd100 + {14'd0, word[2:0], 7'd0} + {15'd0, word[2:0], 6'd0} + {18'd0, word[2:0], 3'd0};  // 100 + 200 c
     end
   end
 
@@ -673,15 +699,13 @@ module gc_adapter
       taps_we <= 1'b0;
       taps_lock <= 1'b0;
       taps_addr <= '0;
-      taps_wdata <= '0;
     end else begin
       case (state)
         ST_INIT: begin
-          if (taps_free && word != LAST_DELAY + 8'd1) begin
+          if (init_load) begin
             taps_req <= 1'b1;
             taps_we <= 1'b1;
             taps_addr <= word;
-            taps_wdata <= init_data;
           end else if (taps_gnt) begin
             taps_req <= 1'b0;
           end
@@ -701,7 +725,6 @@ module gc_adapter
           if (tap_ready) begin
             taps_req <= 1'b1;
             taps_we <= 1'b1;
-            taps_wdata <= tap_result;
           end else if (taps_gnt) begin
             taps_req <= 1'b0;
           end
@@ -717,14 +740,14 @@ module gc_adapter
   end
 
   // LOAD
+  assign load_addr = word;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
-      load_addr <= '0;
       load_data <= '0;
     end else if (state == ST_LOAD_WAIT && taps_back[1]) begin
       load_valid <= 1'b1;
-      load_addr <= word;
       load_data <= word[7] ? {2'b00, taps_rdata[9:0]} : taps_rdata[23:12];
     end else if (load_ack) begin
       load_valid <= 1'b0;

@@ -162,14 +162,21 @@ module gc_canceller
   // Products stay in carry-save form up to the final adder. The accumulator
   // restarts in phase 0 with the rounding constant, when the first products
   // of the next output arrive.
-  logic                              restart;
+  logic                              restart;        // phase 0, set a cycle ahead
   logic [VECTORS-1:0][ACC_BITS-1:0]  tree_operands;
   logic [ACC_BITS-1:0]               tree_sum;
   logic [ACC_BITS-1:0]               tree_carry;
   logic [ACC_BITS-1:0]               acc_sum;
   logic [ACC_BITS-1:0]               acc_carry;
 
-  assign restart = (phase == 3'd0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= phase == 3'd7;
+    end
+  end
+
   assign tree_operands = {cluster_products,
                           fir_products,
                           restart ? ROUNDING : acc_sum,
@@ -302,6 +309,12 @@ module gc_canceller
       hist_we <= write_next;
       hist_addr <= write_next ? write_addr : read_offset[9:0];
       read_pipe <= {read_pipe[0], hist_req && !hist_we};
+      // The canceller is first on u_hist and u_cap_out, so the fixed
+      // schedule never waits for a grant.
+      assert (!hist_req || hist_gnt)
+        else $error("gc_canceller: u_hist request not granted");
+      assert (!cap_out_req || cap_out_gnt)
+        else $error("gc_canceller: u_cap_out request not granted");
       if (hist_req && hist_we) begin
         write_addr <= write_addr + 10'd1;
         if (write_addr == 10'd1023) begin
@@ -313,15 +326,5 @@ module gc_canceller
 
   assign hist_valid = read_pipe[1];
   assign hist_wdata = {{6{y_out[9]}}, y_out};
-
-  // GRANTS
-  // The canceller is first on u_hist and u_cap_out, so the fixed schedule
-  // never waits for a grant.
-  always_ff @(posedge clk) begin
-    assert (!hist_req || hist_gnt)
-      else $error("gc_canceller: u_hist request not granted");
-    assert (!cap_out_req || cap_out_gnt)
-      else $error("gc_canceller: u_cap_out request not granted");
-  end
 
 endmodule

@@ -25,8 +25,9 @@ module gc_cluster
   localparam logic [2:0] READ_RETURN = 3'(1 + INDEX);
 
   // DELAY
-  // A changed delay is taken at the end of phase 5 and clears the cluster
-  // at the end of phase 6, the boundary between two outputs.
+  // A changed delay is taken at the end of phase 5, before the reads for the
+  // next output are set up. Its taps are cleared at the end of phase 6, the
+  // boundary between two outputs.
   logic delay_write;
   logic delay_clk;
   logic moved;
@@ -77,7 +78,8 @@ module gc_cluster
   logic signed [11:0] taps [CLUSTER_TAPS];
 
   for (genvar j = 0; j < CLUSTER_TAPS; j++) begin : g_tap
-    logic tap_clk;
+    logic        tap_clk;
+    logic [11:0] value;
 
     gc_clock_gate u_gate (
       .clk       (clk),
@@ -88,18 +90,20 @@ module gc_cluster
 
     always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
-        taps[j] <= '0;
+        value <= '0;
       end else if (moved) begin
-        taps[j] <= '0;
+        value <= '0;
       end else begin
-        taps[j] <= load_data;
+        value <= load_data;
       end
     end
+
+    assign taps[j] = value;
   end
 
   // NEWEST SAMPLE
   // y[n-D] comes from this cluster's own history read, two cycles after it.
-  // A read that would reach before the first output is not made and gives 0.
+  // For n < D no read is made and the sample is 0.
   logic              newest_clk;
   logic signed [9:0] newest;
 
@@ -121,7 +125,9 @@ module gc_cluster
   end
 
   // WINDOW
-  // older[j] is y[n-D-j] while y[n] is formed.
+  // older[j] is y[n-D-j] while y[n] is formed. A move does not clear it: the
+  // cluster is off for the next 16 outputs, by which time every entry comes
+  // from the new delay.
   logic              window_clk;
   logic signed [9:0] older [1:CLUSTER_TAPS-1];
   logic signed [9:0] window [CLUSTER_TAPS];
@@ -135,10 +141,6 @@ module gc_cluster
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 1; j < CLUSTER_TAPS; j++) begin
-        older[j] <= '0;
-      end
-    end else if (moved) begin
       for (int j = 1; j < CLUSTER_TAPS; j++) begin
         older[j] <= '0;
       end
@@ -157,19 +159,33 @@ module gc_cluster
     end
   end
 
-  // MULTIPLIERS
+  // OPERAND SELECT
   // Multiplier 0 takes taps 0 to 7 and multiplier 1 taps 8 to 15, tap p and
-  // 8 + p in the cycle of phase 6 - p, so the newest sample comes last.
-  logic [2:0] position;
+  // 8 + p in the cycle of phase 6 - p, so the newest sample comes last. The
+  // one-hot select is loaded a cycle ahead, beside the multiplexers.
+  logic [7:0] select;
 
-  assign position = 3'd6 - phase;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+    end else begin
+      select <= 8'd1 << (3'd5 - phase);
+    end
+  end
 
+  // MULTIPLIERS
   for (genvar m = 0; m < 2; m++) begin : g_multiplier
     logic signed [11:0] tap_operand;
     logic signed [9:0]  sample_operand;
 
-    assign tap_operand = taps[8*m+position];
-    assign sample_operand = active ? window[8*m+position] : 10'sd0;
+    always_comb begin
+      tap_operand = '0;
+      sample_operand = '0;
+      for (int p = 0; p < 8; p++) begin
+        tap_operand = tap_operand | (taps[8*m+p] & {12{select[p]}});
+        sample_operand = sample_operand | (window[8*m+p] & {10{select[p] && active}});
+      end
+    end
 
     gc_multiplier #(
       .WIDTH (WIDTH)

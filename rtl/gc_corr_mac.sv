@@ -13,8 +13,10 @@ module gc_corr_mac (
 );
 
   // OPERANDS
+  // Each lane has its own copy of the reference word, which keeps the fanout
+  // of a multiplier input to one lane.
   logic signed [15:0] window [4];
-  logic signed [9:0]  reference;
+  logic signed [9:0]  reference [4];
   logic               term_valid;
   logic               term_first;
   logic               term_last;
@@ -23,8 +25,8 @@ module gc_corr_mac (
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         window[i] <= '0;
+        reference[i] <= '0;
       end
-      reference <= '0;
       term_valid <= 1'b0;
       term_first <= 1'b0;
       term_last <= 1'b0;
@@ -36,7 +38,9 @@ module gc_corr_mac (
         window[3] <= line_in;
       end
       if (term) begin
-        reference <= ref_in;
+        for (int i = 0; i < 4; i++) begin
+          reference[i] <= ref_in;
+        end
       end
       term_valid <= term;
       term_first <= first;
@@ -45,18 +49,18 @@ module gc_corr_mac (
   end
 
   // PARTIAL PRODUCTS
-  // The reference is split into a signed upper and an unsigned lower half so
-  // that the 10 x 16 product spans two register stages.
-  logic signed [4:0]  ref_high;
-  logic signed [5:0]  ref_low;
+  // Each half of the 10 x 16 product is a sum of shifted window words, one
+  // per reference bit, written out so that synthesis builds an adder tree.
+  // Bit 9 of the reference carries a negative weight.
   logic signed [20:0] part_high [4];
   logic signed [20:0] part_low [4];
   logic               part_valid;
   logic               part_first;
   logic               part_last;
 
-  assign ref_high = reference[9:5];
-  assign ref_low = {1'b0, reference[4:0]};
+  function automatic logic signed [20:0] row(input logic bit_set, input logic signed [15:0] word, input int shift);
+    return bit_set ? (21'(word) <<< shift) : 21'sd0;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,8 +73,12 @@ module gc_corr_mac (
       part_last <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        part_high[i] <= 21'(ref_high * window[i]);
-        part_low[i] <= 21'(ref_low * window[i]);
+        part_low[i] <= row(reference[i][0], window[i], 0) + row(reference[i][1], window[i], 1)
+                     + row(reference[i][2], window[i], 2) + row(reference[i][3], window[i], 3)
+                     + row(reference[i][4], window[i], 4);
+        part_high[i] <= row(reference[i][5], window[i], 0) + row(reference[i][6], window[i], 1)
+                      + row(reference[i][7], window[i], 2) + row(reference[i][8], window[i], 3)
+                      - row(reference[i][9], window[i], 4);
       end
       part_valid <= term_valid;
       part_first <= term_first;
@@ -109,9 +117,13 @@ module gc_corr_mac (
       done <= 1'b0;
     end else begin
       done <= product_valid & product_last;
-      if (product_valid) begin
+      if (product_valid && product_first) begin
         for (int i = 0; i < 4; i++) begin
-          sums[i] <= (product_first ? 36'sd0 : signed'(sums[i])) + 36'(product[i]);
+          sums[i] <= 36'(product[i]);
+        end
+      end else if (product_valid) begin
+        for (int i = 0; i < 4; i++) begin
+          sums[i] <= sums[i] + 36'(product[i]);
         end
       end
     end

@@ -133,7 +133,11 @@ module gc_correlator
           end
         end
         SCAN_START: begin
-          state <= blocks_exist ? SCAN_BLOCKS : SCAN_NEXT_SPAN;
+          if (blocks_exist) begin
+            state <= SCAN_BLOCKS;
+          end else begin
+            state <= SCAN_NEXT_SPAN;
+          end
         end
         SCAN_BLOCKS: begin
           if (blocks_done) begin

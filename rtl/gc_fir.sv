@@ -25,7 +25,8 @@ module gc_fir
   for (genvar k = 0; k < FIR_TAPS; k++) begin : g_tap
     localparam logic [11:0] RESET_VALUE = (k == MAIN_TAP) ? 12'd1024 : 12'd0;
 
-    logic tap_clk;
+    logic        tap_clk;
+    logic [11:0] value;
 
     gc_clock_gate u_gate (
       .clk       (clk),
@@ -36,11 +37,13 @@ module gc_fir
 
     always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
-        taps[k] <= RESET_VALUE;
+        value <= RESET_VALUE;
       end else begin
-        taps[k] <= tap_data;
+        value <= tap_data;
       end
     end
+
+    assign taps[k] = value;
   end
 
   // DELAY LINE
@@ -77,18 +80,33 @@ module gc_fir
     end
   end
 
-  // MULTIPLIERS
+  // OPERAND SELECT
   // Multiplier m forms h[8m + p] * line[8m + p] in the cycle of phase 6 - p.
-  logic [2:0] position;
+  // The one-hot select is loaded a cycle ahead, here beside the multiplexers,
+  // so that the operand paths do not start at the shared phase counter.
+  logic [7:0] select;
 
-  assign position = 3'd6 - phase;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+    end else begin
+      select <= 8'd1 << (3'd5 - phase);
+    end
+  end
 
+  // MULTIPLIERS
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     logic signed [11:0] tap_operand;
     logic signed [9:0]  sample_operand;
 
-    assign tap_operand = taps[PER_MULTIPLIER*m+position];
-    assign sample_operand = line[PER_MULTIPLIER*m+position];
+    always_comb begin
+      tap_operand = '0;
+      sample_operand = '0;
+      for (int p = 0; p < PER_MULTIPLIER; p++) begin
+        tap_operand = tap_operand | (taps[PER_MULTIPLIER*m+p] & {12{select[p]}});
+        sample_operand = sample_operand | (line[PER_MULTIPLIER*m+p] & {10{select[p]}});
+      end
+    end
 
     gc_multiplier #(
       .WIDTH (WIDTH)

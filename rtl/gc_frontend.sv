@@ -31,13 +31,14 @@ module gc_frontend (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-    end else if (phase == 3'd7) begin
-      running <= 1'b1;
+      capture <= 1'b0;
+      update <= 1'b0;
+    end else begin
+      running <= running || phase == 3'd7;
+      capture <= running && phase == 3'd3;
+      update <= running && phase == 3'd4;
     end
   end
-
-  assign capture = running && phase == 3'd4;
-  assign update = running && phase == 3'd5;
 
   // ADC CAPTURE
   // Loaded straight from the pads, with only its load enable in front.

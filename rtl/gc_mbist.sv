@@ -27,13 +27,13 @@ module gc_mbist (
 );
 
   // START
-  // The synchronizer and the edge flop reset to 1, so a pin that is already
-  // high when the reset ends does not start BIST.
+  // The synchronizer and the edge flop reset to 0, so a pin that is already
+  // high when the reset ends counts as a rising edge and starts one run.
   logic start_sync;
   logic start_sync_1;
   logic start;
 
-  gc_sync #(.RESET_VALUE(1'b1)) u_start_sync (
+  gc_sync u_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (bist_start),
@@ -42,7 +42,7 @@ module gc_mbist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_sync_1 <= 1'b1;
+      start_sync_1 <= 1'b0;
     end else begin
       start_sync_1 <= start_sync;
     end

@@ -18,6 +18,7 @@ module gc_multiplier #(
   logic [10:0]                sample_bits;    // sample over a zero
   logic [DIGITS-1:0]          negative;
   logic [DIGITS:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]           ones;           // the ones that complete negative rows
 
   assign sample_bits = {sample, 1'b0};
 
@@ -36,11 +37,13 @@ module gc_multiplier #(
   end
 
   always_comb begin
-    rows[DIGITS] = '0;
+    ones = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
-      rows[DIGITS][2*digit] = negative[digit];
+      ones[2*digit] = negative[digit];
     end
   end
+
+  assign rows[DIGITS] = ones;
 
   // REDUCTION
   logic [WIDTH-1:0] row_sum;

@@ -46,21 +46,20 @@ module gc_peak_search
       mag_cluster <= '0;
     end else begin
       mag_valid <= in_valid;
-      if (in_valid) begin
-        magnitude <= in_value[31] ? -in_value : in_value;
-        mag_lag <= in_lag;
-        mag_first <= in_first;
-        mag_last <= in_last;
-        mag_block <= in_block;
-        mag_span <= in_span;
-        mag_cluster <= in_cluster;
-      end
+      magnitude <= in_value[31] ? -in_value : in_value;
+      mag_lag <= in_lag;
+      mag_first <= in_first;
+      mag_last <= in_last;
+      mag_block <= in_block;
+      mag_span <= in_span;
+      mag_cluster <= in_cluster;
     end
   end
 
   // RUNNING MAXIMUM
   // A later lag replaces the maximum only when strictly larger, so ties go
-  // to the lowest lag.
+  // to the lowest lag. The result registers are read only in the cycle
+  // after a run ends, so they load without an enable.
   logic        higher;
   logic [31:0] run_level;
   logic [9:0]  run_lag;
@@ -89,13 +88,11 @@ module gc_peak_search
         run_level <= magnitude;
         run_lag <= mag_lag;
       end
-      if (mag_valid && mag_last) begin
-        result_level <= higher ? magnitude : run_level;
-        result_lag <= higher ? mag_lag : run_lag;
-        result_block <= mag_block;
-        result_span <= mag_span;
-        result_cluster <= mag_cluster;
-      end
+      result_level <= higher ? magnitude : run_level;
+      result_lag <= higher ? mag_lag : run_lag;
+      result_block <= mag_block;
+      result_span <= mag_span;
+      result_cluster <= mag_cluster;
     end
   end
 

@@ -60,9 +60,10 @@ module gc_spi (
     end
   end
 
-  // Read data is loaded at edge 32 only when the response of this frame's
-  // request has been seen through the acknowledge synchronizer, so
-  // resp_rdata is stable while it is taken. A read that is not answered by
+  // Read data is loaded at edge 32 only when the acknowledge synchronizer
+  // shows the response to this frame's request. resp_rdata then has been
+  // stable for at least two SCK periods (200 ns), which bounds the max delay
+  // that the constraints give this path. A read that is not answered by
   // then returns 0.
   always_ff @(posedge spi_sck or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,9 +132,9 @@ module gc_spi (
 
   assign req = request_sync ^ request_seen;
 
-  // The fields below are taken by gc_regs in the cycle of req. That is at
-  // most five clk cycles (46 ns) after the toggle, and the next spi_sck
-  // rising edge that could shift them comes 100 ns after it.
+  // gc_regs takes the fields below at the end of the req cycle, at most four
+  // clk cycles (37 ns) after the toggle. The next spi_sck rising edge that
+  // could shift them is a full SCK period (100 ns) after it.
   assign req_write = ~command[7];
   assign req_target = command[3:0];
   assign req_addr = address;

@@ -1,0 +1,173 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lilac_gc_model import (  # noqa: E402
+    CTRL_ADAPT_EN, CTRL_REF_VALID, NUM_CLUSTERS, REG_CTRL, REG_DELAY0, REG_GCR_LINE, REG_STEP,
+    REG_SYNC_LEVEL, SIGNS, TAPS_DELAY_BASE, TARGET_REF, TARGET_TAPS, Chip, correlate, place, sat, signed,
+)
+from video import VideoSpec, make_stream, reference_words  # noqa: E402
+
+MID_SCALE = {"blank": 512, "sync": 252}
+MID_SCALE_REGISTERS = {REG_SYNC_LEVEL: 400, REG_GCR_LINE: 2}
+
+
+def window_errors(record, stream, spec):
+    """Error energy of each confirmed window, with ref = g, the level and the field sign."""
+    ref = np.array([signed(word, 10) for word in reference_words(spec)])
+    errors = []
+    for index, window in enumerate(record.windows):
+        if not window.field_ok:
+            continue
+        y = record.y[window.window.start:window.window.start + 1024]
+        sign = -1 if window.field_sign else 1
+        error = y[16:528] - window.level - sign * ref[16:528]
+        errors.append((sign, int(np.sum(error * error))))
+    return errors
+
+
+# ADAPTATION
+def test_adaptation_shrinks_ghosts_over_both_polarities():
+    spec = VideoSpec(fields=56, lines=5, start_position=2, gcr_line=2, ghosts=[(12, 0.25), (105, -0.2)],
+                     noise=1.0, seed=3, bar_flat=24, bar_edge=8, **MID_SCALE)
+    stream = make_stream(spec)
+    chip = Chip(registers={**MID_SCALE_REGISTERS, REG_STEP: 4, REG_CTRL: CTRL_ADAPT_EN | CTRL_REF_VALID},
+                memories={TARGET_REF: reference_words(spec)})
+    record = chip.run(stream.adc)
+    errors = window_errors(record, stream, spec)
+    assert len(record.updates) == len(errors) > 30
+    for sign in (1, -1):
+        energy = [value for s, value in errors if s == sign]
+        first = np.mean(energy[:3])
+        last = np.mean(energy[-3:])
+        assert last < 0.5 * first, (sign, first, last)
+
+
+# LOCK
+def lock_run(start_position, jumps=None, fields=16):
+    spec = VideoSpec(fields=fields, lines=5, start_position=start_position, gcr_line=2, jumps=jumps or {},
+                     picture=False, **MID_SCALE)
+    stream = make_stream(spec)
+    record = Chip(registers=MID_SCALE_REGISTERS).run(stream.adc)
+    return stream, record
+
+
+def test_lock_from_each_starting_field():
+    for start in range(1, 9):
+        stream, record = lock_run(start)
+        windows = record.windows
+        assert len(windows) == 16
+        # polarity needs eight windows and a lock needs eight polarities
+        assert not any(w.locked_after for w in windows[:14])
+        assert windows[14].locked_after
+        assert windows[14].next_position == stream.positions[15]
+        assert windows[15].field_ok
+        assert windows[15].field_sign == (1 if SIGNS[stream.positions[15] - 1] < 0 else 0)
+
+
+def test_relock_after_a_source_change():
+    for jump in range(1, 9):
+        stream, record = lock_run(3, {17: jump}, fields=34)
+        windows = record.windows
+        assert windows[16].locked_after
+        unlocked = [i for i in range(17, 34) if not windows[i].locked_after]
+        if jump == stream.positions[16] % 8 + 1:
+            assert not unlocked
+            continue
+        # the first window that contradicts the old phase unlocks, and eight more relock at most
+        first = unlocked[0]
+        relock = next(i for i in range(first, 34) if windows[i].locked_after)
+        assert relock <= first + 8
+        for i in range(relock, 33):
+            assert windows[i].next_position == stream.positions[i + 1]
+            assert windows[i + 1].field_ok
+
+
+# INITIAL TAPS
+def test_initial_taps_and_pass_through():
+    spec = VideoSpec(fields=3, lines=20, start_position=1, gcr_line=5)
+    stream = make_stream(spec)
+    chip = Chip(registers={REG_CTRL: CTRL_ADAPT_EN})
+    taps = chip.mem[TARGET_TAPS]
+    assert taps[1] == 1 << 22
+    assert all(taps[address] == 0 for address in range(112) if address != 1)
+    assert [taps[TAPS_DELAY_BASE + c] for c in range(NUM_CLUSTERS)] == [100, 300, 500, 700]
+    record = chip.run(stream.adc)
+    assert np.array_equal(record.y, stream.adc - 512)
+    assert not record.updates
+    registers = chip.registers()
+    assert [registers[REG_DELAY0 + c] for c in range(5)] == [100, 300, 500, 700, 0]
+
+
+# PLACEMENT
+def accumulated_line(ghosts, noise, seed):
+    """An 8-field sum of the received GCR window, as the accumulator leaves it."""
+    rng = np.random.default_rng(seed)
+    start = 2 * 858 + 130                        # line count 2 after a one-line vertical interval
+    received = {}
+    for position in (1, 2):
+        spec = VideoSpec(fields=1, lines=5, start_position=position, gcr_line=2, picture=False, ghosts=ghosts,
+                         **MID_SCALE)
+        received[SIGNS[position - 1]] = make_stream(spec).adc[start:start + 1024].astype(float) - 512
+    total = np.zeros(1024)
+    for sign in SIGNS:
+        total += sign * (received[sign] + rng.normal(0.0, noise, 1024))
+    return [int(v) & 0xFFFFFFFF for v in np.rint(total)], reference_words(spec)
+
+
+def settle(ghosts, noise, rounds=6, ghost_min=50000):
+    delays = [100, 300, 500, 700]
+    history = []
+    for seed in range(rounds):
+        acc, ref = accumulated_line(ghosts, noise, seed)
+        lag0, delays, moved = place(correlate(acc, ref), delays, ghost_min)
+        history.append((lag0, list(delays), moved))
+    return history
+
+
+def test_fractional_ghost_moves_one_cluster_once():
+    history = settle([(230.5, 0.3)], noise=6.0)
+    lag0, delays, moved = history[0]
+    assert lag0 == 0 and len(moved) == 1
+    assert delays[moved[0]] in (226, 227)
+    assert all(not entry[2] and entry[1] == delays for entry in history[1:])
+
+
+def test_two_equal_ghosts_hold_their_clusters_under_noise():
+    history = settle([(180, 0.25), (420, 0.25)], noise=8.0)
+    lag0, delays, moved = history[0]
+    assert len(moved) == 2
+    spans = sorted(delays[c] for c in moved)
+    assert spans[0] <= 180 <= spans[0] + 15 and spans[1] <= 420 <= spans[1] + 15
+    assert all(not entry[2] and entry[1] == delays for entry in history[1:])
+
+
+def test_stronger_uncovered_ghost_moves_the_weakest_cluster():
+    acc, ref = accumulated_line([(180, 0.25), (614, 0.35)], noise=0.0, seed=0)
+    lag0, delays, moved = place(correlate(acc, ref), [176, 300, 500, 700], 60000)
+    assert lag0 == 0
+    assert moved == [1]
+    assert delays == [176, 610, 500, 700]
+
+
+def test_estimate_saturates_its_terms():
+    acc = [0] * 1024
+    acc[0] = 70000
+    ref = [511] + [0] * 1023
+    assert correlate(acc, ref)[0] == (sat(70000, 16) * 511) >> 2
+
+
+if __name__ == "__main__":
+    failed = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print(f"pass {name}")
+            except AssertionError as error:
+                failed += 1
+                print(f"FAIL {name}: {error}")
+    sys.exit(1 if failed else 0)

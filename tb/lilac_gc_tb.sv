@@ -1,0 +1,539 @@
+// Self-checking testbench of the Lilac-GC chip at its pins, driven by the reference model's vectors.
+`timescale 1ns/1ps
+
+module lilac_gc_tb;
+
+  // PINS
+  logic       clk_core = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       adc_clk;
+  logic [9:0] adc_data = 10'd512;
+  logic       vid_clk;
+  logic [9:0] vid_data;
+  logic       vid_line;
+  logic       spi_sck = 1'b0;
+  logic       spi_cs_n = 1'b1;
+  logic       spi_mosi = 1'b0;
+  wire        spi_miso;
+  logic       bist_start = 1'b0;
+  logic       bist_done;
+  logic       bist_fail;
+
+  lilac_gc dut (.*);
+
+  // RUN SETTINGS
+  localparam int LINE = 858;
+  localparam int POOL_WORDS = 1 << 20;
+  localparam int MAX_LINES = 1 << 12;
+  localparam int HISTORY = 1 << 16;
+  localparam real SPI_HALF_NS = 50.0;
+  localparam real ADC_VALID_NS = 33.0;
+
+  real   period_ns = 9.259;
+  string test = "workload";
+  string case_dir;
+  int    errors = 0;
+  int    reported = 0;
+
+  // VECTORS
+  // adc.hex and expect.hex hold distinct lines of 858 samples, and lines.hex
+  // names the adc line (bits 31:16) and the expect line (bits 15:0) of every
+  // line of the stream. An expect word holds vid_data in bits 9:0, vid_line in
+  // bit 10, and a flag for a sample that is not checked (bit 11), one that may
+  // still be 512 before a datapath reset ends (bit 12), or one that may be 512
+  // already because a datapath reset begins (bit 13).
+  logic [9:0]  adc_pool [POOL_WORDS];
+  logic [15:0] expect_pool [POOL_WORDS];
+  logic [31:0] line_map [MAX_LINES];
+  int          stream_lines = 0;
+
+  function automatic logic [9:0] adc_at(int index);
+    logic [31:0] entry;
+    entry = line_map[index / LINE];
+    return adc_pool[int'(entry[31:16]) * LINE + index % LINE];
+  endfunction
+
+  function automatic logic [15:0] expect_at(int index);
+    logic [31:0] entry;
+    entry = line_map[index / LINE];
+    return expect_pool[int'(entry[15:0]) * LINE + index % LINE];
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (reported < 40) begin
+      $display("BENCH ERROR at %0d ns: %s", $time, message);
+      reported++;
+    end
+  endtask
+
+  // CORE CLOCK
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // SAMPLE CLOCKS
+  // Both clocks rise at the start of every slot and are high in phases 0 to 3.
+  longint adc_rise_cycle = -1;
+  longint vid_rise_cycle = -1;
+  longint vid_gap_max = 0;
+  bit     clocks_seen = 1'b0;
+
+  always @(posedge adc_clk) begin
+    if (clocks_seen && rst_n && cycle - adc_rise_cycle != 8) begin
+      fail($sformatf("adc_clk period of %0d cycles", cycle - adc_rise_cycle));
+    end
+    adc_rise_cycle = cycle;
+    clocks_seen = 1'b1;
+  end
+
+  always @(negedge adc_clk) begin
+    if (rst_n && adc_rise_cycle >= 0 && cycle - adc_rise_cycle != 4) begin
+      fail($sformatf("adc_clk high for %0d cycles", cycle - adc_rise_cycle));
+    end
+  end
+
+  always @(negedge vid_clk) begin
+    if (rst_n && clocks_seen && (adc_rise_cycle != vid_rise_cycle || adc_clk !== 1'b0)) begin
+      fail("adc_clk and vid_clk differ");
+    end
+  end
+
+  // ADC MODEL
+  // The ADC presents a new code 33 ns after each adc_clk rise and holds it
+  // until the next rise. In between the bus carries another code, so a capture
+  // outside the valid window shows up as a wrong sample.
+  int          slot = -1;
+  int          presented [HISTORY];        // stream index, or -1 when idle
+  longint      presented_cycle [HISTORY];
+  bit          streaming = 1'b0;
+  int          stream_index = 0;
+  logic [9:0]  idle_code = 10'd512;
+  bit          idle_quiet = 1'b0;          // idle output must read 512
+
+  always @(posedge adc_clk) begin
+    logic [9:0] code;
+    slot++;
+    if (streaming && stream_index < stream_lines * LINE) begin
+      code = adc_at(stream_index);
+      presented[slot % HISTORY] = stream_index;
+      stream_index++;
+    end else begin
+      streaming = 1'b0;
+      code = idle_code;
+      presented[slot % HISTORY] = idle_quiet ? -2 : -1;
+    end
+    presented_cycle[slot % HISTORY] = cycle;
+    fork
+      begin
+        #1 adc_data = ~code ^ 10'h155;
+        #(ADC_VALID_NS - 1.0) adc_data = code;
+      end
+    join_none
+  end
+
+  // DECODER MODEL
+  int     vid_slot = -1;
+  bit     release_seen = 1'b0;
+  bit     entry_seen = 1'b0;
+  int     release_index = -1;
+  longint latency_min = 1 << 30;
+  longint latency_max = -1;
+  int     checked = 0;
+
+  always @(posedge vid_clk) begin
+    logic [9:0]  data;
+    logic        line;
+    int          source;
+    logic [15:0] expected;
+    data = vid_data;
+    line = vid_line;
+    vid_slot++;
+    if (vid_rise_cycle >= 0 && rst_n && cycle - vid_rise_cycle > vid_gap_max && streaming) begin
+      vid_gap_max = cycle - vid_rise_cycle;
+    end
+    vid_rise_cycle = cycle;
+
+    if (vid_slot >= 4) begin
+      source = presented[(vid_slot - 4) % HISTORY];
+      if (source == -2 && (data !== 10'd512 || line !== 1'b0)) begin
+        fail($sformatf("vid_data %0d vid_line %0d for a quiet input", data, line));
+      end
+      if (source >= 0) begin
+        expected = expect_at(source);
+        check_sample(source, expected, data, line);
+      end
+    end
+
+    // Latency is measured from content: the nearest earlier sample that ends a
+    // sync pulse is the one that this vid_line flag belongs to.
+    if (line === 1'b1) begin
+      for (int back = 0; back <= 12 && vid_slot - back >= 0; back++) begin
+        int candidate;
+        candidate = presented[(vid_slot - back) % HISTORY];
+        if (candidate >= 0) begin
+          logic [15:0] word;
+          word = expect_at(candidate);
+          if (word[10] && !word[11]) begin
+            longint latency;
+            latency = cycle - presented_cycle[(vid_slot - back) % HISTORY];
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic check_sample(input int source, input logic [15:0] expected, input logic [9:0] data,
+                              input logic line);
+    bit agree;
+    agree = data === expected[9:0] && line === expected[10];
+    if (expected[11]) begin
+      return;
+    end
+    if (expected[12] && !release_seen) begin
+      if (agree && !(data == 10'd512 && line == 1'b0)) begin
+        release_seen = 1'b1;
+        release_index = source;
+      end else if (!(data === 10'd512 && line === 1'b0)) begin
+        fail($sformatf("sample %0d: vid_data %0d vid_line %0d, expected 512 or %0d before the datapath starts",
+                       source, data, line, expected[9:0]));
+      end
+      return;
+    end
+    if (expected[13]) begin
+      if (entry_seen || (data === 10'd512 && line === 1'b0 && !agree)) begin
+        entry_seen = 1'b1;
+        if (!(data === 10'd512 && line === 1'b0)) begin
+          fail($sformatf("sample %0d: vid_data %0d after the datapath reset began", source, data));
+        end
+        return;
+      end
+    end
+    checked++;
+    if (!agree) begin
+      fail($sformatf("sample %0d (line %0d, %0d): vid_data %0d vid_line %0d, expected %0d %0d",
+                     source, source / LINE, source % LINE, data, line, expected[9:0], expected[10]));
+    end
+  endtask
+
+  // OUTPUT PHASE
+  // The output register loads on the core edge that starts phase 4.
+  always @(vid_data or vid_line) begin
+    if (rst_n && vid_rise_cycle >= 0 && $time > 0 && cycle - vid_rise_cycle != 4) begin
+      fail($sformatf("vid_data changed %0d cycles after the vid_clk rise", cycle - vid_rise_cycle));
+    end
+  end
+
+  // PINS IN RESET
+  always @(negedge rst_n) begin
+    #1;
+    while (!rst_n) begin
+      if (adc_clk !== 1'b0 || vid_clk !== 1'b0 || vid_data !== 10'd512 || vid_line !== 1'b0 ||
+          bist_done !== 1'b0 || bist_fail !== 1'b0 || spi_miso !== 1'bz) begin
+        fail("a pin is not at its reset level while rst_n is low");
+        break;
+      end
+      #(period_ns);
+    end
+  end
+
+  always @(posedge spi_cs_n) begin
+    #1;
+    if (spi_miso !== 1'bz) begin
+      fail("spi_miso is driven while spi_cs_n is high");
+    end
+  end
+
+  // SPI MASTER
+  // Mode 0 at 10 MHz: MOSI changes 20 ns after the falling edge and is taken on
+  // the rising edge, where MISO is sampled too.
+  bit          spi_busy = 1'b0;
+
+  task automatic spi_frame(input bit read, input logic [3:0] target, input logic [15:0] address,
+                           input logic [31:0] wdata, input int edges, output logic [31:0] rdata);
+    logic [55:0] out;
+    rdata = '0;
+    out = {read, 3'b000, target, address, read ? 32'h0 : wdata};
+    spi_busy = 1'b1;
+    spi_cs_n = 1'b0;
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      #20 spi_mosi = edge_number <= 56 ? out[56 - edge_number] : 1'b0;
+      #(SPI_HALF_NS - 20.0) spi_sck = 1'b1;
+      if (read && edge_number >= 25) begin
+        if (edge_number >= 33 && edge_number <= 64) begin
+          rdata[64 - edge_number] = spi_miso;
+        end else if (spi_miso !== 1'b0) begin
+          fail($sformatf("spi_miso %b at edge %0d outside the read data", spi_miso, edge_number));
+        end
+      end
+      #(SPI_HALF_NS) spi_sck = 1'b0;
+    end
+    #(SPI_HALF_NS) spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * SPI_HALF_NS);
+    spi_busy = 1'b0;
+  endtask
+
+  task automatic spi_write(input logic [3:0] target, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_frame(1'b0, target, address, data, 56, unused);
+  endtask
+
+  task automatic spi_read(input logic [3:0] target, input logic [15:0] address, output logic [31:0] data);
+    spi_frame(1'b1, target, address, 32'h0, 66, data);
+  endtask
+
+  // COMMANDS
+  // Each line of cmds.txt is a word and up to five hexadecimal numbers.
+  longint peak_start_ns = -1;
+  longint peak_end_ns = -1;
+  longint watchdog_us = 100000;
+
+  // STATUS bit 1 is the adapter and bit 2 the correlator; the canceller always runs
+  task automatic poll_peak();
+    logic [31:0] value;
+    spi_read(4'd0, 16'h0002, value);
+    if (value[1] && value[2]) begin
+      if (peak_start_ns < 0) peak_start_ns = longint'($time);
+      peak_end_ns = longint'($time);
+    end
+  endtask
+
+  task automatic wait_index(input int index);
+    while (streaming && stream_index <= index) begin
+      @(posedge adc_clk);
+    end
+    if (stream_index <= index) begin
+      fail($sformatf("the stream stopped at %0d before sample %0d", stream_index, index));
+    end
+  endtask
+
+  task automatic run_command(input string op, input logic [31:0] a, input logic [31:0] b,
+                             input logic [31:0] c, input logic [31:0] d, input logic [31:0] e, input int number);
+    logic [31:0] value;
+    case (op)
+      "limit": watchdog_us = a;
+      "stream": begin
+        @(posedge adc_clk);
+        stream_index = a;
+        streaming = 1'b1;
+      end
+      "idle": begin
+        @(posedge adc_clk);
+        streaming = 1'b0;
+        idle_code = a[9:0];
+        idle_quiet = b[0];
+      end
+      "at": wait_index(a);
+      "slots": repeat (a) @(posedge adc_clk);
+      "us": #(a * 1000.0);
+      "wr": spi_write(a[3:0], b[15:0], c);
+      "rd": begin
+        spi_read(a[3:0], b[15:0], value);
+        if ((value & d) !== (c & d)) begin
+          fail($sformatf("command %0d: target %0d address 0x%0h read 0x%08h, expected 0x%08h under 0x%08h",
+                         number, a, b, value, c, d));
+        end
+      end
+      "rd2": begin
+        spi_read(a[3:0], b[15:0], value);
+        if ((value & e) !== (c & e) && (value & e) !== (d & e)) begin
+          fail($sformatf("command %0d: target %0d address 0x%0h read 0x%08h, expected 0x%08h or 0x%08h",
+                         number, a, b, value, c, d));
+        end
+      end
+      "poll": begin
+        int tries;
+        tries = 0;
+        do begin
+          spi_read(a[3:0], b[15:0], value);
+          tries++;
+        end while ((value & d) !== (c & d) && tries < e);
+        if ((value & d) !== (c & d)) begin
+          fail($sformatf("command %0d: target %0d address 0x%0h still 0x%08h after %0d reads, waiting for 0x%08h",
+                         number, a, b, value, tries, c));
+        end
+      end
+      "status": poll_peak();
+      "peak": begin
+        while (streaming && stream_index <= a) begin
+          poll_peak();
+        end
+      end
+      "abort": begin
+        spi_frame(1'b0, a[3:0], b[15:0], c, d, value);
+      end
+      "rst": begin
+        // A write frame starts first and rst_n falls in its middle, so the frame must have no effect.
+        fork
+          begin
+            logic [31:0] unused;
+            spi_frame(1'b0, 4'd0, c[15:0], d, 56, unused);
+          end
+        join_none
+        #(a * 1.0) rst_n = 1'b0;
+        streaming = 1'b0;
+        idle_code = 10'd512;
+        idle_quiet = 1'b0;
+        #(b * 1.0);
+        wait (!spi_busy);
+        rst_n = 1'b1;
+        slot = -1;
+        vid_slot = -1;
+        clocks_seen = 1'b0;
+        adc_rise_cycle = -1;
+        vid_rise_cycle = -1;
+        #100;
+      end
+      "release": begin
+        release_seen = 1'b0;
+        entry_seen = 1'b0;
+      end
+      "released": begin
+        if (!release_seen) begin
+          fail($sformatf("command %0d: no sample came through after the datapath reset", number));
+        end else if (release_index < a || release_index > b) begin
+          fail($sformatf("command %0d: the first sample after the datapath reset is %0d, expected %0d to %0d",
+                         number, release_index, a, b));
+        end
+      end
+      "bist_pin": begin
+        bist_start = 1'b1;
+        #(a * 1.0) bist_start = 1'b0;
+      end
+      "bist_wait": begin
+        int waited;
+        waited = 0;
+        while (bist_done !== 1'b1 && waited < a) begin
+          #1000;
+          waited++;
+        end
+        if (bist_done !== 1'b1) begin
+          fail($sformatf("command %0d: bist_done did not rise within %0d us", number, a));
+        end else if (bist_fail !== b[0]) begin
+          fail($sformatf("command %0d: bist_fail %b, expected %0d", number, bist_fail, b[0]));
+        end
+      end
+      "pins": begin
+        if (bist_done !== a[0] || bist_fail !== b[0]) begin
+          fail($sformatf("command %0d: bist_done %b bist_fail %b, expected %0d %0d", number, bist_done, bist_fail,
+                         a[0], b[0]));
+        end
+      end
+      "fault": begin
+        string names [8] = '{"u_hist", "u_ref", "u_cap_in", "u_cap_out", "u_acc_a", "u_acc_b", "u_est", "u_taps"};
+        gc_tb_fault_pkg::fault_instance = a < 8 ? names[a] : "";
+        gc_tb_fault_pkg::fault_address = b;
+        gc_tb_fault_pkg::fault_bit = c;
+        gc_tb_fault_pkg::fault_value = d[0];
+      end
+      default: fail($sformatf("command %0d: unknown command %s", number, op));
+    endcase
+  endtask
+
+  task automatic load_case();
+    int    file;
+    string text;
+    $readmemh({case_dir, "/adc.hex"}, adc_pool);
+    $readmemh({case_dir, "/expect.hex"}, expect_pool);
+    $readmemh({case_dir, "/lines.hex"}, line_map);
+    file = $fopen({case_dir, "/lines.txt"}, "r");
+    if (file == 0) begin
+      fail({"no file ", case_dir, "/lines.txt"});
+      return;
+    end
+    void'($fgets(text, file));
+    void'($fgets(text, file));
+    void'($sscanf(text, "%d", stream_lines));
+    $fclose(file);
+  endtask
+
+  task automatic run_case();
+    int    file;
+    string text;
+    string op;
+    logic [31:0] a, b, c, d, e;
+    int    number;
+    file = $fopen({case_dir, "/cmds.txt"}, "r");
+    if (file == 0) begin
+      fail({"no file ", case_dir, "/cmds.txt"});
+      return;
+    end
+    number = 0;
+    while ($fgets(text, file) > 0) begin
+      number++;
+      if (text.len() < 2 || text.substr(0, 0) == "#") begin
+        continue;
+      end
+      a = 0;
+      b = 0;
+      c = 0;
+      d = 0;
+      e = 0;
+      void'($sscanf(text, "%s %h %h %h %h %h", op, a, b, c, d, e));
+      run_command(op, a, b, c, d, e, number);
+    end
+    $fclose(file);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #1000;
+    while ($time < watchdog_us * 1000) begin
+      #10000;
+    end
+    $display("BENCH FAIL watchdog at %0d us in test %s", watchdog_us, test);
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    case_dir = {"tests/cases/", test};
+    for (int i = 0; i < HISTORY; i++) begin
+      presented[i] = -1;
+    end
+    load_case();
+    $display("test %s: %0d stream lines, clk_core %0.3f ns", test, stream_lines, period_ns);
+    #(10 * period_ns);
+    rst_n = 1'b1;
+    #100;
+    run_case();
+    repeat (8) @(posedge clk_core);
+    if (latency_max >= 0) begin
+      if (latency_min != latency_max) begin
+        fail($sformatf("latency varies from %0d to %0d cycles", latency_min, latency_max));
+      end
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (vid_gap_max > 0) begin
+      $display("FIGURE cycles_per_sample %0d", vid_gap_max);
+    end
+    if (peak_start_ns >= 0) begin
+      $display("FIGURE peak_start_ns %0d", peak_start_ns);
+      $display("FIGURE peak_end_ns %0d", peak_end_ns);
+    end
+    $display("checked %0d samples, %0d errors", checked, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
