@@ -226,7 +226,7 @@ Tap update
 
 The regressors are taken relative to the line level, because the blanking
 level of real video lies far from code 512 and its constant part would
-otherwise dominate every sum. With ``xc[i] = u_cap_in[i] - level`` and
+otherwise dominate every sum. With ``xc[i] = u_cap_in[i]`` bits 9:0 ``- level`` and
 ``yc[i] = u_cap_out[i]`` bits 9:0 ``- level`` for ``0 <= i <= 1023``, and 0
 otherwise::
 

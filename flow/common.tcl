@@ -1,4 +1,29 @@
-source flow/settings.tcl
+set design lilac_gc
+set build build/lilac_gc
+set threads 8
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# VIEWS
+set srams {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach sram $srams {
+  lappend lefs $kit/sg13g2_sram/lef/$sram.lef
+}
+lappend lefs $kit/sg13g2_io/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef
+
+set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach sram $srams {
+  lappend libs(slow) $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  lappend libs(fast) $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+# CONSTRAINTS
+set sdc(func) constraints/lilac_gc_func.sdc
+set sdc(mbist) constraints/lilac_gc_mbist.sdc
+set sdc(shift) constraints/lilac_gc_shift.sdc
+
 set_thread_count $threads
 
 proc load_libraries {corners} {

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings.tcl
 open_stage {slow fast}
 set block [ord::get_db_block]
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings.tcl
 open_stage {slow fast}
 set block [ord::get_db_block]
 
@@ -100,9 +101,12 @@ place_bondpad -bond bondpad_70x70 $placed -offset [list 5.0 [expr {-$bondpad_siz
 remove_io_rows
 
 # PORT NETS
-# Each port joins a bond pad to its pad cell and must never be buffered.
+# Each signal port joins a bond pad to its pad cell and must never be
+# buffered.
 foreach bterm [$block getBTerms] {
-  [$bterm getNet] setDoNotTouch true
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    [$bterm getNet] setDoNotTouch true
+  }
 }
 
 # NETLIST CLEAN-UP

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings.tcl
 open_stage {slow fast}
 source $platform/setRC.tcl
 read_sdc $sdc(func)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/settings.tcl
 set mode $::env(FLOW_MODE)
 set stage $::env(FLOW_PREVIOUS)
 set reports $build/reports

@@ -1,32 +1,6 @@
-set design lilac_gc
-set build build/lilac_gc
-set threads 8
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-
-# VIEWS
-set srams {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
-set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
-foreach sram $srams {
-  lappend lefs $kit/sg13g2_sram/lef/$sram.lef
-}
-lappend lefs $kit/sg13g2_io/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef
-
-set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
-foreach sram $srams {
-  lappend libs(slow) $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-  lappend libs(fast) $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
-}
-
-# CONSTRAINTS
-set sdc(func) constraints/lilac_gc_func.sdc
-set sdc(mbist) constraints/lilac_gc_mbist.sdc
-set sdc(shift) constraints/lilac_gc_shift.sdc
-
 # FLOORPLAN
 set core_utilization 0.53
-set core_side_um 1640                    ;# empty: derived from the netlist
+set core_side_um ""                      ;# empty: derived from the netlist
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -34,7 +8,7 @@ set pad_length 180.0
 set pad_width 80.0
 set bondpad_size 70.0
 set sealring_allowance 70.0
-set pad_to_core 40.0                     ;# core ring and pad pin escape
+set pad_to_core 35.0                     ;# two rings and three gaps
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # Pad order per side from the pin order table: west and east from south to
@@ -71,9 +45,9 @@ set macro_spacing 1.92                   ;# NWell reaches the macro edge
 set macro_halo 10.0                      ;# no standard cell this close to a macro
 
 # POWER GRID
-set ring_width 5.0
-set ring_spacing 2.0
-set ring_offset 4.5
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
 set mesh_width 2.2
 set mesh_pitch 75.6
 set mesh_offset 13.6
@@ -103,8 +77,8 @@ set spare_fraction 0.02                  ;# 0.015 required, the rest for repair 
 set spare_reach_um 150.0
 set spare_pitch_um 200.0
 set spare_group {
-  sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_inv_4
-  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
+  sg13g2_dfrbp_1 sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
+  sg13g2_inv_4 sg13g2_inv_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_buf_4
 }
 
 # REPAIR

@@ -118,8 +118,8 @@ module gc_adapter
   end
 
   // JOB REQUESTS
-  // A field_ok that comes while an update runs is dropped. One that comes
-  // during a plain load is kept and served after it.
+  // field_ok and load_taps are ignored while busy. A request taken while the
+  // correlator places waits for it.
   logic       is_update;              // the job is an update, not a plain load
   logic       load_begin;
   logic       sign_minus;
@@ -134,7 +134,7 @@ module gc_adapter
       level_q <= '0;
     end else if (!adapt_en || !ref_valid) begin
       pending_update <= 1'b0;
-    end else if (field_ok && !(busy && is_update)) begin
+    end else if (field_ok && !busy) begin
       pending_update <= 1'b1;
       sign_minus <= field_sign;
       level_q <= level;
@@ -147,7 +147,7 @@ module gc_adapter
     if (!rst_n) begin
       pending_load <= 1'b0;
     end else begin
-      pending_load <= load_taps || (pending_load && !load_begin);
+      pending_load <= (load_taps && !busy) || (pending_load && !load_begin);
     end
   end
 
@@ -241,7 +241,8 @@ module gc_adapter
   logic        use_ready;
   logic        sign_wanted;
   logic        sign_ready;
-  logic [9:0]  use_sample;
+  logic [9:0]  use_word;
+  logic [10:0] use_sample;            // regressor relative to the line level
   logic [1:0]  use_code;
 
   assign use_in_range = use_index[11:10] == 2'b00;
@@ -251,15 +252,17 @@ module gc_adapter
   always_comb begin
     if (fir_group) begin
       use_ready = (!use_in_range || in_count != 3'd0) && (!use_sign || out_count != 3'd0);
-      use_sample = use_in_range ? in_head : 10'd0;
+      use_word = in_head;
       use_code = out_head[15:14];
     end else begin
       use_ready = out_count >= {1'b0, use_needs};
-      use_sample = use_in_range ? out_head[9:0] : 10'd0;
+      use_word = out_head[9:0];
       use_code = use_in_range ? out_next[15:14] : out_head[15:14];
     end
     use_ready = use_ready && state == ST_STREAM && use_count != STREAM_LEN;
   end
+
+  assign use_sample = use_in_range ? {use_word[9], use_word} - {level_q[9], level_q} : 11'd0;
 
   // Sign pass write-back
   assign sign_wanted = state == ST_SIGN && use_count != SIGN_LEN && out_count != 3'd0 && in_count != 3'd0;
@@ -345,10 +348,10 @@ module gc_adapter
   // Lane i of the group takes the sample i places back in the stream, so one
   // read feeds all four taps.
   logic        acc_valid;
-  logic [9:0]  acc_sample;
+  logic [10:0] acc_sample;
   logic [1:0]  acc_code;              // 00 for the three samples before the first sign
-  logic [2:0][9:0] history;
-  logic [3:0][9:0] lane_sample;
+  logic [2:0][10:0] history;
+  logic [3:0][10:0] lane_sample;
   logic [3:0][19:0] gradient;
 
   assign lane_sample = {history, acc_sample};
@@ -379,7 +382,7 @@ module gc_adapter
     logic [19:0] sum;
     logic [19:0] term;
 
-    assign term = {{10{lane_sample[i][9]}}, lane_sample[i]};
+    assign term = {{9{lane_sample[i][10]}}, lane_sample[i]};
     assign gradient[i] = sum;
 
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -550,7 +553,7 @@ module gc_adapter
       word <= '0;
     end else begin
       if (init_load) begin
-        word <= word + 8'd1;
+        word <= (word == LAST_TAP) ? FIRST_DELAY : word + 8'd1;
       end
       if (load_begin || (state == ST_SIGN && state_next == ST_DELAY_READ)) begin
         word <= FIRST_DELAY;

@@ -97,6 +97,7 @@ module gc_frontend (
   // The window starts gcr_offset samples after the first low sample of the
   // pulse, which lies run_length samples before the sample that ends it.
   logic       gcr_match;
+  logic       window_arm;
   logic       window_taken;           // this field has had its window
   logic       window_pending;
   logic [9:0] window_wait;
@@ -108,6 +109,7 @@ module gc_frontend (
   assign window_open = window_active && window_index != 10'd1023;
   assign window_first = window_pending && window_wait == 10'd0;
   assign window_in = window_first || window_open;
+  assign window_arm = gcr_match && !window_taken && !window_pending && !window_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,14 +117,14 @@ module gc_frontend (
     end else if (update) begin
       if (field_begin) begin
         window_taken <= 1'b0;
-      end else if (gcr_match) begin
+      end else if (window_arm) begin
         window_taken <= 1'b1;
       end
     end
   end
 
   // A match while the previous field's window is still pending or open is
-  // dropped, so that field has no window.
+  // dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= 1'b0;
@@ -131,7 +133,7 @@ module gc_frontend (
       if (window_pending) begin
         window_pending <= !window_first;
         window_wait <= window_wait - 10'd1;
-      end else if (gcr_match && !window_taken && !window_open) begin
+      end else if (window_arm) begin
         window_pending <= 1'b1;
         window_wait <= gcr_offset - run_length - 10'd1;
       end

@@ -1,5 +1,4 @@
-# Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_DB
-# naming a placed database (default build/lilac_gc/detail_place.odb).
+source flow/common.tcl
 source flow/settings.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/detail_place.odb"}]
