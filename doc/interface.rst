@@ -394,8 +394,9 @@ busy, SPI writes to memories are ignored and SPI reads of memories return 0.
      - outcome where requests meet on one address
    * - ``u_hist``
      - canceller, SPI
-     - SPI waits for a cycle that the canceller leaves free (at most 7). An SPI
-       write is overwritten when the canceller next writes that address.
+     - SPI waits for a cycle that the canceller leaves free (at most 6). An SPI
+       write is read by the clusters until the canceller next writes that
+       address, which overwrites it.
    * - ``u_ref``
      - SPI, adapter, correlator
      - The correlator stalls while the adapter's sign pass reads. An SPI write

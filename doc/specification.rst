@@ -81,20 +81,22 @@ clusters of 16 taps on the output history::
 Tap ``h[0]`` looks one sample ahead and ``h[1]`` is the main tap. The sum
 ``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 4.
 
-The history ``u_hist`` holds the saturated ``y`` at address ``n mod 1024``.
-Delays of 2 and 3 take the newest window sample from the output register
-instead, because it is not yet in the history when it is needed.
+The history ``u_hist`` holds the saturated ``y``, sign-extended to 16 bits,
+at address ``n mod 1024``. Every cluster reads ``y[n - D]`` from the
+history, including delays of 2 and 3: ``y[n - 2]`` is written three cycles
+before the first read that needs it. Delays of 1,009 to 1,023 also work
+exactly. Delays of 0 and 1 are illegal and give undefined output.
 
 Tap changes
 ~~~~~~~~~~~
 
 The adapter loads working taps and delays into the canceller one at a time
-(see Adapter). A loaded tap is used from the next slot that starts after the
-load is acknowledged.
+(see Adapter). A tap or delay load acknowledged in slot ``s`` (the slot that captures
+``x[s]``) is first used for ``y[s + 1]``.
 
 When a loaded delay differs from the cluster's current delay, the cluster's
-16 working taps are set to zero, its window is cleared, and ``active[c]`` is
-0 for the 16 slots that follow, while the window refills from the new
+16 working taps are set to zero and ``active[c]`` is 0 for the 16 outputs
+``y[s + 1]`` to ``y[s + 16]``, while its window refills from the new
 position. A load of an unchanged delay changes nothing.
 
 After the datapath reset the working taps are ``h[1] = 1024`` and all others
@@ -140,7 +142,8 @@ open when the next field starts is completed all the same.
 
 During the window the front end writes ``x`` (sign-extended) to ``u_cap_in``
 at address ``w``, and the canceller writes ``y`` of the same sample index to
-``u_cap_out`` at address ``w``, bits 15:14 zero.
+``u_cap_out`` at address ``w``, sign-extended through bit 13, bits 15:14
+zero.
 
 Accumulator and sequence lock
 -----------------------------
