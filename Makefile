@@ -13,10 +13,10 @@ OPENROAD := openroad -exit -no_init -no_splash -threads 8
 # Each stage reads the database of the one before it and reruns only when the
 # content of its inputs has changed.
 synth:
-	$(STAGE) synth - $(RTL) design.json flow/config.mk flow/synth.tcl flow/check_sdc.tcl $(COMMON) $(SDC)
+	$(STAGE) synth - $(RTL) design.json flow/config.mk flow/synth.tcl $(COMMON)
 
 floorplan: synth
-	$(STAGE) floorplan synth flow/floorplan.tcl $(SETTINGS)
+	$(STAGE) floorplan synth flow/floorplan.tcl flow/check_sdc.tcl $(SETTINGS) $(SDC)
 
 macros: floorplan
 	$(STAGE) macros floorplan flow/macros.tcl $(SETTINGS)
@@ -37,7 +37,7 @@ repair: spares
 	$(STAGE) repair spares flow/repair.tcl $(SETTINGS) $(SDC)
 
 detail_place: repair
-	$(STAGE) detail_place repair flow/detail_place.tcl $(SETTINGS)
+	$(STAGE) detail_place repair flow/detail_place.tcl $(SETTINGS) $(SDC)
 
 place: detail_place
 
@@ -47,7 +47,7 @@ report: detail_place
 	FLOW_MODE=mbist FLOW_PREVIOUS=detail_place $(OPENROAD) flow/report.tcl
 
 picture: detail_place
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/detail_place.def doc/lilac_gc_placed.png
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/detail_place.def $(BUILD)/lilac_gc_placed.png
 
 # CHECKS
 check: detail_place

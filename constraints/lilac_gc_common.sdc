@@ -14,17 +14,18 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # BOARD
+# The specification gives no board load, so 10 pF is taken on every output.
 set_input_transition 2.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # SPI PORTS
 # The master changes MOSI on the falling edge, so its 20 ns count from that
-# edge and leave 30 ns to the rising edge that samples it.
-set spi_sck_at [at_mean_arrival spi_sck]
-set_input_delay {*}$spi_sck_at -clock_fall -max 20.0 [get_ports spi_mosi]
-set_input_delay {*}$spi_sck_at -clock_fall -min 0.0 [get_ports spi_mosi]
-set_output_delay {*}$spi_sck_at -max 20.0 [get_ports spi_miso]
-set_output_delay {*}$spi_sck_at -min 0.0 [get_ports spi_miso]
+# edge and leave 30 ns to the rising edge that samples it. Both budgets count
+# from the spi_sck pin, so no reference pin is given.
+set_input_delay -clock spi_sck -clock_fall -max 20.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_mosi]
+set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # SPI CROSSINGS
 # Requests cross into clk_core through a toggle synchronizer and the fields
@@ -44,8 +45,9 @@ set_false_path -hold -from [get_ports {rst_n bist_start}]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
 # The MISO enable follows spi_cs_n and rst_n through logic. The master reads
-# MISO from edge 33 only, so the enable has a whole SCK period.
-set_max_delay $spi_sck_period -from [get_ports {rst_n spi_cs_n}] -to [get_ports spi_miso]
+# MISO from edge 33 only, so the enable has a whole SCK period. The bound is
+# taken through the pad's enable, so that it holds at the bond pad too.
+set_max_delay $spi_sck_period -from [get_ports {rst_n spi_cs_n}] -through [get_pins u_pad_spi_miso/c2p_en]
 
 # STATUS OUTPUTS
 # The tester polls bist_done and bist_fail with no clock of its own.

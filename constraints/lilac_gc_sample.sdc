@@ -11,9 +11,9 @@ set adc_clk_at [at_mean_arrival adc_clk]
 set_input_delay {*}$adc_clk_at -max 33.0 [get_ports {adc_data[*]}]
 set_input_delay {*}$adc_clk_at -min 0.0 [get_ports {adc_data[*]}]
 # The capture register loads only at the core edge that starts phase 5, five
-# core periods after the adc_clk edge (the testbench asserts that phase).
-# The next ADC word starts at the following adc_clk edge, three core periods
-# after the capture, so hold is checked there.
+# core periods after the adc_clk edge, because gc_frontend enables it in
+# phase 4 alone. The next ADC word starts at the following adc_clk edge,
+# three core periods after the capture, so hold is checked there.
 set_multicycle_path -setup -end 5 -from [get_ports {adc_data[*]}]
 set_multicycle_path -hold -end 7 -from [get_ports {adc_data[*]}]
 

@@ -9,9 +9,8 @@ set_case_analysis 1 [get_ports scan_en]
 # TESTER PORTS
 # The chains enter on adc_data[3:0] and leave on vid_data[3:0]. The sample
 # clock flops shift with the chains, so every other port is also timed
-# against clk_core, with the same tester budget.
-set clk_core_at [at_mean_arrival clk_core]
-set_input_delay {*}$clk_core_at -max 20.0 [get_ports {adc_data[*]}]
-set_input_delay {*}$clk_core_at -min 0.0 [get_ports {adc_data[*]}]
-set_output_delay {*}$clk_core_at -max 20.0 [get_ports {vid_data[*] vid_line adc_clk vid_clk}]
-set_output_delay {*}$clk_core_at -min 0.0 [get_ports {vid_data[*] vid_line adc_clk vid_clk}]
+# against the clk_core pin, with the same tester budget of 20 ns each way.
+set_input_delay -clock clk_core -max 20.0 [get_ports {adc_data[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {adc_data[*]}]
+set_output_delay -clock clk_core -max 20.0 [get_ports {vid_data[*] vid_line adc_clk vid_clk}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {vid_data[*] vid_line adc_clk vid_clk}]

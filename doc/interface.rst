@@ -376,7 +376,9 @@ action once. A write of 1 to ``LOAD_TAPS`` while the adapter is busy or the
 datapath is in reset is ignored. Other addresses read 0 and ignore writes. Reserved bits read 0.
 
 The host writes the reference into ``u_ref`` and then sets ``REF_VALID``.
-It must clear ``REF_VALID`` before it writes ``u_ref`` again. Chip reset and
+It must clear ``REF_VALID`` and wait until the adapter and the correlator are
+idle (``STATUS`` bits 1 and 2 clear) before it writes ``u_ref`` again,
+because a correlation that has started runs to its end. Chip reset and
 BIST clear ``REF_VALID``.
 
 Requests that meet on a memory

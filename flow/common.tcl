@@ -64,12 +64,13 @@ proc require_constrained {mode} {
     foreach name [lrange $finding 1 end] {
       if {$name in $sources} continue
       set pins [get_pins -quiet $name]
-      if {![llength $pins]} {
+      if {[llength $pins]} {
+        if {[sta::pin_sim_logic_value $pins] in {0 1}} continue
+        if {[regexp {/(SCD|SCE)$} $name] && [[sta::sta_to_db_pin $pins] getNet] eq "NULL"} continue
+      } else {
         set pins [get_ports -quiet $name]
       }
-      if {[llength $pins] && [sta::pin_sim_logic_value $pins] in {0 1}} continue
       if {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]} continue
-      if {[llength $pins] && [regexp {/(SCD|SCE)$} $name] && [[sta::sta_to_db_pin $pins] getNet] eq "NULL"} continue
       lappend loose "[lindex $finding 0] $name"
     }
   }

@@ -116,4 +116,9 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
 
+# CONSTRAINTS
+# The other two modes are checked in sessions of their own after this one.
+read_sdc $sdc(func)
+require_constrained func
+
 save_stage

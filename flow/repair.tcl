@@ -7,7 +7,12 @@ require_constrained func
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# test_mode and scan_en are held by case analysis in every mode, and
+# repair_design leaves constant nets alone, so they are freed for this step.
+# Their nets reach every clock gate and scan flop.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # SETUP REPAIR
 # Clocks are still ideal here, so hold waits for the clock tree.

@@ -5,7 +5,6 @@ set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set pad_length 180.0
-set pad_width 80.0
 set bondpad_size 70.0
 set sealring_allowance 70.0
 set pad_to_core 35.0                     ;# two rings and three gaps
@@ -57,7 +56,6 @@ set sram_strap_pitch 20.0
 set sram_strap_offset 10.0
 
 # ROUTING
-set min_signal_layer Metal1
 set max_signal_layer Metal5
 set min_route_layer Metal2
 

@@ -72,6 +72,19 @@ proc take_segment {x y width} {
   return $best
 }
 
+# Fixed cells placed by earlier stages (the sample clock flops) hold their
+# segments already.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  foreach entry [dict get $heights [expr {([$box yMin] + [$box yMax]) / 2}]] {
+    lassign $entry row x0 x1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      dict lappend taken $row [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
 proc place_fixed {inst row x} {
   $inst setOrient [$row getOrient]
   $inst setLocation $x [[$row getBBox] yMin]
@@ -152,28 +165,43 @@ if {$spare_area < $spare_fraction * $logic_area} {
 }
 
 # DECAP
-# Short runs of decap on a finer grid, sized so that the total reaches its
-# share of the logic area.
+# Short runs of decap on a finer grid. Each grid box gets decap in
+# proportion to the logic that global placement put in it, so that the
+# charge sits where the switching is. Every box gets at least one cell,
+# because repair later puts buffers on long wires through empty areas.
 set decap [master_of $decap_cell]
 set decap_area [expr {[$decap getWidth] * [$decap getHeight] / double($dbu * $dbu)}]
 set columns [expr {int(ceil([$core dx] / double($decap_pitch_um * $dbu)))}]
 set lines [expr {int(ceil([$core dy] / double($decap_pitch_um * $dbu)))}]
-set per_site [expr {int(ceil($decap_fraction * $logic_area / $decap_area / ($columns * $lines)))}]
+set box_width [expr {[$core dx] / double($columns)}]
+set box_height [expr {[$core dy] / double($lines)}]
+set local [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $box_width)}]
+  set line [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $box_height)}]
+  dict incr local [expr {min($line, $lines - 1)}],[expr {min($column, $columns - 1)}] \
+    [expr {[$master getWidth] * [$master getHeight]}]
+}
 set decap_count 0
 set decap_boxes {}
-for {set line 0} {$line < $lines} {incr line} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
-    set y [expr {[$core yMin] + ($line + 0.5) * [$core dy] / $lines}]
-    set width [expr {$per_site * [$decap getWidth]}]
-    lassign [take_segment [expr {int($x)}] [expr {int($y)}] $width] row left
-    for {set index 0} {$index < $per_site} {incr index} {
-      set inst [odb::dbInst_create $block $decap decap_${line}_${column}_$index]
-      place_fixed $inst $row [expr {$left + $index * [$decap getWidth]}]
-      incr decap_count
-    }
-    lappend decap_boxes [list $left [[$row getBBox] yMin] [expr {$left + $width}] [[$row getBBox] yMax]]
+for {set key 0} {$key < $lines * $columns} {incr key} {
+  set line [expr {$key / $columns}]
+  set column [expr {$key % $columns}]
+  set area [expr {[dict exists $local $line,$column] ? [dict get $local $line,$column] : 0}]
+  set count [expr {max(1, int(ceil($decap_fraction * $area / double($dbu * $dbu) / $decap_area)))}]
+  set x [expr {[$core xMin] + ($column + 0.5) * $box_width}]
+  set y [expr {[$core yMin] + ($line + 0.5) * $box_height}]
+  set width [expr {$count * [$decap getWidth]}]
+  lassign [take_segment [expr {int($x)}] [expr {int($y)}] $width] row left
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $decap decap_${line}_${column}_$index]
+    place_fixed $inst $row [expr {$left + $index * [$decap getWidth]}]
+    incr decap_count
   }
+  lappend decap_boxes [list $left [[$row getBBox] yMin] [expr {$left + $width}] [[$row getBBox] yMax]]
 }
 set total_decap [expr {$decap_count * $decap_area}]
 puts [format "DECAP %d cells, %.0f um2, %.2f%% of the logic area" \
@@ -183,10 +211,48 @@ if {$total_decap < $decap_fraction * $logic_area} {
 }
 
 # REACH
-# Every row point, sampled every 15 um along every fourth row, must lie within
-# reach of a decap run and of a spare group.
-proc farthest {boxes} {
-  global heights levels dbu
+# Every logic cell must lie within reach of a decap run, and every row point,
+# sampled every 15 um along every fourth row, within reach of a spare group.
+# Cells that global placement left over a macro are moved off it by the
+# legalizer, so they are judged by the check on the legal placement.
+set row_points {}
+set step 0
+foreach y $levels {
+  if {[incr step] % 4} continue
+  foreach entry [dict get $heights $y] {
+    lassign $entry row x0 x1
+    for {set x $x0} {$x <= $x1} {incr x [expr {15 * $dbu}]} {
+      lappend row_points [list $x $y]
+    }
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set logic_points {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || [string match spare_* [$inst getName]] || [string match decap_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set covered 0
+  foreach macro $macro_boxes {
+    lassign $macro x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend logic_points [list $x $y]
+  }
+}
+
+proc farthest {boxes points} {
+  global dbu
   set bin [expr {200 * $dbu}]
   set bins [dict create]
   foreach box $boxes {
@@ -195,42 +261,36 @@ proc farthest {boxes} {
   }
   set worst 0.0
   set where {}
-  set step 0
-  foreach y $levels {
-    if {[incr step] % 4} continue
-    foreach entry [dict get $heights $y] {
-      lassign $entry row x0 x1
-      for {set x $x0} {$x <= $x1} {incr x [expr {15 * $dbu}]} {
-        set nearest inf
-        set bin_x [expr {$x / $bin}]
-        set bin_y [expr {$y / $bin}]
-        for {set i -1} {$i <= 1} {incr i} {
-          for {set j -1} {$j <= 1} {incr j} {
-            set key [expr {$bin_x + $i}],[expr {$bin_y + $j}]
-            if {![dict exists $bins $key]} continue
-            foreach box [dict get $bins $key] {
-              lassign $box bx0 by0 bx1 by1
-              set dx [expr {max(0, max($bx0 - $x, $x - $bx1))}]
-              set dy [expr {max(0, max($by0 - $y, $y - $by1))}]
-              set nearest [expr {min($nearest, hypot($dx, $dy))}]
-            }
-          }
-        }
-        if {$nearest > $worst} {
-          set worst $nearest
-          set where [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach point $points {
+    lassign $point x y
+    set nearest inf
+    set bin_x [expr {$x / $bin}]
+    set bin_y [expr {$y / $bin}]
+    for {set i -1} {$i <= 1} {incr i} {
+      for {set j -1} {$j <= 1} {incr j} {
+        set key [expr {$bin_x + $i}],[expr {$bin_y + $j}]
+        if {![dict exists $bins $key]} continue
+        foreach box [dict get $bins $key] {
+          lassign $box bx0 by0 bx1 by1
+          set dx [expr {max(0, max($bx0 - $x, $x - $bx1))}]
+          set dy [expr {max(0, max($by0 - $y, $y - $by1))}]
+          set nearest [expr {min($nearest, hypot($dx, $dy))}]
         }
       }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set where [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
   return [list [expr {$worst / $dbu}] $where]
 }
-lassign [farthest $decap_boxes] reach where
-puts [format "DECAP farthest row point %.1f um from decap, at %s" $reach $where]
+lassign [farthest $decap_boxes $logic_points] reach where
+puts [format "DECAP farthest logic cell %.1f um from decap, at %s" $reach $where]
 if {$reach > $decap_reach_um} {
-  error "a row point lies over $decap_reach_um um from decap"
+  error "a logic cell lies over $decap_reach_um um from decap"
 }
-lassign [farthest $spare_boxes] reach where
+lassign [farthest $spare_boxes $row_points] reach where
 puts [format "SPARES farthest row point %.1f um from a group, at %s" $reach $where]
 if {$reach > $spare_reach_um} {
   error "a row point lies over $spare_reach_um um from a spare group"

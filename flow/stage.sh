@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Usage: flow/stage.sh STAGE PREVIOUS INPUT...
-# Runs one stage of the flow from the project root unless the content of its
-# inputs, and the hash of the stage before it, are what its last run saw.
 set -euo pipefail
 
 stage=$1
@@ -12,6 +9,8 @@ threads=${FLOW_THREADS:-8}
 mkdir -p "$build/logs"
 
 # INPUT HASH
+# A stage reruns when the content of its inputs or the hash of the stage
+# before it differs from what its last run saw, whatever the file dates.
 inputs_hash() {
   if [ "$previous" != "-" ]; then
     cat "$build/$previous.sha256"
@@ -46,7 +45,7 @@ fi
 FLOW_STAGE=$stage FLOW_PREVIOUS=$previous /usr/bin/time -f "$timing" -o "$build/logs/$stage.time" \
   openroad -exit -no_init -no_splash -threads "$threads" "flow/$stage.tcl" 2>&1 | tee "$log"
 cat "$build/logs/$stage.time"
-if [ "$stage" = synth ]; then
+if [ "$stage" = floorplan ]; then
   for mode in mbist shift; do
     FLOW_STAGE=$stage FLOW_MODE=$mode openroad -exit -no_init -no_splash -threads "$threads" \
       flow/check_sdc.tcl 2>&1 | tee -a "$log"

@@ -8,8 +8,4 @@ load_libraries {slow fast}
 read_verilog $build/synth/$design.v
 link_design $design
 
-# CONSTRAINTS
-read_sdc $sdc(func)
-require_constrained func
-
 save_stage

@@ -83,8 +83,8 @@ module gc_accum
   end
 
   // READ-MODIFY-WRITE
-  // One access per window sample: a write at position 1, else a read and a
-  // write-back of the sum two cycles after the read grant.
+  // Each window sample is written at position 1 and otherwise read, then
+  // written back with the sum two cycles after the read grant.
   logic               take_sample;
   logic               access_we;
   logic [9:0]         access_addr;
@@ -144,12 +144,12 @@ module gc_accum
   // WINDOW HISTORY
   // The evaluation waits for the last write-back, so the buffers never swap
   // under an open access.
-  logic                                      eval_pending;
-  logic                                      eval_sum;
-  logic                                      eval_lock;
-  logic [SEQ_FIELDS-1:0][SUM_BITS-1:0]       sum_history;
-  logic signed [TOTAL_BITS-1:0]              total;
-  logic [3:0]                                windows_seen;   // saturates at 15
+  logic                                eval_pending;
+  logic                                eval_sum;
+  logic                                eval_lock;
+  logic [SEQ_FIELDS-1:0][SUM_BITS-1:0] sum_history;
+  logic signed [TOTAL_BITS-1:0]        total;
+  logic [3:0]                          windows_seen;   // saturates at 15
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,14 +185,14 @@ module gc_accum
   // A window's polarity exists from the eighth window on, so the first
   // comparison with the sign sequence is made after the fifteenth.
   logic signed [TOTAL_BITS-1:0] scaled_sum;
-  logic                 polarity;
-  logic                 defined;
-  logic                 history_full;
-  logic [6:0]           polarity_history;     // the seven windows before this one
-  logic [7:0]           history_next;
-  logic                 expected;
-  logic                 match;
-  logic [2:0]           match_pos;
+  logic                         polarity;
+  logic                         defined;
+  logic                         history_full;
+  logic [6:0]                   polarity_history;   // the seven windows before this one
+  logic [7:0]                   history_next;
+  logic                         expected;
+  logic                         match;
+  logic [2:0]                   match_pos;
 
   assign scaled_sum = {window_sum, 3'b000};
   assign polarity = scaled_sum > total;

@@ -20,21 +20,6 @@ module gc_clkrst (
     .rst_sync_n (rst_core_n)
   );
 
-  // DATAPATH RESET
-  logic dp_release;
-
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      dp_release <= 1'b0;
-    end else begin
-      dp_release <= ~(core_reset | bist_hold);
-    end
-  end
-
-  // In test mode the datapath reset comes from the pin, because dp_release
-  // sits on a scan chain and a shifted 0 would clear the chains.
-  assign rst_dp_n = test_mode ? rst_n : dp_release;
-
   // SAMPLE PHASE
   // The counter resets to 7, so the first edge after the release starts
   // phase 0 and the sample clocks never give a short first pulse.
@@ -49,6 +34,23 @@ module gc_clkrst (
       phase <= next_phase;
     end
   end
+
+  // DATAPATH RESET
+  // Applied and released only at the edge that starts phase 4, the edge on
+  // which the output register loads, so vid_data changes on no other edge.
+  logic dp_release;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dp_release <= 1'b0;
+    end else if (phase == 3'd3) begin
+      dp_release <= ~(core_reset | bist_hold);
+    end
+  end
+
+  // In test mode the datapath reset comes from the pin, because dp_release
+  // sits on a scan chain and a shifted 0 would clear the chains.
+  assign rst_dp_n = test_mode ? rst_n : dp_release;
 
   // SAMPLE CLOCKS
   // Both are high in phases 0 to 3. Each has its own flop, placed at its

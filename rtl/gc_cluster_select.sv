@@ -18,8 +18,9 @@ module gc_cluster_select
 );
 
   // One peak and one cluster are looked at per cycle. The first pass marks
-  // the clusters that cover a peak, the second looks for the weakest free
-  // cluster of each remaining peak and then decides in one extra cycle.
+  // the clusters that cover a peak. The second looks for the weakest free
+  // cluster of each remaining peak and for a cluster already moved in this
+  // pass that covers it, then decides in one extra cycle.
   logic                running;
   logic                moving;
   logic [2:0]          peak;
@@ -29,9 +30,11 @@ module gc_cluster_select
   logic                best_valid;
   logic [2:0]          best_cluster;
   logic [31:0]         best_strength;
+  logic                covered;         // a cluster moved in this pass covers the peak
 
   // COMPARISONS
   logic [9:0]  delay_now;
+  logic [9:0]  span_start;
   logic [10:0] span_end;
   logic        covers;
   logic        free_peak;
@@ -39,8 +42,9 @@ module gc_cluster_select
   logic        stronger;
 
   assign delay_now = peak_delay[peak];
-  assign span_end = {1'b0, delay[cluster]} + 11'd15;
-  assign covers = (delay_now >= delay[cluster]) & ({1'b0, delay_now} <= span_end);
+  assign span_start = moving ? new_delay[cluster] : delay[cluster];
+  assign span_end = {1'b0, span_start} + 11'd15;
+  assign covers = (delay_now >= span_start) & ({1'b0, delay_now} <= span_end);
   assign free_peak = peak_valid[peak] & ~dropped[peak];
   assign weaker = ~held[cluster] & (~best_valid | (strength[cluster] < best_strength));
   assign stronger = {1'b0, peak_level[peak]} > {best_strength, 1'b0};
@@ -57,6 +61,7 @@ module gc_cluster_select
       best_valid <= 1'b0;
       best_cluster <= '0;
       best_strength <= '0;
+      covered <= 1'b0;
       done <= 1'b0;
       moved <= '0;
       new_delay <= '0;
@@ -68,6 +73,7 @@ module gc_cluster_select
       held <= '0;
       dropped <= '0;
       best_valid <= 1'b0;
+      covered <= 1'b0;
       done <= 1'b0;
       moved <= '0;
     end else if (running && !moving) begin
@@ -91,11 +97,14 @@ module gc_cluster_select
         best_cluster <= cluster;
         best_strength <= strength[cluster];
       end
+      if (moved[cluster] && covers) begin
+        covered <= 1'b1;
+      end
       cluster <= cluster + 3'd1;
     end else if (running) begin
       // The candidate lags put d - 4 within 43 to 1008, so the clamp of the
       // new delay to the legal range never acts.
-      if (free_peak && best_valid && stronger) begin
+      if (free_peak && !covered && best_valid && stronger) begin
         assert (delay_now >= 10'(DELAY_MIN + 4) && delay_now <= 10'(DELAY_MAX + 4))
           else $error("gc_cluster_select: peak delay outside the candidate range");
         moved[best_cluster] <= 1'b1;
@@ -103,6 +112,7 @@ module gc_cluster_select
         new_delay[best_cluster] <= delay_now - 10'd4;
       end
       best_valid <= 1'b0;
+      covered <= 1'b0;
       cluster <= '0;
       if (peak != 3'(CLUSTERS - 1)) begin
         peak <= peak + 3'd1;

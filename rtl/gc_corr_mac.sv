@@ -58,8 +58,8 @@ module gc_corr_mac (
   logic               part_first;
   logic               part_last;
 
-  function automatic logic signed [20:0] row(input logic bit_set, input logic signed [15:0] word, input int shift);
-    return bit_set ? (21'(word) <<< shift) : 21'sd0;
+  function automatic logic signed [20:0] row(input logic bit_set, input logic signed [15:0] word, input int offset);
+    return bit_set ? (21'(word) <<< offset) : 21'sd0;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -49,10 +49,12 @@ module gc_mbist (
   end
 
   // SEQUENCE
-  // Busy and hold rise a cycle before block so that an SPI access granted
-  // in that cycle still reaches its macro. The macros allow no access in
-  // the cycle before, of or after an A_BIST_EN change, hence the idle
-  // states on both sides of ENABLE and DISABLE.
+  // HOLD lasts eight cycles, because the datapath reset is applied only at
+  // the edge that starts phase 4 and the datapath must be in reset before
+  // the macros are blocked. An SPI access granted in the first HOLD cycle
+  // still reaches its macro. The macros allow no access in the cycle
+  // before, of or after an A_BIST_EN change, hence the idle states on both
+  // sides of ENABLE and DISABLE.
   typedef enum logic [3:0] {
     IDLE,
     HOLD,
@@ -65,9 +67,10 @@ module gc_mbist (
     CLOSE
   } state_t;
 
-  state_t state;
-  state_t next_state;
-  logic   last_op;
+  state_t     state;
+  state_t     next_state;
+  logic [2:0] hold_count;
+  logic       last_op;
 
   assign start = (state == IDLE) & ((start_sync & ~start_sync_1) | bist_run);
 
@@ -75,7 +78,7 @@ module gc_mbist (
     next_state = state;
     case (state)
       IDLE: if (start) next_state = HOLD;
-      HOLD: next_state = BLOCK;
+      HOLD: if (hold_count == 3'd7) next_state = BLOCK;
       BLOCK: next_state = ENABLE;
       ENABLE: next_state = SETTLE;
       SETTLE: next_state = MARCH;
@@ -90,6 +93,7 @@ module gc_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      hold_count <= 3'd0;
       busy <= 1'b0;
       block <= 1'b0;
       bist_en <= 1'b0;
@@ -97,6 +101,7 @@ module gc_mbist (
       done <= 1'b0;
     end else begin
       state <= next_state;
+      hold_count <= (state == HOLD) ? hold_count + 3'd1 : 3'd0;
       busy <= (next_state != IDLE);
       block <= (next_state != IDLE) && (next_state != HOLD);
       bist_en <= (next_state == ENABLE) || (next_state == SETTLE) || (next_state == MARCH) || (next_state == DRAIN);

@@ -199,15 +199,14 @@ module gc_regs
   // One memory access at a time. A memory request replaces an access that
   // is still in progress, and a register request replaces a read but lets
   // a write go on. Either happens only when a memory was not granted for a
-  // whole frame, as during BIST. A read left behind must never reach
-  // resp_rdata, because the SPI side may be taking it for a later frame.
+  // whole frame. A read left behind must never reach resp_rdata, because
+  // the SPI side may be taking it for a later frame.
   logic        replace;
   logic [7:0]  access_memory;
   logic        access_write;
   logic [9:0]  access_addr;
   logic [31:0] access_wdata;
-  logic        access_waiting;        // requested, not yet granted
-  logic [7:0]  mem_req;
+  logic [7:0]  mem_req;               // requested, not yet granted
   logic [7:0]  mem_gnt;
   logic        granted;
   logic        read_1;                // read granted in the previous cycle
@@ -217,16 +216,16 @@ module gc_regs
   assign granted = |(mem_req & mem_gnt);
   assign replace = req & ((|target_memory) | ~access_write);
 
-  // Requests are withdrawn while BIST runs and raised again after it. The
-  // BIST entry raises busy a cycle before it blocks the macros, so an access
-  // granted in that cycle still reaches its macro.
+  // While BIST is busy a memory access is dropped, so a write has no effect
+  // and a read is not answered in its frame and returns 0. The BIST entry
+  // raises busy before it blocks the macros, so an access granted in the
+  // first busy cycle is completed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_memory <= 8'd0;
       access_write <= 1'b0;
       access_addr <= 10'd0;
       access_wdata <= 32'd0;
-      access_waiting <= 1'b0;
       mem_req <= 8'd0;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
@@ -235,19 +234,13 @@ module gc_regs
       access_write <= req_write;
       access_addr <= req_addr[9:0];
       access_wdata <= req_wdata;
-      access_waiting <= |target_memory;
       mem_req <= bist_busy ? 8'd0 : target_memory;
       read_1 <= 1'b0;
       read_2 <= 1'b0;
     end else begin
       read_1 <= granted & ~access_write;
       read_2 <= read_1;
-      if (granted) begin
-        access_waiting <= 1'b0;
-        mem_req <= 8'd0;
-      end else if (access_waiting && !bist_busy) begin
-        mem_req <= access_memory;
-      end else begin
+      if (granted || bist_busy) begin
         mem_req <= 8'd0;
       end
     end
@@ -314,12 +307,10 @@ module gc_regs
       resp_rdata <= 32'd0;
     end else begin
       resp <= 1'b0;
-      if (req) begin
-        if (!(|target_memory)) begin
-          resp <= 1'b1;
-          if (!req_write) begin
-            resp_rdata <= register_read ? register_rdata : 32'd0;
-          end
+      if (req && !(|target_memory)) begin
+        resp <= 1'b1;
+        if (!req_write) begin
+          resp_rdata <= register_read ? register_rdata : 32'd0;
         end
       end
       if (granted && access_write && !replace) begin
