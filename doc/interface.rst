@@ -211,8 +211,12 @@ edges of ``spi_sck`` within a frame are counted from 1.
 Command bits 3:0 select the target, and bits 6:4 are ignored. A write takes
 effect after edge 56. A frame that ends earlier does nothing. The read is
 started at edge 24 and its data is driven from the falling edge after edge
-32, so it reflects the target as it was at most 750 ns after edge 24.
-``spi_miso`` is driven while ``spi_cs_n`` is low.
+32, so the read must be granted within six ``spi_sck`` periods of edge 24
+(600 ns at 10 MHz). A read that is not granted by then returns 0 (see
+Requests that meet on a memory). ``spi_miso`` is driven while ``spi_cs_n``
+is low. ``spi_sck`` must never run faster than 10 MHz, across frames too,
+because the command, address and data registers of one request are held
+only until the next rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +392,15 @@ Each memory has one port, granted each cycle to the first requester in the
 order below. Read data is returned two cycles after the grant. While BIST is
 busy, SPI writes to memories are ignored and SPI reads of memories return 0.
 
+Where SPI is not first, a unit can hold the memory for long runs: the
+correlator reads ``u_acc_a`` or ``u_acc_b`` in nearly every cycle of its
+262,000-cycle pass, and the adapter streams ``u_cap_in`` and ``u_cap_out``
+for about 30,000 cycles per update. An SPI read not granted in time returns
+0, so the host reads those memories while ``STATUS`` shows the unit idle. An
+SPI write waits for its grant. A new SPI request that arrives while an
+earlier memory access is still waiting replaces it, so a waiting write is
+lost, except that a register access lets a waiting memory write finish.
+
 .. list-table::
    :header-rows: 1
 
@@ -455,6 +468,11 @@ Resets
      - registers and SPI; ``REF_VALID`` is cleared
 
 ``rst_n`` is synchronized to ``clk_core`` and is released on a clock edge.
+The phase counter leaves reset so that the first edge starts phase 0, and
+the datapath is released at the first edge that starts phase 4. A
+``bist_start`` pin that is already high when reset ends counts as a rising
+edge and starts one BIST run. While BIST runs, ``STATUS`` bit 5 and
+``bist_fail`` show the faults found so far.
 The first SPI frame may start 100 ns after ``rst_n`` rises. After a datapath
 reset, slot 0 is the first slot that begins after the release, and the
 adapter writes and loads the initial taps (see the specification).

@@ -330,8 +330,9 @@ Memory BIST
 ~~~~~~~~~~~
 
 ``gc_mbist`` runs March C- over all eight macros at once at 108 MHz. It takes
-10 operations a word, so 10 x 1,024 = 10,240 cycles (94.8 us) plus the four
-idle cycles of entry and exit and the compare pipeline. ``u_taps`` takes part
+10 operations a word, so 10 x 1,024 = 10,240 cycles. The eight cycles that
+hold the datapath before the macros are blocked, the idle cycles of entry and
+exit and the compare pipeline bring the busy time to 10,254 cycles (94.9 us). ``u_taps`` takes part
 while the address is below 256. Every wrapper carries a testbench assertion
 that no access falls in the cycle before, of or after an ``A_BIST_EN``
 change. Our scripts will run BIST on the final netlist.

@@ -49,12 +49,11 @@ module gc_mbist (
   end
 
   // SEQUENCE
-  // HOLD lasts eight cycles, because the datapath reset is applied only at
-  // the edge that starts phase 4 and the datapath must be in reset before
-  // the macros are blocked. An SPI access granted in the first HOLD cycle
-  // still reaches its macro. The macros allow no access in the cycle
-  // before, of or after an A_BIST_EN change, hence the idle states on both
-  // sides of ENABLE and DISABLE.
+  // HOLD lasts eight cycles, so the datapath (whose reset is applied only at
+  // the edge that starts phase 4) and any SPI access have stopped before the
+  // macros are blocked. The macros allow no access in the cycle before, of
+  // or after an A_BIST_EN change, hence the idle states on both sides of
+  // ENABLE and DISABLE.
   typedef enum logic [3:0] {
     IDLE,
     HOLD,
