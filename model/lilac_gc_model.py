@@ -351,6 +351,8 @@ def place(estimate, delays, ghost_min, num_clusters=NUM_CLUSTERS):
     new_delays = list(delays)
     moved = []
     for magnitude_peak, delay in remaining:
+        if any(new_delays[c] <= delay <= new_delays[c] + 15 for c in moved):
+            continue
         free = [c for c in range(num_clusters) if not held[c]]
         if not free:
             break
@@ -376,13 +378,13 @@ def sign_code(sign):
     return {1: 0b01, -1: 0b11, 0: 0b00}[int(sign)]
 
 
-def tap_update(taps, cap_in, cap_out, signs, adapt_first, step, leak_shift, iir_clamp,
+def tap_update(taps, cap_in, cap_out, signs, level, adapt_first, step, leak_shift, iir_clamp,
                num_clusters=NUM_CLUSTERS):
     """One sign-LMS update of every tap word. Returns the new u_taps contents and each tap's step term."""
     new = list(taps)
     terms = {}
-    xc = np.array([signed(word, 16) for word in cap_in], dtype=np.int64)
-    yc = np.array([signed(word, 10) for word in cap_out], dtype=np.int64)
+    xc = np.array([signed(word, 10) - level for word in cap_in], dtype=np.int64)
+    yc = np.array([signed(word, 10) - level for word in cap_out], dtype=np.int64)
     pad = 1100
     xc_pad = np.concatenate([np.zeros(pad, dtype=np.int64), xc, np.zeros(pad, dtype=np.int64)])
     yc_pad = np.concatenate([np.zeros(pad, dtype=np.int64), yc, np.zeros(pad, dtype=np.int64)])
@@ -542,6 +544,7 @@ class Record:
     updates: list = field(default_factory=list)       # Update of each tap update
     correlations: list = field(default_factory=list)  # (placement index, estimate, lag0, delays, moved)
     loads: list = field(default_factory=list)         # (first index, last index)
+    ignored: list = field(default_factory=list)       # (index, request) refused while busy or in reset
 
 
 class Chip:
@@ -619,7 +622,10 @@ class Chip:
                     buffer, contents = result.written
                     self.mem[TARGET_ACC_A + buffer] = [acc_word(v) for v in contents]
                 if result.field_ok and self.ctrl(CTRL_ADAPT_EN) and self.ctrl(CTRL_REF_VALID):
-                    adapter_busy_until = self._update(result, index, push, record)
+                    if index <= adapter_busy_until:
+                        record.ignored.append((index, "field_ok"))
+                    else:
+                        adapter_busy_until = self._update(result, index, push, record)
                 if (result.seq_done and self.ctrl(CTRL_CORR_EN) and self.ctrl(CTRL_REF_VALID)
                         and not correlator_busy):
                     estimate = correlate(self.mem[TARGET_ACC_A + result.seq_buffer], self.mem[TARGET_REF])
@@ -644,7 +650,11 @@ class Chip:
             elif event.kind == "reg":
                 address, value = event.args
                 if address == REG_CTRL and value & CTRL_LOAD_TAPS:
-                    self._schedule_loads(index + self.timing.load_taps_after, push, record)
+                    if index <= adapter_busy_until or (self.regs[REG_CTRL] | value) & CTRL_CORE_RESET:
+                        record.ignored.append((index, "load_taps"))
+                    else:
+                        adapter_busy_until = self._schedule_loads(index + self.timing.load_taps_after, push,
+                                                                  record)
                 if address in WRITABLE:
                     self.regs[address] = value & WRITABLE[address][1]
             elif event.kind == "mem":
@@ -673,8 +683,9 @@ class Chip:
             self.mem[TARGET_CAP_OUT][w] = (self.mem[TARGET_CAP_OUT][w] & 0x3FFF) | (sign_code(signs[w]) << 14)
         before = list(self.mem[TARGET_TAPS])
         self.mem[TARGET_TAPS], terms = tap_update(before, self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT],
-                                                  signs, first, self.regs[REG_STEP], self.regs[REG_LEAK_SHIFT],
-                                                  self.regs[REG_IIR_CLAMP], self.num_clusters)
+                                                  signs, self.level, first, self.regs[REG_STEP],
+                                                  self.regs[REG_LEAK_SHIFT], self.regs[REG_IIR_CLAMP],
+                                                  self.num_clusters)
         self.update_count += 1
         record.updates.append(Update(index, before, list(self.mem[TARGET_TAPS]), terms,
                                      list(self.mem[TARGET_CAP_OUT])))

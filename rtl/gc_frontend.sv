@@ -49,6 +49,9 @@ module gc_frontend (
       adc_q <= '0;
     end else if (capture) begin
       adc_q <= adc_data;
+      // The ADC input budget is timed as a multicycle path to this edge.
+      assert (phase == 3'd4)
+        else $error("gc_frontend: ADC capture outside the edge that starts phase 5");
     end
   end
 
