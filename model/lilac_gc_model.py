@@ -119,6 +119,7 @@ class Timing:
 
 
 # Bounds that the bench assumes where the specification gives none.
+UPDATE_LOADS_EARLIEST = 1024           # the update streams the captures for about 30,000 cycles first
 UPDATE_LOADS_LATEST = 8580             # half of the shortest accepted field
 LOAD_TAPS_LATEST = 48
 PLACEMENT_EARLIEST = 8192
@@ -127,11 +128,11 @@ PLACEMENT_LATEST = 40960
 
 def timing_variants():
     """The choices that the case generator runs to find what a bench can check."""
-    spread = max(1, (UPDATE_LOADS_LATEST - 1) // LOAD_COUNT)
+    spread = max(1, (UPDATE_LOADS_LATEST - UPDATE_LOADS_EARLIEST) // LOAD_COUNT)
     variants = [
-        Timing(1, 1, 1, PLACEMENT_EARLIEST),
+        Timing(UPDATE_LOADS_EARLIEST, 1, 1, PLACEMENT_EARLIEST),
         Timing(UPDATE_LOADS_LATEST - LOAD_COUNT, 1, LOAD_TAPS_LATEST - LOAD_COUNT // 8, PLACEMENT_LATEST),
-        Timing(1, spread, 1, PLACEMENT_EARLIEST),
+        Timing(UPDATE_LOADS_EARLIEST, spread, 1, PLACEMENT_EARLIEST),
         Timing(UPDATE_LOADS_LATEST // 3, 7, LOAD_TAPS_LATEST // 2, PLACEMENT_LATEST),
     ]
     return variants

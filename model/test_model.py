@@ -9,7 +9,7 @@ from lilac_gc_model import (  # noqa: E402
     CTRL_ADAPT_EN, CTRL_REF_VALID, NUM_CLUSTERS, REG_CTRL, REG_DELAY0, REG_GCR_LINE, REG_STEP,
     REG_SYNC_LEVEL, SIGNS, TAPS_DELAY_BASE, TARGET_REF, TARGET_TAPS, Chip, correlate, place, sat, signed,
 )
-from video import VideoSpec, make_stream, reference_words  # noqa: E402
+from video import HALF_LINE, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
 
 MID_SCALE = {"blank": 512, "sync": 252}
 MID_SCALE_REGISTERS = {REG_SYNC_LEVEL: 400, REG_GCR_LINE: 2}
@@ -30,11 +30,11 @@ def window_errors(record, stream, spec):
 
 
 # ADAPTATION
-def test_adaptation_shrinks_ghosts_over_both_polarities():
+def check_ghosts_shrink(levels, registers):
     spec = VideoSpec(fields=56, lines=5, start_position=2, gcr_line=2, ghosts=[(12, 0.25), (105, -0.2)],
-                     noise=1.0, seed=3, bar_flat=24, bar_edge=8, **MID_SCALE)
+                     noise=1.0, seed=3, bar_flat=24, bar_edge=8, **levels)
     stream = make_stream(spec)
-    chip = Chip(registers={**MID_SCALE_REGISTERS, REG_STEP: 4, REG_CTRL: CTRL_ADAPT_EN | CTRL_REF_VALID},
+    chip = Chip(registers={**registers, REG_GCR_LINE: 2, REG_STEP: 4, REG_CTRL: CTRL_ADAPT_EN | CTRL_REF_VALID},
                 memories={TARGET_REF: reference_words(spec)})
     record = chip.run(stream.adc)
     errors = window_errors(record, stream, spec)
@@ -44,6 +44,15 @@ def test_adaptation_shrinks_ghosts_over_both_polarities():
         first = np.mean(energy[:3])
         last = np.mean(energy[-3:])
         assert last < 0.5 * first, (sign, first, last)
+
+
+def test_adaptation_shrinks_ghosts_over_both_polarities():
+    check_ghosts_shrink(MID_SCALE, MID_SCALE_REGISTERS)
+
+
+# Blanking at code 300 and the sync tip at 40, sliced at the reset SYNC_LEVEL.
+def test_adaptation_shrinks_ghosts_at_a_realistic_blanking_level():
+    check_ghosts_shrink({"blank": 300, "sync": 40}, {})
 
 
 # LOCK
@@ -106,7 +115,7 @@ def test_initial_taps_and_pass_through():
 def accumulated_line(ghosts, noise, seed):
     """An 8-field sum of the received GCR window, as the accumulator leaves it."""
     rng = np.random.default_rng(seed)
-    start = 2 * 858 + 130                        # line count 2 after a one-line vertical interval
+    start = 2 * LINE - HALF_LINE + 130           # line count 2 after a half-line vertical interval
     received = {}
     for position in (1, 2):
         spec = VideoSpec(fields=1, lines=5, start_position=position, gcr_line=2, picture=False, ghosts=ghosts,
@@ -151,6 +160,17 @@ def test_stronger_uncovered_ghost_moves_the_weakest_cluster():
     assert lag0 == 0
     assert moved == [1]
     assert delays == [176, 610, 500, 700]
+
+
+def test_peak_that_straddles_two_blocks_moves_one_cluster():
+    estimate = [0] * 1024
+    estimate[0] = 10 ** 7
+    estimate[62] = 400000                        # last lag of the first block
+    estimate[63] = -390000                       # first lag of the next one
+    lag0, delays, moved = place(estimate, [100, 300, 500, 700], 50000)
+    assert lag0 == 0
+    assert moved == [0]
+    assert delays == [58, 300, 500, 700]
 
 
 def test_estimate_saturates_its_terms():

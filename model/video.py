@@ -14,6 +14,9 @@ BLANK_CODE = 300
 VERTICAL_LINES = 3                     # one of equalizing pulses, two of broad pulses
 ACTIVE_START = 122
 ACTIVE_END = 842
+COMPACT_KEEP = 700                     # samples of the GCR line that a compact field keeps
+COMPACT_LINE = 70
+FIELD_HSYNCS = 4                       # the count that lets a broad pulse start a field
 
 
 def gcr_waveform(amplitude=150.0, flat=4, edge=4):
@@ -39,6 +42,7 @@ class VideoSpec:
     jumps: dict = field(default_factory=dict)        # field index: new sequence position
     picture: bool = True
     lead_in: int = 0                   # samples at mid scale before the first field
+    compact: int = 0                   # leading fields cut short after their GCR line
     blank: int = BLANK_CODE
     sync: int = SYNC_CODE
 
@@ -58,28 +62,34 @@ def field_lines(spec, field_index):
 def clean_field(spec, field_index, sign):
     """One field relative to blanking, before ghosts and noise.
 
-    A field of fewer than 12 lines has a vertical interval of one line of two
-    broad pulses, enough for the field count.
+    A field of fewer than 12 lines has a vertical interval of half a line with
+    one broad pulse, enough for the field count, and is half a line short.
     """
     lines = field_lines(spec, field_index)
-    video = np.zeros(lines * LINE)
+    short = lines < 12
+    video = np.zeros(lines * LINE - (HALF_LINE if short else 0))
     sync = spec.sync - spec.blank
 
     # vertical interval
-    vertical = VERTICAL_LINES if lines >= 12 else 1
-    if vertical == VERTICAL_LINES:
+    if short:
+        video[:BROAD] = sync
+        vertical = 1
+        offset = -HALF_LINE
+    else:
+        vertical = VERTICAL_LINES
+        offset = 0
         for pulse in range(2):
             start = pulse * HALF_LINE
             video[start:start + EQUALIZING] = sync
-    for line in range(vertical - 2 if vertical > 1 else 0, vertical):
-        for pulse in range(2):
-            start = line * LINE + pulse * HALF_LINE
-            video[start:start + BROAD] = sync
+        for line in range(vertical - 2, vertical):
+            for pulse in range(2):
+                start = line * LINE + pulse * HALF_LINE
+                video[start:start + BROAD] = sync
 
     # lines with horizontal sync
     bar = gcr_waveform(spec.bar_amplitude, spec.bar_flat, spec.bar_edge)
     for line in range(vertical, lines):
-        start = line * LINE
+        start = line * LINE + offset
         video[start:start + HSYNC] = sync
         count = line - vertical + 1
         if count == spec.gcr_line:
@@ -88,6 +98,21 @@ def clean_field(spec, field_index, sign):
         elif spec.picture:
             video[start:start + LINE] += picture_line(count, 0)
     return video
+
+
+def compact_field(spec, field_index, sign):
+    """A short field cut after the first COMPACT_KEEP samples of its GCR line.
+
+    Up to that point it equals the short field, so a window that opens there
+    has the same adapt-range sum. The hsyncs that the next field start needs
+    follow on lines of COMPACT_LINE samples, inside the window's tail.
+    """
+    video = clean_field(spec, field_index, sign)
+    gcr_start = spec.gcr_line * LINE - HALF_LINE
+    tail = np.zeros(COMPACT_LINE * (FIELD_HSYNCS - spec.gcr_line))
+    for line in range(FIELD_HSYNCS - spec.gcr_line):
+        tail[line * COMPACT_LINE:line * COMPACT_LINE + HSYNC] = spec.sync - spec.blank
+    return np.concatenate([video[:gcr_start + COMPACT_KEEP], tail])
 
 
 def delayed(signal, delay):
@@ -124,7 +149,7 @@ def make_stream(spec):
         signs.append(sign)
         positions.append(position)
         field_starts.append(offset)
-        part = clean_field(spec, index, sign)
+        part = compact_field(spec, index, sign) if index < spec.compact else clean_field(spec, index, sign)
         parts.append(part)
         offset += len(part)
         position = position % 8 + 1

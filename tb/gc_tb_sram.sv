@@ -7,6 +7,7 @@ package gc_tb_fault_pkg;
   int    fault_address = 0;
   int    fault_bit = 0;
   bit    fault_value = 1'b0;
+  int    fault_serial = 0;                // raised whenever the fault changes
 
 endpackage
 
@@ -35,6 +36,8 @@ module gc_tb_sram_array #(
 
   logic [BITS-1:0] memory [WORDS];
   string path;
+  int    serial_seen = -1;
+  bit    hit = 1'b0;
 
   // Power-up contents are not known, so no unit may rely on them.
   initial begin
@@ -44,18 +47,22 @@ module gc_tb_sram_array #(
     end
   end
 
+  // The name is matched against this instance's path only when the fault
+  // changes, because string work on every access slows BIST runs badly.
   function automatic bit faulty();
     string name;
-    name = gc_tb_fault_pkg::fault_instance;
-    if (name.len() == 0) begin
-      return 1'b0;
+    if (serial_seen == gc_tb_fault_pkg::fault_serial) begin
+      return hit;
     end
-    for (int i = 0; i + name.len() + 1 < path.len(); i++) begin
+    serial_seen = gc_tb_fault_pkg::fault_serial;
+    hit = 1'b0;
+    name = gc_tb_fault_pkg::fault_instance;
+    for (int i = 0; name.len() > 0 && i + name.len() + 1 < path.len(); i++) begin
       if (path.substr(i, i + name.len() + 1) == {".", name, "."}) begin
-        return 1'b1;
+        hit = 1'b1;
       end
     end
-    return 1'b0;
+    return hit;
   endfunction
 
   task automatic access(input logic write, input logic read, input logic [ADDR_BITS-1:0] address,

@@ -25,10 +25,11 @@ module lilac_gc_tb;
 
   // RUN SETTINGS
   localparam int LINE = 858;
-  localparam int POOL_WORDS = 1 << 20;
+  localparam int POOL_WORDS = 1 << 17;
   localparam int MAX_LINES = 1 << 12;
   localparam int HISTORY = 1 << 16;
   localparam real SPI_HALF_NS = 50.0;
+  localparam real SPI_SETTLE_NS = 20.0;
   localparam real ADC_VALID_NS = 33.0;
 
   real   period_ns = 9.259;
@@ -232,8 +233,9 @@ module lilac_gc_tb;
 
   // OUTPUT PHASE
   // The output register loads on the core edge that starts phase 4.
+  // In test mode vid_data[3:0] carries the scan chains, so it is not checked.
   always @(vid_data or vid_line) begin
-    if (rst_n && vid_rise_cycle >= 0 && $time > 0 && cycle - vid_rise_cycle != 4) begin
+    if (rst_n && !test_mode && vid_rise_cycle >= 0 && $time > 0 && cycle - vid_rise_cycle != 4) begin
       fail($sformatf("vid_data changed %0d cycles after the vid_clk rise", cycle - vid_rise_cycle));
     end
   end
@@ -242,7 +244,8 @@ module lilac_gc_tb;
   always @(negedge rst_n) begin
     #1;
     while (!rst_n) begin
-      if (adc_clk !== 1'b0 || vid_clk !== 1'b0 || vid_data !== 10'd512 || vid_line !== 1'b0 ||
+      if (adc_clk !== 1'b0 || vid_clk !== 1'b0 || vid_data[9:4] !== 6'b100000 || vid_line !== 1'b0 ||
+          (!test_mode && vid_data[3:0] !== 4'b0000) ||
           bist_done !== 1'b0 || bist_fail !== 1'b0 || spi_miso !== 1'bz) begin
         fail("a pin is not at its reset level while rst_n is low");
         break;
@@ -251,28 +254,59 @@ module lilac_gc_tb;
     end
   end
 
+  // BIST DURATION
+  // From the bist_start rise to the bist_done rise: the busy time, and up to
+  // four cycles for the pin's synchronizer and edge detector.
+  localparam int BIST_BUSY_CYCLES = 10254;
+  localparam int BIST_SYNC_CYCLES = 4;
+  longint bist_start_cycle = -1;
+  int     bist_runs = 0;
+
+  always @(posedge bist_start) begin
+    bist_start_cycle = rst_n ? cycle : -1;
+  end
+
+  always @(posedge bist_done) begin
+    longint taken;
+    bist_runs++;
+    if (bist_start_cycle >= 0) begin
+      taken = cycle - bist_start_cycle;
+      $display("bist_start to bist_done %0d cycles", taken);
+      if (taken < BIST_BUSY_CYCLES || taken > BIST_BUSY_CYCLES + BIST_SYNC_CYCLES) begin
+        fail($sformatf("bist_done rose %0d cycles after bist_start, expected %0d to %0d", taken, BIST_BUSY_CYCLES,
+                       BIST_BUSY_CYCLES + BIST_SYNC_CYCLES));
+      end
+    end
+    bist_start_cycle = -1;
+  end
+
+  // The pad is released well within the SPI budget of 20 ns.
   always @(posedge spi_cs_n) begin
-    #1;
-    if (spi_miso !== 1'bz) begin
+    #(SPI_SETTLE_NS);
+    if (spi_cs_n && spi_miso !== 1'bz) begin
       fail("spi_miso is driven while spi_cs_n is high");
     end
   end
 
   // SPI MASTER
   // Mode 0 at 10 MHz: MOSI changes 20 ns after the falling edge and is taken on
-  // the rising edge, where MISO is sampled too.
+  // the rising edge, where MISO is sampled too. spi_cs_n leads the first rising
+  // edge and trails the last falling edge by a full period, so no check rests
+  // on how fast the select reaches the pads.
   bit          spi_busy = 1'b0;
 
-  task automatic spi_frame(input bit read, input logic [3:0] target, input logic [15:0] address,
+  // Command bits 6:4 are ignored by the chip and are sent as the case gives them.
+  task automatic spi_frame(input bit read, input logic [6:0] command, input logic [15:0] address,
                            input logic [31:0] wdata, input int edges, output logic [31:0] rdata);
     logic [55:0] out;
     rdata = '0;
-    out = {read, 3'b000, target, address, read ? 32'h0 : wdata};
+    out = {read, command, address, read ? 32'h0 : wdata};
     spi_busy = 1'b1;
     spi_cs_n = 1'b0;
+    #(2 * SPI_HALF_NS - SPI_SETTLE_NS);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
-      #20 spi_mosi = edge_number <= 56 ? out[56 - edge_number] : 1'b0;
-      #(SPI_HALF_NS - 20.0) spi_sck = 1'b1;
+      #(SPI_SETTLE_NS) spi_mosi = edge_number <= 56 ? out[56 - edge_number] : 1'b0;
+      #(SPI_HALF_NS - SPI_SETTLE_NS) spi_sck = 1'b1;
       if (read && edge_number >= 25) begin
         if (edge_number >= 33 && edge_number <= 64) begin
           rdata[64 - edge_number] = spi_miso;
@@ -282,18 +316,18 @@ module lilac_gc_tb;
       end
       #(SPI_HALF_NS) spi_sck = 1'b0;
     end
-    #(SPI_HALF_NS) spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    #(2 * SPI_HALF_NS);
+    #(2 * SPI_HALF_NS) spi_cs_n = 1'b1;
+    #(SPI_SETTLE_NS) spi_mosi = 1'b0;
+    #(2 * SPI_HALF_NS - SPI_SETTLE_NS);
     spi_busy = 1'b0;
   endtask
 
-  task automatic spi_write(input logic [3:0] target, input logic [15:0] address, input logic [31:0] data);
+  task automatic spi_write(input logic [6:0] target, input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     spi_frame(1'b0, target, address, data, 56, unused);
   endtask
 
-  task automatic spi_read(input logic [3:0] target, input logic [15:0] address, output logic [31:0] data);
+  task automatic spi_read(input logic [6:0] target, input logic [15:0] address, output logic [31:0] data);
     spi_frame(1'b1, target, address, 32'h0, 66, data);
   endtask
 
@@ -306,7 +340,7 @@ module lilac_gc_tb;
   // STATUS bit 1 is the adapter and bit 2 the correlator; the canceller always runs
   task automatic poll_peak();
     logic [31:0] value;
-    spi_read(4'd0, 16'h0002, value);
+    spi_read(7'd0, 16'h0002, value);
     if (value[1] && value[2]) begin
       if (peak_start_ns < 0) peak_start_ns = longint'($time);
       peak_end_ns = longint'($time);
@@ -320,6 +354,26 @@ module lilac_gc_tb;
     if (stream_index <= index) begin
       fail($sformatf("the stream stopped at %0d before sample %0d", stream_index, index));
     end
+  endtask
+
+  task automatic chip_reset(input int low_ns);
+    rst_n = 1'b0;
+    streaming = 1'b0;
+    idle_code = 10'd512;
+    idle_quiet = 1'b0;
+    #(low_ns * 1.0);
+    wait (!spi_busy);
+    restart_counts();
+    rst_n = 1'b1;
+    #100;
+  endtask
+
+  task automatic restart_counts();
+    slot = -1;
+    vid_slot = -1;
+    clocks_seen = 1'b0;
+    adc_rise_cycle = -1;
+    vid_rise_cycle = -1;
   endtask
 
   task automatic run_command(input string op, input logic [31:0] a, input logic [31:0] b,
@@ -341,18 +395,27 @@ module lilac_gc_tb;
       "at": wait_index(a);
       "slots": repeat (a) @(posedge adc_clk);
       "us": #(a * 1000.0);
-      "wr": spi_write(a[3:0], b[15:0], c);
+      "wr": spi_write(a[6:0], b[15:0], c);
       "rd": begin
-        spi_read(a[3:0], b[15:0], value);
+        spi_read(a[6:0], b[15:0], value);
         if ((value & d) !== (c & d)) begin
           fail($sformatf("command %0d: target %0d address 0x%0h read 0x%08h, expected 0x%08h under 0x%08h",
                          number, a, b, value, c, d));
         end
       end
       "rd2": begin
-        spi_read(a[3:0], b[15:0], value);
+        spi_read(a[6:0], b[15:0], value);
         if ((value & e) !== (c & e) && (value & e) !== (d & e)) begin
           fail($sformatf("command %0d: target %0d address 0x%0h read 0x%08h, expected 0x%08h or 0x%08h",
+                         number, a, b, value, c, d));
+        end
+      end
+      "sext": begin
+        logic [31:0] upper;
+        spi_read(a[6:0], b[15:0], value);
+        upper = value >> c;
+        if (upper !== 32'h0 && upper !== (32'hFFFF_FFFF >> (31 - d + c))) begin
+          fail($sformatf("command %0d: target %0d address 0x%0h read 0x%08h, not sign-extended from bit %0d to %0d",
                          number, a, b, value, c, d));
         end
       end
@@ -360,7 +423,7 @@ module lilac_gc_tb;
         int tries;
         tries = 0;
         do begin
-          spi_read(a[3:0], b[15:0], value);
+          spi_read(a[6:0], b[15:0], value);
           tries++;
         end while ((value & d) !== (c & d) && tries < e);
         if ((value & d) !== (c & d)) begin
@@ -373,31 +436,64 @@ module lilac_gc_tb;
         while (streaming && stream_index <= a) begin
           poll_peak();
         end
+        if (peak_start_ns < 0) begin
+          fail($sformatf("command %0d: STATUS never showed the adapter and the correlator busy together", number));
+        end
       end
       "abort": begin
-        spi_frame(1'b0, a[3:0], b[15:0], c, d, value);
+        spi_frame(1'b0, a[6:0], b[15:0], c, d, value);
       end
       "rst": begin
         // A write frame starts first and rst_n falls in its middle, so the frame must have no effect.
         fork
           begin
             logic [31:0] unused;
-            spi_frame(1'b0, 4'd0, c[15:0], d, 56, unused);
+            spi_frame(1'b0, 7'd0, c[15:0], d, 56, unused);
           end
         join_none
-        #(a * 1.0) rst_n = 1'b0;
+        #(a * 1.0);
+        chip_reset(b);
+      end
+      "rst_pulse": begin
+        fork
+          chip_reset(a);
+          #(a / 2.0) bist_start = b[0];
+        join
+      end
+      "reset_edges": begin
+        int edges;
+        test_mode = a[0];
+        @(negedge clk_core);
+        rst_n = 1'b0;
         streaming = 1'b0;
-        idle_code = 10'd512;
         idle_quiet = 1'b0;
-        #(b * 1.0);
-        wait (!spi_busy);
+        repeat (4) @(negedge clk_core);
+        restart_counts();
         rst_n = 1'b1;
-        slot = -1;
-        vid_slot = -1;
-        clocks_seen = 1'b0;
-        adc_rise_cycle = -1;
-        vid_rise_cycle = -1;
-        #100;
+        edges = 0;
+        while (adc_clk !== 1'b1 && edges < 8) begin
+          @(posedge clk_core);
+          #1;
+          edges++;
+        end
+        if (edges != int'(b)) begin
+          fail($sformatf("command %0d: adc_clk rose %0d core edges after rst_n with test_mode %0d, expected %0d",
+                         number, edges, a[0], b));
+        end
+
+        // Leave test mode in reset, before the open clock gates disturb the datapath.
+        @(negedge clk_core);
+        rst_n = 1'b0;
+        test_mode = 1'b0;
+        #(4 * period_ns);
+        chip_reset(0);
+      end
+      "bist_pin_level": bist_start = a[0];
+      "bist_runs": begin
+        if (bist_runs != int'(a)) begin
+          fail($sformatf("command %0d: %0d BIST runs ended, expected %0d", number, bist_runs, a));
+        end
+        bist_runs = 0;
       end
       "release": begin
         release_seen = 1'b0;
@@ -440,6 +536,7 @@ module lilac_gc_tb;
         gc_tb_fault_pkg::fault_address = b;
         gc_tb_fault_pkg::fault_bit = c;
         gc_tb_fault_pkg::fault_value = d[0];
+        gc_tb_fault_pkg::fault_serial++;
       end
       default: fail($sformatf("command %0d: unknown command %s", number, op));
     endcase
