@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 # SIZES
-NUM_CLUSTERS = 4
+NUM_CLUSTERS = 3
 FIR_TAPS = 48
 CLUSTER_TAPS = 16
 WINDOW = 1024

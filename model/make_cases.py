@@ -101,6 +101,11 @@ def write_taps(case, taps, addresses):
         case.add("wr", TARGET_TAPS, address, taps[address])
 
 
+def initial_check_addresses():
+    last_tap = TAPS_IIR_BASE + CLUSTER_TAPS * NUM_CLUSTERS - 1
+    return [0, 1, 2, 47, 48, 63, 64, last_tap] + [TAPS_DELAY_BASE + c for c in range(NUM_CLUSTERS)]
+
+
 def tap_addresses():
     return list(range(TAPS_IIR_BASE + CLUSTER_TAPS * NUM_CLUSTERS)) + [TAPS_DELAY_BASE + c for c in range(NUM_CLUSTERS)]
 
@@ -241,9 +246,9 @@ ACC_MARKS = (0x0A5A5A5A, 0x00C3C3C3, 0x7F00FF01)
 # overflows 24 bits, and small values whose leakage rounds toward minus
 # infinity.
 CLUSTER_PRESETS = {64: 0x180000, 65: -0x180000, 66: -0x0C0000, 67: -5, 68: 5, 74: 0x7FFFFF, 80: 0x0A0000,
-                   81: -0x123456, 96: -0x07FFFF, 97: 0x000FFF}
+                   81: -0x123456, 88: -0x07FFFF, 89: 0x000FFF}
 FULL_SCALE = 1 << 23
-ACTIVE_CLUSTER_TAPS = {48: 0x033333, 56: -0x01EB85, 83: 0x028F5C, 111: 0x051EB8}
+ACTIVE_CLUSTER_TAPS = {48: 0x033333, 56: -0x01EB85, 83: 0x028F5C, 95: 0x051EB8}
 
 
 def sweep_value(address, word):
@@ -278,7 +283,7 @@ def case_workload():
         case.write_reg(address, value)
     case.write_reg(REG_CTRL, CTRL_ADAPT_EN | CTRL_CORR_EN)
     taps0 = initial_taps()
-    for address in (0, 1, 2, 47, 48, 63, 64, 111, 128, 129, 130, 131):
+    for address in initial_check_addresses():
         case.read(TARGET_TAPS, address, taps0[address])
     est_marks = {0: 0x1234567, 176: 0x7654321, 400: 0x55AA55A}
     for lag, value in est_marks.items():
@@ -360,7 +365,7 @@ def case_workload():
     script.time = quiet + 1
     assert script.write(TARGET_REGS, REG_CTRL, enabled) == switches[1].index
     events.append(switches[1])
-    tap_reads = sorted(set(presets) | {48, 53, 58, 63, 70, 100, 111})
+    tap_reads = sorted(set(presets) | {48, 53, 58, 63, 70, 84, 95})
     capture_reads = (16, 60, 61, 62, 63, 64, 70, 200, 527)
     reads = 1 + SWEEP + len(tap_reads) + len(capture_reads)
     reload = script.time + READ_SLOTS * reads + WRITE_SLOTS * (SWEEP + len(presets)) + 300
@@ -522,7 +527,7 @@ def case_move():
 RESET_WORDS = {
     0x00: 0x4C470001, 0x01: 0, 0x02: 0, 0x03: 128, 0x04: 19, 0x05: 130, 0x06: 16, 0x07: 4, 0x08: 12,
     0x09: 768, 0x0A: 0x4000, 0x0B: 0, 0x0C: 0, 0x0D: 0, 0x0E: 0, 0x0F: 0,
-    0x10: 100, 0x11: 300, 0x12: 500, 0x13: 700, 0x14: 0,
+    **{0x10 + c: (100 + 200 * c if c < NUM_CLUSTERS else 0) for c in range(5)},
 }
 IGNORED_COMMAND_BITS = 0x70
 WRITE_MASKS = {0x03: 0x3FF, 0x04: 0x3FF, 0x05: 0x3FF, 0x06: 0x3FF, 0x07: 0x3F, 0x08: 0x1F, 0x09: 0xFFF,
@@ -670,7 +675,7 @@ BIST_SLOTS = 10254 // 8               # the busy time, in slots
 
 def initial_reads(case):
     taps = initial_taps()
-    for address in (0, 1, 2, 47, 48, 100, 111, 128, 129, 130, 131):
+    for address in initial_check_addresses():
         case.read(TARGET_TAPS, address, taps[address])
     for c in range(5):
         case.read(TARGET_REGS, REG_DELAY0 + c, 100 + 200 * c if c < NUM_CLUSTERS else 0)

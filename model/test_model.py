@@ -102,13 +102,13 @@ def test_initial_taps_and_pass_through():
     chip = Chip(registers={REG_CTRL: CTRL_ADAPT_EN})
     taps = chip.mem[TARGET_TAPS]
     assert taps[1] == 1 << 22
-    assert all(taps[address] == 0 for address in range(112) if address != 1)
-    assert [taps[TAPS_DELAY_BASE + c] for c in range(NUM_CLUSTERS)] == [100, 300, 500, 700]
+    assert all(taps[address] == 0 for address in range(48 + 16 * NUM_CLUSTERS) if address != 1)
+    assert [taps[TAPS_DELAY_BASE + c] for c in range(NUM_CLUSTERS)] == [100, 300, 500]
     record = chip.run(stream.adc)
     assert np.array_equal(record.y, stream.adc - 512)
     assert not record.updates
     registers = chip.registers()
-    assert [registers[REG_DELAY0 + c] for c in range(5)] == [100, 300, 500, 700, 0]
+    assert [registers[REG_DELAY0 + c] for c in range(5)] == [100, 300, 500, 0, 0]
 
 
 # PLACEMENT
@@ -128,7 +128,7 @@ def accumulated_line(ghosts, noise, seed):
 
 
 def settle(ghosts, noise, rounds=6, ghost_min=50000):
-    delays = [100, 300, 500, 700]
+    delays = [100, 300, 500]
     history = []
     for seed in range(rounds):
         acc, ref = accumulated_line(ghosts, noise, seed)
@@ -156,10 +156,10 @@ def test_two_equal_ghosts_hold_their_clusters_under_noise():
 
 def test_stronger_uncovered_ghost_moves_the_weakest_cluster():
     acc, ref = accumulated_line([(180, 0.25), (614, 0.35)], noise=0.0, seed=0)
-    lag0, delays, moved = place(correlate(acc, ref), [176, 300, 500, 700], 60000)
+    lag0, delays, moved = place(correlate(acc, ref), [176, 300, 500], 60000)
     assert lag0 == 0
     assert moved == [1]
-    assert delays == [176, 610, 500, 700]
+    assert delays == [176, 610, 500]
 
 
 def test_peak_that_straddles_two_blocks_moves_one_cluster():
@@ -167,10 +167,10 @@ def test_peak_that_straddles_two_blocks_moves_one_cluster():
     estimate[0] = 10 ** 7
     estimate[62] = 400000                        # last lag of the first block
     estimate[63] = -390000                       # first lag of the next one
-    lag0, delays, moved = place(estimate, [100, 300, 500, 700], 50000)
+    lag0, delays, moved = place(estimate, [100, 300, 500], 50000)
     assert lag0 == 0
     assert moved == [0]
-    assert delays == [58, 300, 500, 700]
+    assert delays == [58, 300, 500]
 
 
 def test_estimate_saturates_its_terms():

@@ -9,7 +9,7 @@ package gc_pkg;
   localparam int FIR_TAPS = 48;
   localparam int CLUSTER_TAPS = 16;
   localparam int MAX_CLUSTERS = 5;
-  localparam int NUM_CLUSTERS = 4;
+  localparam int NUM_CLUSTERS = 3;
   localparam int DELAY_BITS = 10;
   localparam int DELAY_MIN = 2;
   localparam int DELAY_MAX = 1008;
