@@ -1,13 +1,15 @@
 BUILD := build/lilac_gc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(wildcard constraints/*.sdc)
+FUNC_SDC := constraints/lilac_gc_func.sdc constraints/lilac_gc_common.sdc constraints/lilac_gc_sample.sdc
+SHIFT_SDC := constraints/lilac_gc_shift.sdc constraints/lilac_gc_common.sdc
 COMMON := flow/common.tcl
 SETTINGS := $(COMMON) flow/settings.tcl
+ROUTE_SETTINGS := $(SETTINGS) flow/settings_route.tcl
 STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 .PHONY: synth floorplan macros scan pdn global_place spares repair detail_place place \
-        report picture check early ci-flow clean-flow
+        stitch clock_tree scan_hold global_route detail_route finish report clock-report picture check-sdc check early ci-flow signoff-layout signoff-decks clean-flow
 
 # STAGES
 # Each stage reads the database of the one before it and reruns only when the
@@ -16,47 +18,106 @@ synth:
 	$(STAGE) synth - $(RTL) design.json flow/config.mk flow/synth.tcl $(COMMON)
 
 floorplan: synth
-	$(STAGE) floorplan synth flow/floorplan.tcl flow/check_sdc.tcl $(SETTINGS) $(SDC)
+	$(STAGE) floorplan synth flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
 
 macros: floorplan
 	$(STAGE) macros floorplan flow/macros.tcl $(SETTINGS)
 
 scan: macros
-	$(STAGE) scan macros flow/scan.tcl $(SETTINGS) $(SDC)
+	$(STAGE) scan macros flow/scan.tcl $(SETTINGS) $(FUNC_SDC)
 
 pdn: scan
 	$(STAGE) pdn scan flow/pdn.tcl $(SETTINGS)
 
 global_place: pdn
-	$(STAGE) global_place pdn flow/global_place.tcl $(SETTINGS) $(SDC)
+	$(STAGE) global_place pdn flow/global_place.tcl $(SETTINGS) $(FUNC_SDC)
 
 spares: global_place
 	$(STAGE) spares global_place flow/spares.tcl $(SETTINGS)
 
 repair: spares
-	$(STAGE) repair spares flow/repair.tcl $(SETTINGS) $(SDC)
+	$(STAGE) repair spares flow/repair.tcl $(SETTINGS) $(FUNC_SDC)
 
 detail_place: repair
-	$(STAGE) detail_place repair flow/detail_place.tcl $(SETTINGS) $(SDC)
+	$(STAGE) detail_place repair flow/detail_place.tcl $(SETTINGS) $(FUNC_SDC)
 
 place: detail_place
 
+stitch: detail_place
+	$(STAGE) stitch detail_place flow/stitch.tcl $(SETTINGS) $(FUNC_SDC)
+
+clock_tree: stitch
+	$(STAGE) clock_tree stitch flow/clock_tree.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+
+scan_hold: clock_tree
+	$(STAGE) scan_hold clock_tree flow/scan_hold.tcl $(ROUTE_SETTINGS) $(SHIFT_SDC)
+
+global_route: scan_hold
+	$(STAGE) global_route scan_hold flow/global_route.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+
+detail_route: global_route
+	$(STAGE) detail_route global_route flow/detail_route.tcl $(ROUTE_SETTINGS)
+
+finish: detail_route
+	$(STAGE) finish detail_route flow/finish.tcl $(SETTINGS) flow/stream.py flow/layout_picture.py
+
 # REPORTS
-report: detail_place
-	FLOW_MODE=func FLOW_PREVIOUS=detail_place $(OPENROAD) flow/report.tcl
-	FLOW_MODE=mbist FLOW_PREVIOUS=detail_place $(OPENROAD) flow/report.tcl
+# Timing of every mode at both corners, and the clock tree, for any stage
+# from the tree on (make report REPORT_STAGE=global_route).
+REPORT_STAGE ?= finish
+
+report: $(REPORT_STAGE)
+	for mode in func mbist shift; do for corner in slow fast; do \
+	  FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PREVIOUS=$(REPORT_STAGE) $(OPENROAD) flow/report.tcl || exit 1; \
+	done; done
+
+clock-report: $(REPORT_STAGE)
+	for corner in slow fast; do \
+	  CLOCK_STAGE=$(REPORT_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
 
 picture: detail_place
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/detail_place.def $(BUILD)/lilac_gc_placed.png
 
 # CHECKS
-check: detail_place
-	CHECK_DB=$(BUILD)/detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# The stages read the func constraints. The other two modes are read here
+# on the floorplan, and a constraint that matches nothing fails them too.
+check-sdc: floorplan
+	for mode in mbist shift; do \
+	  FLOW_STAGE=floorplan FLOW_MODE=$$mode $(OPENROAD) flow/check_sdc.tcl > $(BUILD)/logs/check_sdc_$$mode.log 2>&1 \
+	    || { cat $(BUILD)/logs/check_sdc_$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD)/logs/check_sdc_$$mode.log; \
+	  ! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].* not found" $(BUILD)/logs/check_sdc_$$mode.log || exit 1; \
+	done
+
+check: stitch
+	CHECK_DB=$(BUILD)/stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 early: detail_place
 	signoff run signoff/lilac_gc.toml --early $(BUILD)/detail_place.odb
 
-ci-flow: check early
+ci-flow: check-sdc check early
+
+# SIGN-OFF OF THE LAYOUT
+# Timing and layout first; the decks take the longest and run on their own.
+signoff-layout: finish
+	signoff run signoff/lilac_gc.toml --only timing,layout -j 8 --out build/signoff_layout
+
+signoff-decks: finish
+	signoff run signoff/lilac_gc.toml --only decks -j 8 --out build/signoff_decks
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# The model's tests, the bench with mutants and coverage, and the flow
+# through placement with its own checks and signoff's early run.
+.PHONY: ci model-test bench
+
+model-test:
+	python3 scripts/model_tests.py
+
+bench:
+	signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench
+
+ci: model-test bench ci-flow
