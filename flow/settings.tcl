@@ -64,6 +64,10 @@ set min_route_layer Metal2
 # synchronizer's first stage and the registers on spi_sck.
 set scan_excluded_cells {*u_reset_sync/stage1* *u_reset_sync/stage2* *_sync/stage1*}
 set scan_excluded_clocks {spi_sck}
+set scan_heads {adc_data[0] adc_data[1] adc_data[2] adc_data[3]}
+set scan_tails {vid_data[0] vid_data[1] vid_data[2] vid_data[3]}
+set scan_column_um 30.0                  ;# width of one pass of the serpentine
+set scan_mux_cell sg13g2_mux2_1
 
 # PLACEMENT
 set place_density 0.60

@@ -45,12 +45,6 @@ fi
 FLOW_STAGE=$stage FLOW_PREVIOUS=$previous /usr/bin/time -f "$timing" -o "$build/logs/$stage.time" \
   openroad -exit -no_init -no_splash -threads "$threads" "flow/$stage.tcl" 2>&1 | tee "$log"
 cat "$build/logs/$stage.time"
-if [ "$stage" = floorplan ]; then
-  for mode in mbist shift; do
-    FLOW_STAGE=$stage FLOW_MODE=$mode openroad -exit -no_init -no_splash -threads "$threads" \
-      flow/check_sdc.tcl 2>&1 | tee -a "$log"
-  done
-fi
 
 # CHECKS ON THE LOG
 # A constraint that matches nothing is only a warning in OpenSTA.

@@ -1,12 +1,11 @@
 source flow/common.tcl
 source flow/settings.tcl
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/detail_place.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/stitch.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
-set skipped 0
 
 proc result {name ok detail} {
   global failures
@@ -331,7 +330,7 @@ result spare_inputs [expr {![llength $loose]}] "[llength $spare_cells] spare cel
 
 # SCAN
 # Flops left plain are exactly the synchronizer stages, the SPI registers
-# and the spares. Chains are stitched after this stage.
+# and the spares.
 set plain {}
 set scan 0
 foreach inst $logic {
@@ -386,20 +385,132 @@ foreach inst $plain {
 }
 result scan_replacement [expr {$scan > 0 && ![llength $unexpected]}] \
   "$scan scan flops, [llength $plain] plain, [llength $unexpected] plain outside the exclusions [lrange $unexpected 0 2]"
-set stitched 0
-foreach inst $logic {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCE] getNet] ne "NULL"} {
-    incr stitched
+# SCAN CHAINS
+# Each chain is traced from its head pin through SCD pins and the buffers
+# that repair put on them, to the test_mode mux in front of its tail pin.
+set targets_heads {adc_data[0] adc_data[1] adc_data[2] adc_data[3]}
+set targets_tails {vid_data[0] vid_data[1] vid_data[2] vid_data[3]}
+set target_chain_spread 1
+
+proc pad_pin {port pin} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [[$iterm getInst] findITerm $pin]
+    }
   }
-}
-if {$stitched} {
-  result scan_chains 0 "$stitched flops stitched, but this script has no chain targets yet"
-} else {
-  puts "SKIP scan_chains                  no chain is stitched in this database"
-  incr skipped
+  error "$port has no pad"
 }
 
-puts [format "%s: %d failed, %d skipped" $database $failures $skipped]
+# The input pins that a net reaches through buffers alone.
+proc buffered_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# The mux that drives a tail pin, through buffers alone.
+proc tail_mux {port} {
+  set net [[pad_pin $port c2p] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2* $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set scan_flops {}
+foreach inst $logic {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set faults {}
+set lengths {}
+set on_chain [dict create]
+foreach head $targets_heads tail $targets_tails {
+  set mux [tail_mux $tail]
+  if {$mux eq "NULL"} {
+    lappend faults "$tail: no mux drives it"
+    lappend lengths 0
+    continue
+  }
+  set end [$mux findITerm A1]
+  set net [[pad_pin $head p2c] getNet]
+  set length 0
+  while 1 {
+    set loads [buffered_loads $net]
+    if {$end in $loads} {
+      break
+    }
+    set next [lmap iterm $loads {expr {[[$iterm getMTerm] getName] eq "SCD" ? [$iterm getInst] : [continue]}}]
+    if {[llength $next] != 1} {
+      lappend faults "$head: [llength $next] SCD loads after $length flops"
+      break
+    }
+    set inst [lindex $next 0]
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend faults "$head: [$inst getName] is on a chain twice"
+      break
+    }
+    dict set on_chain [$inst getName] 1
+    incr length
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$head: [$inst getName] drives nothing"
+      break
+    }
+  }
+  lappend lengths $length
+}
+set enabled [dict create]
+foreach iterm [buffered_loads [[pad_pin scan_en p2c] getNet]] {
+  dict set enabled [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+}
+set loose 0
+foreach inst $scan_flops {
+  if {![dict exists $enabled [$inst getName]/SCE]} {
+    incr loose
+  }
+}
+if {$loose} {
+  lappend faults "$loose scan flops without scan_en on SCE"
+}
+set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
+if {$missing} {
+  lappend faults "$missing scan flops on no chain"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result scan_chains [expr {![llength $faults] && $spread <= $target_chain_spread}] \
+  "lengths $lengths, [llength $scan_flops] scan flops, [llength $faults] faults [lrange $faults 0 2]"
+
+puts [format "%s: %d failed" $database $failures]
 if {$failures} {
   exit 1
 }

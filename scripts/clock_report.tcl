@@ -1,0 +1,139 @@
+source flow/common.tcl
+source flow/settings.tcl
+
+set stage $::env(CLOCK_STAGE)
+set corner $::env(CLOCK_CORNER)
+set reports $build/reports
+file mkdir $reports
+
+# One corner a session, so that every arrival below is that corner's.
+load_libraries [list $corner]
+read_db $build/$stage.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $sdc(func)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# A routed database is extracted, a placed one estimated.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Late arrival of the first clock edge at a pin, in ns. A register on the
+# falling edge sees its inverted clock rise half a period late, so the earlier
+# of the two edges gives the latency of every pin.
+proc arrival {pin} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+proc spread {pins} {
+  set times [lmap pin $pins {arrival $pin}]
+  set count [llength $times]
+  if {!$count} {
+    error "no clock pins to measure"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  return [list $count [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+set report [open $reports/${stage}_clock_$corner.rpt w]
+proc line {text} {
+  puts $::report $text
+  puts "CLOCK $text"
+}
+line "$stage at $corner, [expr {$routed ? "extracted" : "estimated"}] parasitics, late arrival of the first edge in ns"
+line [format "%-28s %6s %7s %7s %7s %7s" group sinks min mean max spread]
+
+proc row {name pins} {
+  lassign [spread $pins] count low mean high
+  line [format "%-28s %6d %7.3f %7.3f %7.3f %7.3f" $name $count $low $mean $high [expr {$high - $low}]]
+  return $mean
+}
+
+# REGISTERS
+# Clock gates are no sinks, the registers behind them are.
+foreach clock {clk_core spi_sck} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  set mean($clock) [row "$clock registers" $pins]
+}
+
+# SRAM CLOCK PINS
+# Each macro's two clock pins against the mean of its own read register and
+# of the registers that launch its address.
+set macro_pins {}
+line ""
+line [format "%-28s %7s %7s %7s %7s %7s" macro A_CLK BIST_CLK read launch "clk-read"]
+foreach inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
+  set clock_pin [get_pins $inst/A_CLK]
+  set bist_pin [get_pins $inst/A_BIST_CLK]
+  lappend macro_pins $clock_pin $bist_pin
+  set wrapper [file dirname $inst]
+  set read_pins [get_pins -quiet $wrapper/rdata*/CLK]
+  set launch_pins {}
+  foreach cell [get_fanin -to [get_pins $inst/A_ADDR[0]] -startpoints_only -only_cells -flat] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin]} {
+      lappend launch_pins $pin
+    }
+  }
+  lassign [spread $read_pins] count low read_mean
+  lassign [spread $launch_pins] count low launch_mean
+  set clock_arrival [arrival $clock_pin]
+  line [format "%-28s %7.3f %7.3f %7.3f %7.3f %7.3f" [file tail $wrapper] $clock_arrival [arrival $bist_pin] \
+    $read_mean $launch_mean [expr {$clock_arrival - $read_mean}]]
+}
+line ""
+row "clk_core SRAM clock pins" $macro_pins
+
+# PORT REGISTERS
+# The sample clock flops at their pads and the registers that take or drive
+# the port data.
+set port_pins {}
+foreach port {adc_clk vid_clk} {
+  foreach cell [get_fanin -to [get_ports $port] -startpoints_only -only_cells -flat] {
+    lappend port_pins [get_pins [get_full_name $cell]/CLK]
+  }
+}
+set sample_mean [row "sample clock flops" $port_pins]
+set data_pins {}
+foreach cell [get_fanout -from [get_ports {adc_data[*]}] -endpoints_only -only_cells -flat] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $pin]} {
+    lappend data_pins $pin
+  }
+}
+foreach cell [get_fanin -to [get_ports {vid_data[*] vid_line}] -startpoints_only -only_cells -flat] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $pin]} {
+    lappend data_pins $pin
+  }
+}
+row "port data registers" $data_pins
+close $report
