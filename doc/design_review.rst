@@ -9,8 +9,8 @@ placement. Every finding below is fixed in the specification, the interface
 or the implementation plan.
 
 The last column names the bench run of ``lilac_gc_tb``, the model test in
-``model/test_model.py`` or the check that is to cover each case. "Planned"
-means that the test does not exist yet.
+``model/test_model.py`` or the check that covers each case. "Planned" means
+that the test does not exist yet.
 
 First review
 ------------
@@ -33,7 +33,7 @@ First review
      - The correlator writes the delays into ``u_taps``. A changed D clears
        the cluster's 16 taps in ``u_taps`` and in the working registers, and
        the cluster adds nothing until its window has refilled (16 slots).
-     - bench run ``move``, against the model through the move (planned)
+     - bench run ``move``, against the model through the move
    * - R2
      - After a swap the correlator reads ``u_ref`` every cycle for 262,144
        cycles. With the correlator first, a 24-line field (164,736 cycles)
@@ -44,8 +44,8 @@ First review
        15:14 of ``u_cap_out``. ``u_ref`` is granted to SPI, then the
        adapter, then the correlator, which stalls. The adapter finishes
        within the shortest accepted field.
-     - bench run ``workload`` with short fields, one update a field
-       (planned), bench run ``collide`` on ``u_ref`` (planned)
+     - bench run ``workload``: one update per field with the correlator
+       running, SPI and the correlator on ``u_ref``
    * - R3
      - ``bist_start`` rises while the canceller uses ``u_hist`` in 6 of 8
        cycles or the correlator reads every cycle. An access in the cycle
@@ -57,8 +57,8 @@ First review
        functional enables blocked, one idle cycle on each side of every
        ``A_BIST_EN`` change. Both enables are blocked while ``scan_en`` is
        high. The contents are lost after BIST.
-     - assertion in every SRAM wrapper, bench run ``bist`` started in
-       mid-traffic (planned)
+     - assertion in every SRAM wrapper, bench run ``bist`` started from the
+       pin in mid-traffic
    * - R4
      - In shift mode a 0 shifted into the reset synchronizer's second stage
        resets about 5,000 scan flops within one 50 ns cycle and wipes the
@@ -67,8 +67,10 @@ First review
      - In ``test_mode`` the chip and datapath resets come from ``rst_n``,
        bypassing the synchronizer and the datapath release flop. Both
        synchronizer stages are off the chains.
-     - scan shift simulation of the final netlist through every chain with a
-       pattern of both values (planned), signoff's crossing check per mode
+     - bench run ``resets`` (release in test mode follows the pin); scan
+       shift simulation of the final netlist through every chain with a
+       pattern of both values (planned); signoff's crossing check per mode
+       (planned)
    * - R5
      - The adapter reads a tap at edge c and writes it back at c + 2. An SPI
        write granted at c + 1 meets no same-cycle collision and is then
@@ -78,7 +80,8 @@ First review
        over a whole read-modify-write (Lilac-GC interface, Requests that
        meet on a memory). ``u_taps`` is locked from a tap's read to its
        write-back, so an SPI write lands after it.
-     - bench run ``collide`` on ``u_taps`` and ``u_ref`` (planned)
+     - bench run ``workload``: SPI writes against the adapter's
+       read-modify-write of the same tap
    * - R6
      - With 24-line fields the correlator runs in at most 17% of the
        workload run, so about 8.6 mW (estimate) of SRAM read power is
@@ -87,8 +90,9 @@ First review
      - The workload run prints the start and end of the window in which
        canceller, correlator and adapter all run. Power, IR drop and current
        density are judged over that window.
-     - signoff's power and IR checks over the window, current-density script
-       on the same run (planned)
+     - bench run ``workload`` prints ``peak_start_ns`` and ``peak_end_ns``;
+       signoff's power and IR checks over the window and the
+       current-density script (planned)
    * - R7
      - Capture at phase 6 and drive at phase 3 gave 29 register-to-register
        cycles, but the board sees 40 from the ``adc_clk`` edge to the
@@ -99,8 +103,7 @@ First review
        last, 15 cycles from the capture of the look-ahead sample to the
        drive.
      - ``FIGURE latency_cycles`` of bench run ``workload``, held to at most
-       32, and an assertion in bench run ``canceller`` that it never varies
-       (planned)
+       32 by the goal, and a bench check that it never varies
 
 Minor points of the first review
 --------------------------------
@@ -119,7 +122,8 @@ Minor points of the first review
      - minor
      - Recomputed for capture at phase 5 and drive at phase 4
        (Lilac-GC implementation plan, Video output).
-     - signoff's port timing in ``func`` (planned)
+     - flow timing report at placement; signoff's port timing in ``func``
+       (planned)
    * - M2
      - The unit table left out ``u_cap_in`` under the front end,
        ``u_cap_out`` under the canceller, and the correlator as writer of
@@ -132,19 +136,19 @@ Minor points of the first review
      - minor
      - The sum is shifted and saturated to fit the 32-bit ``u_est`` word
        (Lilac-GC specification, Correlator).
-     - model tests (planned), bench run ``placement`` (planned)
+     - model test ``test_estimate_saturates_its_terms``
    * - M4
      - An SPI read of an SRAM word can take about 111 ns from the last
        address bit.
      - minor
      - SPI reads have 8 turnaround cycles before the data.
-     - bench run ``spi_regs`` (planned)
+     - bench run ``spi_regs``
    * - M5
      - The south macro row is 1,364 um of a 1.6 mm core, so standard cells
        between macros would leave little room.
      - minor
      - Macros in a row abut at the spacing that the kit and the grid need.
-     - floorplan check script in CI (planned)
+     - floorplan check script (``make check``) in CI
    * - N1
      - Setting ``NUM_CLUSTERS`` to come nearest the planned cell count was
        called padding.
@@ -172,10 +176,13 @@ Second review
        compared samples came from the next line.
      - serious
      - ``u_ref`` holds the GCR waveform of one field. The error is the
-       output less the measured line level less the field's sign times the
-       reference (Lilac-GC specification, Error signs). Only the 512-sample adapt range, inside the GCR line,
-       takes part.
-     - bench run ``adapt`` (planned), model tests (planned)
+       output less its own level in that field less the field's sign times
+       the reference (Lilac-GC specification, Error signs). Only the
+       512-sample adapt range, inside the GCR line, takes part.
+     - bench run ``workload`` (one update against the model); model tests
+       of ghosts shrinking over both polarities, at mid-scale blanking and
+       about the output level at blanking 300. The model test that measures
+       about the input level at blanking 300 fails and is listed.
    * - S2
      - Nothing aligned the field count with the transmitted 8-field GCR
        sequence. A power-up in the wrong field made the accumulator cancel or
@@ -184,7 +191,9 @@ Second review
      - The accumulator finds the sequence position from the received field
        polarities, locks, and checks every following field against it. A
        mismatch unlocks and discards the partial sum.
-     - bench run ``lock`` (planned), model tests (planned)
+     - model test ``test_lock_from_each_starting_field`` (all eight starts)
+       and ``test_relock_after_a_source_change``; bench run ``workload``
+       (one start and a relock after a source change)
    * - S3
      - After power-up or BIST the adapter loaded whatever ``u_taps`` held,
        so the canceller started from undefined taps and delays.
@@ -192,7 +201,8 @@ Second review
      - After every datapath reset the adapter writes the initial taps and
        delays before anything else and loads them. ``REF_VALID`` gates the
        adapter and the correlator, and reset and BIST clear it.
-     - bench runs ``init``, ``resets`` and ``bist`` (planned)
+     - bench runs ``workload``, ``resets`` and ``bist``; model test
+       ``test_initial_taps_and_pass_through``
    * - S4
      - A small change in the peak search moved a cluster that had already
        converged, which cleared its taps.
@@ -200,4 +210,6 @@ Second review
      - A ghost inside a cluster's span holds that cluster where it is. A
        cluster moves only for a peak more than twice the strength of the
        weakest cluster that is not held.
-     - bench run ``placement`` (planned), model tests (planned)
+     - model tests of a fractional ghost, two equal ghosts under noise, a
+       stronger uncovered ghost and a peak that straddles two blocks; bench
+       run ``workload`` (placement against the model)

@@ -213,25 +213,33 @@ adapter is busy is ignored.
 Error signs
 ~~~~~~~~~~~
 
-For ``w`` in the adapt range (``ADAPT_FIRST`` to ``ADAPT_FIRST + 511``)::
+The error is taken about the output's own level in that field, not the
+input's. A ghost scales the blanking level as well as the picture, so the
+input level differs from the level of the ghost-free output, and an error
+about the input level would be biased by that difference and drive the
+cluster taps away. For ``w`` in the adapt range (``ADAPT_FIRST`` to
+``ADAPT_FIRST + 511``)::
 
-    e[w] = y_w - level - s * r[w]          (s = +1 or -1, the field's sign)
+    L_out  = (sum(w in range) (y_w - s * r[w])) >>> 9     (s = +1 or -1, the field's sign)
+    e[w]   = y_w - L_out - s * r[w]
     sgn[w] = +1 if e > 0, 0 if e = 0, -1 if e < 0
 
-``y_w`` is ``u_cap_out[w]`` bits 9:0 and ``r[w]`` is ``u_ref[w]``. The signs
-are formed in one pass over ``u_cap_out`` and ``u_ref`` and are stored in
-bits 15:14 of the ``u_cap_out`` word (01 for +1, 11 for -1, 00 for 0).
-``u_ref`` is not read again in that field. Only samples inside the adapt
-range, which lies within the GCR line, take part.
+``y_w`` is ``u_cap_out[w]`` bits 9:0 and ``r[w]`` is ``u_ref[w]``. The sum
+is exact. A first pass over ``u_cap_out`` and ``u_ref`` forms ``L_out``, and
+a second forms the signs and stores them in bits 15:14 of the ``u_cap_out``
+word (01 for +1, 11 for -1, 00 for 0). ``u_ref`` is not read again in that
+field, so the adapter reads it 1,024 times per update. Only samples inside
+the adapt range, which lies within the GCR line, take part.
 
 Tap update
 ~~~~~~~~~~
 
-The regressors are taken relative to the line level, because the blanking
-level of real video lies far from code 512 and its constant part would
-otherwise dominate every sum. With ``xc[i] = u_cap_in[i]`` bits 9:0 ``- level`` and
-``yc[i] = u_cap_out[i]`` bits 9:0 ``- level`` for ``0 <= i <= 1023``, and 0
-otherwise::
+The regressors are taken relative to a level, because the blanking level of
+real video lies far from code 512 and its constant part would otherwise
+dominate every sum. The input's regressors use the line level and the
+output's use ``L_out``. With ``xc[i] = u_cap_in[i]`` bits 9:0 ``- level``
+and ``yc[i] = u_cap_out[i]`` bits 9:0 ``- L_out`` for ``0 <= i <= 1023``,
+and 0 otherwise::
 
     G_fir[k]     = sum(w in range) sgn[w] * xc[w + 1 - k]
     G_iir[c][j]  = sum(w in range) sgn[w] * yc[w - D[c] - j]
