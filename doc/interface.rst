@@ -414,7 +414,7 @@ lost, except that a register access lets a waiting memory write finish.
        address, which overwrites it.
    * - ``u_ref``
      - SPI, adapter, correlator
-     - The correlator stalls while the adapter's sign pass reads. An SPI write
+     - The correlator stalls while the adapter's level and sign passes read. An SPI write
        while either reads is seen by each read granted after it; the order is
        otherwise free, so the host clears ``REF_VALID`` first.
    * - ``u_cap_in``
@@ -424,7 +424,8 @@ lost, except that a register access lets a waiting memory write finish.
    * - ``u_cap_out``
      - canceller, adapter, SPI
      - The sign pass reads and writes back each word. An SPI write between its
-       read and its write-back is lost.
+       read and its write-back is lost, and an SPI write between the level
+       pass and the sign pass makes the signs disagree with the level.
    * - ``u_acc_a``, ``u_acc_b``
      - accumulator, correlator, SPI
      - The accumulator reads and writes back each word in a window. An SPI write

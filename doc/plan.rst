@@ -570,57 +570,55 @@ Adapter cycle budget
 The shortest field that the chip accepts is 20 lines of 858 samples, which
 is 20 x 858 x 8 = 137,280 core cycles. The adapter starts after the window
 closes and must finish before the next window overwrites ``u_cap_in`` and
-``u_cap_out``, so its budget is 137,280 - 1,024 x 8 = 129,088 cycles. The
-count below assumes one memory access a cycle on each macro, and it runs the
-steps one after another.
+``u_cap_out``, so its budget is 137,280 - 1,024 x 8 = 129,088 cycles.
+
+The adapter takes four taps in parallel over one read stream, so the
+sums need far fewer cycles than one term a cycle would. The figures below
+were measured in the adapter's unit testbench at 4 clusters with no
+competing traffic. With three clusters the four cluster groups and 16 loads of one cluster
+fall away.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - accesses
-     - cycles at 4 clusters
-     - cycles at 5 clusters
+     - cycles
+   * - level pass
+     - 512 reads of ``u_cap_out`` and ``u_ref`` in parallel
+     - about 520
    * - sign pass
-     - 512 reads of ``u_cap_out`` and ``u_ref`` in parallel, 512 write-backs
-     - 1,024
-     - 1,024
+     - the same reads again, 512 write-backs
+     - 1,025
    * - FIR gradients
-     - 48 x 512 terms, one ``u_cap_out`` and one ``u_cap_in`` read each
-     - 24,576
-     - 24,576
+     - 12 groups of four taps, one ``u_cap_in`` and one ``u_cap_out`` read
+       a sample
+     - about 520 a group
    * - cluster gradients
-     - 16 x clusters x 512 terms, two ``u_cap_out`` reads each
-     - 65,536
-     - 81,920
+     - 4 groups a cluster, two ``u_cap_out`` reads a sample
+     - about 1,290 a group
    * - tap update in ``u_taps``
-     - about 4 cycles a tap
-     - 448
-     - 512
+     - locked read-modify-write of every tap
+     - about 1,980
    * - load into the canceller
-     - one tap a slot, 116 or 133 loads
-     - 928
-     - 1,064
-   * - wait for a running placement
-     - two passes over ``u_est`` and the delay writes
-     - 2,150
-     - 2,150
+     - one tap a slot
+     - about 930
    * - total
      -
-     - 94,662
-     - 111,246
+     - 31,417
 
-At 5 clusters 17,842 cycles (14%) remain. ``u_ref`` is granted to SPI, then
-the adapter's sign pass, then the correlator, so the adapter never waits for
-the correlator.
+With 60% competing traffic on every memory the longest update in the unit
+testbench took 55,457 cycles, 40% of the 137,280-cycle field. ``u_ref`` is
+granted to SPI, then the adapter, then the correlator, so the adapter never
+waits for the correlator.
 
 Correlator run time
 ~~~~~~~~~~~~~~~~~~~
 
 The correlator forms 1,024 lags four at a time, so 256 passes of up to 1,024
 reads of ``u_ref`` and the completed buffer in parallel take at most
-256 x 1,024 = 262,144 cycles (2.43 ms). The adapter's sign pass stalls it by
-at most 512 cycles a field. Placement adds about 2,150 cycles. The shortest
+256 x 1,024 = 262,144 cycles (2.43 ms). The adapter's level and sign passes
+stall it by at most 1,024 cycles a field. Placement adds about 2,150 cycles. The shortest
 8-field sequence is 8 x 137,280 = 1,098,240 cycles, so a correlation ends
 well before the next ``seq_done``. A correlation spans about two of the
 shortest fields, which is why the adapter must stand ahead of the correlator

@@ -366,11 +366,21 @@ def place(estimate, delays, ghost_min, num_clusters=NUM_CLUSTERS):
 
 
 # ADAPTER
-def error_signs(cap_out, ref, level, field_sign, adapt_first):
+# A ghost scales the blanking level along with the picture, so the error is
+# taken about the field's own output level and not about the input level.
+def field_output_level(cap_out, ref, field_sign, adapt_first):
+    sign = -1 if field_sign else 1
+    total = 0
+    for w in range(adapt_first, adapt_first + ADAPT_LEN):
+        total += signed(cap_out[w], 10) - sign * signed(ref[w], 10)
+    return total >> 9
+
+
+def error_signs(cap_out, ref, output_level, field_sign, adapt_first):
     signs = np.zeros(WINDOW, dtype=np.int64)
     sign = -1 if field_sign else 1
     for w in range(adapt_first, adapt_first + ADAPT_LEN):
-        error = signed(cap_out[w], 10) - level - sign * signed(ref[w], 10)
+        error = signed(cap_out[w], 10) - output_level - sign * signed(ref[w], 10)
         signs[w] = (error > 0) - (error < 0)
     return signs
 
@@ -379,13 +389,13 @@ def sign_code(sign):
     return {1: 0b01, -1: 0b11, 0: 0b00}[int(sign)]
 
 
-def tap_update(taps, cap_in, cap_out, signs, level, adapt_first, step, leak_shift, iir_clamp,
-               num_clusters=NUM_CLUSTERS):
+def tap_update(taps, cap_in, cap_out, signs, level, output_level, adapt_first, step, leak_shift,
+               iir_clamp, num_clusters=NUM_CLUSTERS):
     """One sign-LMS update of every tap word. Returns the new u_taps contents and each tap's step term."""
     new = list(taps)
     terms = {}
     xc = np.array([signed(word, 10) - level for word in cap_in], dtype=np.int64)
-    yc = np.array([signed(word, 10) - level for word in cap_out], dtype=np.int64)
+    yc = np.array([signed(word, 10) - output_level for word in cap_out], dtype=np.int64)
     pad = 1100
     xc_pad = np.concatenate([np.zeros(pad, dtype=np.int64), xc, np.zeros(pad, dtype=np.int64)])
     yc_pad = np.concatenate([np.zeros(pad, dtype=np.int64), yc, np.zeros(pad, dtype=np.int64)])
@@ -678,13 +688,16 @@ class Chip:
 
     def _update(self, result, index, push, record):
         first = self.regs[REG_ADAPT_FIRST]
-        signs = error_signs(self.mem[TARGET_CAP_OUT], self.mem[TARGET_REF], self.level,
-                            result.field_sign, first)
+        output_level = field_output_level(self.mem[TARGET_CAP_OUT], self.mem[TARGET_REF], result.field_sign,
+                                          first)
+        signs = error_signs(self.mem[TARGET_CAP_OUT], self.mem[TARGET_REF], output_level, result.field_sign,
+                            first)
         for w in range(first, first + ADAPT_LEN):
             self.mem[TARGET_CAP_OUT][w] = (self.mem[TARGET_CAP_OUT][w] & 0x3FFF) | (sign_code(signs[w]) << 14)
         before = list(self.mem[TARGET_TAPS])
         self.mem[TARGET_TAPS], terms = tap_update(before, self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT],
-                                                  signs, self.level, first, self.regs[REG_STEP],
+                                                  signs, self.level, output_level, first,
+                                                  self.regs[REG_STEP],
                                                   self.regs[REG_LEAK_SHIFT], self.regs[REG_IIR_CLAMP],
                                                   self.num_clusters)
         self.update_count += 1

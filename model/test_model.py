@@ -29,14 +29,34 @@ def window_errors(record, stream, spec):
     return errors
 
 
+def output_level_errors(record, spec):
+    """Error energy of each confirmed window about its own output level, and that level less the input level."""
+    ref = np.array([signed(word, 10) for word in reference_words(spec)])
+    errors = []
+    for window in record.windows:
+        if not window.field_ok:
+            continue
+        y = record.y[window.window.start:window.window.start + 1024]
+        sign = -1 if window.field_sign else 1
+        difference = y[16:528] - sign * ref[16:528]
+        output_level = int(np.sum(difference)) >> 9
+        error = difference - output_level
+        errors.append((sign, int(np.sum(error * error)), output_level - window.level))
+    return errors
+
+
 # ADAPTATION
-def check_ghosts_shrink(levels, registers):
+def ghost_run(levels, registers):
     spec = VideoSpec(fields=56, lines=5, start_position=2, gcr_line=2, ghosts=[(12, 0.25), (105, -0.2)],
                      noise=1.0, seed=3, bar_flat=24, bar_edge=8, **levels)
     stream = make_stream(spec)
     chip = Chip(registers={**registers, REG_GCR_LINE: 2, REG_STEP: 4, REG_CTRL: CTRL_ADAPT_EN | CTRL_REF_VALID},
                 memories={TARGET_REF: reference_words(spec)})
-    record = chip.run(stream.adc)
+    return spec, stream, chip.run(stream.adc)
+
+
+def check_ghosts_shrink(levels, registers):
+    spec, stream, record = ghost_run(levels, registers)
     errors = window_errors(record, stream, spec)
     assert len(record.updates) == len(errors) > 30
     for sign in (1, -1):
@@ -53,6 +73,21 @@ def test_adaptation_shrinks_ghosts_over_both_polarities():
 # Blanking at code 300 and the sync tip at 40, sliced at the reset SYNC_LEVEL.
 def test_adaptation_shrinks_ghosts_at_a_realistic_blanking_level():
     check_ghosts_shrink({"blank": 300, "sync": 40}, {})
+
+
+# The cancelled output keeps blanking near level / 1.05 for these ghosts, about
+# 10 codes from the input level, so the error is judged about the output level.
+def test_adaptation_shrinks_ghosts_about_the_output_level_at_a_realistic_blanking_level():
+    spec, stream, record = ghost_run({"blank": 300, "sync": 40}, {})
+    errors = output_level_errors(record, spec)
+    assert len(record.updates) == len(errors) > 30
+    for sign in (1, -1):
+        energy = [value for s, value, _ in errors if s == sign]
+        first = np.mean(energy[:3])
+        last = np.mean(energy[-3:])
+        assert last < 0.5 * first, (sign, first, last)
+    offsets = [offset for _, _, offset in errors]
+    assert max(abs(offset) for offset in offsets) < 40, offsets
 
 
 # LOCK

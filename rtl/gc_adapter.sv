@@ -59,6 +59,7 @@ module gc_adapter
     ST_INIT,
     ST_IDLE,
     ST_START,
+    ST_LEVEL,
     ST_SIGN,
     ST_DRAIN,
     ST_DELAY_READ,
@@ -232,6 +233,46 @@ module gc_adapter
     .next      ()
   );
 
+  // OUTPUT LEVEL
+  // The first pass sums y - s * r over the adapt range. The sum fits 20 bits
+  // and L_out is its top 11. Each term is registered before it is added, to
+  // keep the queue read and both adders out of one cycle. The last term is
+  // added in the first cycle of the sign pass, well before its first sign.
+  logic        pair_ready;
+  logic        level_take;
+  logic [10:0] sample_term;           // y - s * r
+  logic        term_valid;
+  logic [10:0] level_term;
+  logic [19:0] level_sum;
+  logic [10:0] output_level;
+
+  assign pair_ready = use_count != SIGN_LEN && out_count != 3'd0 && in_count != 3'd0;
+  assign level_take = state == ST_LEVEL && pair_ready;
+  assign sample_term = {out_head[9], out_head[9:0]} + (sign_minus ? {in_head[9], in_head} : -{in_head[9], in_head});
+  assign output_level = level_sum[19:9];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      level_term <= '0;
+    end else begin
+      term_valid <= level_take;
+      if (level_take) begin
+        level_term <= sample_term;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_sum <= '0;
+    end else if (state == ST_START) begin
+      level_sum <= '0;
+    end else if (term_valid) begin
+      level_sum <= level_sum + {{9{level_term[10]}}, level_term};
+    end
+  end
+
   // CONSUME
   // In an IIR group each sample in range is followed by its sign word in
   // the same queue, so up to two entries are taken at once.
@@ -242,7 +283,8 @@ module gc_adapter
   logic        sign_wanted;
   logic        sign_ready;
   logic [9:0]  use_word;
-  logic [10:0] use_sample;            // regressor relative to the line level
+  logic [10:0] use_level;
+  logic [11:0] use_sample;            // regressor relative to its level
   logic [1:0]  use_code;
 
   assign use_in_range = use_index[11:10] == 2'b00;
@@ -262,10 +304,12 @@ module gc_adapter
     use_ready = use_ready && state == ST_STREAM && use_count != STREAM_LEN;
   end
 
-  assign use_sample = use_in_range ? {use_word[9], use_word} - {level_q[9], level_q} : 11'd0;
+  // Regressor levels
+  assign use_level = fir_group ? {level_q[9], level_q} : output_level;
+  assign use_sample = use_in_range ? {{2{use_word[9]}}, use_word} - {use_level[10], use_level} : 12'd0;
 
   // Sign pass write-back
-  assign sign_wanted = state == ST_SIGN && use_count != SIGN_LEN && out_count != 3'd0 && in_count != 3'd0;
+  assign sign_wanted = state == ST_SIGN && pair_ready;
   assign sign_ready = sign_wanted && cap_out_free;
 
   always_comb begin
@@ -274,7 +318,7 @@ module gc_adapter
     if (state == ST_DRAIN) begin
       pop_out = {1'b0, out_count != 3'd0};
       pop_in = in_count != 3'd0;
-    end else if (sign_ready) begin
+    end else if (sign_ready || level_take) begin
       pop_out = 2'd1;
       pop_in = 1'b1;
     end else if (use_ready && fir_group) begin
@@ -286,10 +330,10 @@ module gc_adapter
   end
 
   // ISSUE
-  // A queue entry is reserved when its read is requested. A stream pop frees
-  // its entry in the same cycle, which sustains one read per cycle. A sign
-  // pass pop depends on a grant, so its entry is freed a cycle later to keep
-  // the grants off the long paths.
+  // A queue entry is reserved when its read is requested. A stream or level
+  // pass pop frees its entry in the same cycle, which sustains one read per
+  // cycle. A sign pass pop depends on a grant, so its entry is freed a cycle
+  // later to keep the grants off the long paths.
   logic       issue_in_range;
   logic       issue_left;
   logic       iir_wanted;
@@ -307,8 +351,8 @@ module gc_adapter
   assign issue_in_range = issue_index[11:10] == 2'b00;
   assign issue_left = issue_count != STREAM_LEN;
   assign iir_wanted = issue_sign ? issue_count >= 10'd3 : issue_in_range;
-  assign room_out = reserved_out != 3'd4 || (use_ready && use_sign) || (use_ready && !fir_group && use_in_range);
-  assign room_in = reserved_in != 3'd4 || (use_ready && fir_group && use_in_range);
+  assign room_out = reserved_out != 3'd4 || level_take || (use_ready && use_sign) || (use_ready && !fir_group && use_in_range);
+  assign room_in = reserved_in != 3'd4 || level_take || (use_ready && fir_group && use_in_range);
 
   assign fir_sample_load = state == ST_STREAM && fir_group && issue_left && issue_in_range
                            && cap_in_free && room_in;
@@ -317,11 +361,11 @@ module gc_adapter
   assign iir_load = state == ST_STREAM && !fir_group && issue_left && iir_wanted
                     && cap_out_free && room_out;
   assign iir_advance = state == ST_STREAM && !fir_group && issue_left && (iir_load || !iir_wanted);
-  assign ref_load = state == ST_SIGN && issue_count != SIGN_LEN && ref_free && room_in;
+  assign ref_load = (state == ST_LEVEL || state == ST_SIGN) && issue_count != SIGN_LEN && ref_free && room_in;
 
   always_comb begin
     out_read_load = iir_load;
-    if ((state == ST_SIGN && !sign_wanted) || (state == ST_STREAM && fir_group)) begin
+    if (state == ST_LEVEL || (state == ST_SIGN && !sign_wanted) || (state == ST_STREAM && fir_group)) begin
       out_read_load = sign_count != SIGN_LEN && cap_out_free && room_out;
     end
   end
@@ -340,19 +384,18 @@ module gc_adapter
   logic [11:0] error;
   logic [1:0]  error_code;
 
-  assign error = {{2{out_head[9]}}, out_head[9:0]} - {{2{level_q[9]}}, level_q}
-                 + (sign_minus ? {{2{in_head[9]}}, in_head} : -{{2{in_head[9]}}, in_head});
+  assign error = {sample_term[10], sample_term} - {output_level[10], output_level};
   assign error_code = (error == 12'd0) ? 2'b00 : {error[11], 1'b1};
 
   // GRADIENTS
   // Lane i of the group takes the sample i places back in the stream, so one
   // read feeds all four taps.
   logic        acc_valid;
-  logic [10:0] acc_sample;
+  logic [11:0] acc_sample;
   logic [1:0]  acc_code;              // 00 for the three samples before the first sign
-  logic [2:0][10:0] history;
-  logic [3:0][10:0] lane_sample;
-  logic [3:0][19:0] gradient;
+  logic [2:0][11:0] history;
+  logic [3:0][11:0] lane_sample;
+  logic [3:0][20:0] gradient;         // 512 terms of up to 1535 about L_out
 
   assign lane_sample = {history, acc_sample};
 
@@ -379,10 +422,10 @@ module gc_adapter
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    logic [19:0] sum;
-    logic [19:0] term;
+    logic [20:0] sum;
+    logic [20:0] term;
 
-    assign term = {{9{lane_sample[i][10]}}, lane_sample[i]};
+    assign term = {{9{lane_sample[i][11]}}, lane_sample[i]};
     assign gradient[i] = sum;
 
     always_ff @(posedge gclk or negedge rst_n) begin
@@ -426,10 +469,12 @@ module gc_adapter
   // cycle after the decision to start. A placement that began in that same
   // cycle is therefore seen in ST_START, which waits for it to end.
   logic init_done;
+  logic level_done;
   logic sign_done;
   logic stream_done;
 
   assign init_done = word == LAST_DELAY + 8'd1 && taps_free;
+  assign level_done = use_count == SIGN_LEN;
   assign sign_done = use_count == SIGN_LEN && cap_out_free;
   assign stream_done = use_count == STREAM_LEN && !acc_valid;
   assign load_begin = state_next == ST_LOAD_READ
@@ -451,10 +496,17 @@ module gc_adapter
       ST_START: begin
         if (!corr_placing) begin
           if (is_update) begin
-            state_next = ST_SIGN;
+            state_next = ST_LEVEL;
           end else begin
             state_next = ST_LOAD_READ;
           end
+        end
+      end
+      ST_LEVEL: begin
+        if (!adapt_en || !ref_valid) begin
+          state_next = ST_DRAIN;
+        end else if (level_done) begin
+          state_next = ST_SIGN;
         end
       end
       ST_SIGN: begin
@@ -600,6 +652,13 @@ module gc_adapter
       sign_count <= '0;
       use_index <= {2'b00, adapt_first};
       use_count <= '0;
+    end else if (state == ST_LEVEL && level_done) begin
+      issue_index <= {2'b00, first_q};
+      issue_count <= '0;
+      sign_addr <= first_q;
+      sign_count <= '0;
+      use_index <= {2'b00, first_q};
+      use_count <= '0;
     end else if (state == ST_GROUP) begin
       issue_index <= group_start;
       issue_count <= '0;
@@ -616,11 +675,11 @@ module gc_adapter
       if (iir_advance) begin
         issue_sign <= !issue_sign;
       end
-      if (out_read_load && (state == ST_SIGN || fir_group || issue_sign)) begin
+      if (out_read_load && (state == ST_LEVEL || state == ST_SIGN || fir_group || issue_sign)) begin
         sign_addr <= sign_addr + 10'd1;
         sign_count <= sign_count + 10'd1;
       end
-      if (sign_ready || use_ready) begin
+      if (level_take || sign_ready || use_ready) begin
         use_index <= use_index + 12'd1;
         use_count <= use_count + 10'd1;
       end

@@ -3,7 +3,7 @@ module gc_adapter_tap (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,            // the tap word is on load_data, with load
-  input  logic [19:0] gradient,         // G, held until ready
+  input  logic [20:0] gradient,         // G, held until ready
   input  logic [5:0]  step,
   input  logic        cluster,
   input  logic [4:0]  leak_shift,
@@ -29,7 +29,7 @@ module gc_adapter_tap (
 
   tap_state_t  tap_state;
   logic [2:0]  step_bit;
-  logic [25:0] product;               // G * STEP
+  logic [26:0] product;               // G * STEP
   logic [23:0] tap;
   logic        overflow;              // last sum left the 24-bit range
   logic        negative;              // sign of that sum
@@ -41,19 +41,19 @@ module gc_adapter_tap (
   // serves each later step in turn. Its inputs and carry all come from
   // registers, with a subtrahend stored inverted, so the adder has its cycle to itself.
   logic        multiplying;
-  logic [25:0] operand;
+  logic [26:0] operand;
   logic        carry;
-  logic [25:0] sum;
+  logic [26:0] sum;
   logic [7:0]  step_wide;             // reads 0 past bit 5
-  logic [25:0] step_operand;
+  logic [26:0] step_operand;
   logic [23:0] leak_term;
-  logic [25:0] limit;
+  logic [26:0] limit;
 
-  assign sum = (multiplying ? {product[24:0], 1'b0} : {{2{tap[23]}}, tap}) + operand + {25'd0, carry};
+  assign sum = (multiplying ? {product[25:0], 1'b0} : {{3{tap[23]}}, tap}) + operand + {26'd0, carry};
   assign step_wide = {2'b00, step};
-  assign step_operand = step_wide[step_bit - 3'd1] ? {{6{gradient[19]}}, gradient} : 26'd0;
+  assign step_operand = step_wide[step_bit - 3'd1] ? {{6{gradient[20]}}, gradient} : 27'd0;
   assign leak_term = $signed(tap) >>> leak_shift;
-  assign limit = {2'b00, iir_clamp, 12'd0};
+  assign limit = {3'b000, iir_clamp, 12'd0};
 
   // SEQUENCE
   // Leakage and the clamp apply to cluster taps only, and a LEAK_SHIFT of 0
@@ -84,7 +84,7 @@ module gc_adapter_tap (
         TAP_IDLE: begin
           if (start) begin
             product <= '0;
-            operand <= step[5] ? {{6{gradient[19]}}, gradient} : 26'd0;
+            operand <= step[5] ? {{6{gradient[20]}}, gradient} : 27'd0;
             carry <= 1'b0;
             multiplying <= 1'b1;
             step_bit <= 3'd5;
@@ -101,19 +101,19 @@ module gc_adapter_tap (
           end
         end
         TAP_LEAK_TERM: begin
-          operand <= (cluster && leak_shift != 5'd0) ? ~{{2{leak_term[23]}}, leak_term} : '1;
+          operand <= (cluster && leak_shift != 5'd0) ? ~{{3{leak_term[23]}}, leak_term} : '1;
           carry <= 1'b1;
           tap_state <= TAP_LEAK;
         end
         TAP_LEAK: begin
           tap <= sum[23:0];
-          operand <= ~{{4{product[25]}}, product[25:4]};
+          operand <= ~{{4{product[26]}}, product[26:4]};
           tap_state <= TAP_STEP;
         end
         TAP_STEP: begin
           tap <= sum[23:0];
-          overflow <= sum[25:23] != 3'b000 && sum[25:23] != 3'b111;
-          negative <= sum[25];
+          overflow <= sum[26:23] != 4'b0000 && sum[26:23] != 4'b1111;
+          negative <= sum[26];
           operand <= ~limit;
           carry <= 1'b0;
           tap_state <= TAP_SATURATE;
@@ -129,7 +129,7 @@ module gc_adapter_tap (
           end
         end
         TAP_CLAMP_HIGH: begin
-          above <= !sum[25];
+          above <= !sum[26];
           operand <= limit;
           tap_state <= TAP_CLAMP_LOW;
         end
@@ -137,7 +137,7 @@ module gc_adapter_tap (
           if (above) begin
             tap <= limit[23:0];
           end
-          below <= sum[25];
+          below <= sum[26];
           tap_state <= TAP_APPLY_LOW;
         end
         TAP_APPLY_LOW: begin
