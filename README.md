@@ -20,7 +20,7 @@ PASS signs it off, and no such run exists yet. Each figure names its run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | 8 core cycles per sample | 8 | bench `workload`, `signoff --only bench` at commit `NUM_CLUSTERS 3` |
+| throughput | 8 core cycles per sample | 8 | bench `workload`, runs/bench_mutants.rst (commit `93d379e`) |
 | latency at the pins | at most 32 cycles, fixed | 32, never varies | same run |
 | core clock at slow corner | 9.259 ns | placement WNS +0.011 ns, ideal clocks, 4 clusters | runs/placement_first.rst |
 | ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | derived margins only | doc/plan.rst |
@@ -29,9 +29,9 @@ PASS signs it off, and no such run exists yet. Each figure names its run.
 | decap | at least 5% of cell area, 100 um reach | 6.4%, 36.5 um at placement, 4 clusters | runs/placement_first.rst |
 | spare cells | at least 1.5%, 150 um reach | 2.1%, 112.5 um at placement, 4 clusters | runs/placement_first.rst |
 | antenna, fill, DRC, LVS | clean on the final GDS | not run | |
-| bench on RTL | pass | 11 of 11 items | `signoff --only bench` |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20, 4 clusters | build of `make bench` |
-| coverage | 90% lines and branches | 98.7% lines, 97.0% branches, 4 clusters | same run |
+| bench on RTL | pass | 11 of 11 items | runs/bench_mutants.rst |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, five survivors listed | runs/bench_mutants.rst |
+| coverage | 90% lines and branches | 98.6% lines, 96.9% branches | runs/bench_mutants.rst |
 
 Open items are listed in `signoff/pending` and `tb/pending`.
 
