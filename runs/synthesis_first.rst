@@ -94,8 +94,8 @@ multipliers and its share of the tree). Every count from 3 to 5 is above the
      - chip cells without ABC buffers
      - distance from 33,000
    * - 3
-     - about 52,700 (see the rerun below)
-     - about 19,700
+     - 52,347 (rerun below)
+     - 19,347
    * - 4
      - 57,417
      - 24,417
@@ -107,3 +107,12 @@ We set ``NUM_CLUSTERS`` to 3. Note that the planned size in the signoff
 limits is 66,000 cells, which 5 clusters would come nearest. The limit and
 the requirements disagree by a factor of two, and we follow the requirements'
 figure.
+
+Rerun at three clusters
+-----------------------
+
+Commit ``93d379e`` (three clusters, the adapter's level pass) synthesized
+in a clean clone, as CI runs it, gave 55,091 cells, of which 2,744 are
+buffers, so 52,347 without them. The canceller fell from 34,357 to 29,643
+cells (4,714 for the fourth cluster) and the adapter grew from 5,149 to
+5,547 with the level pass. The other units did not change.
