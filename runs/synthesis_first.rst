@@ -115,4 +115,6 @@ Commit ``93d379e`` (three clusters, the adapter's level pass) synthesized
 in a clean clone, as CI runs it, gave 55,091 cells, of which 2,744 are
 buffers, so 52,347 without them. The canceller fell from 34,357 to 29,643
 cells (4,714 for the fourth cluster) and the adapter grew from 5,149 to
-5,547 with the level pass. The other units did not change.
+5,547 with the level pass. The correlator fell from 13,755 to 12,863,
+since its peak list and cluster selection scale with the cluster count. The
+other units did not change.

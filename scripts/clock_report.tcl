@@ -136,4 +136,24 @@ foreach cell [get_fanin -to [get_ports {vid_data[*] vid_line}] -startpoints_only
   }
 }
 row "port data registers" $data_pins
+
+# FANOUT
+# The kit's limit of 8 loads binds the clock nets too.
+set largest 0
+set where ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $largest} {
+    set largest $loads
+    set where [$net getName]
+  }
+}
+line ""
+line "largest clock net fanout $largest ($where)"
 close $report
