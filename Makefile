@@ -93,8 +93,8 @@ check-sdc: floorplan
 check: stitch
 	CHECK_DB=$(BUILD)/stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-early: detail_place
-	signoff run signoff/lilac_gc.toml --early $(BUILD)/detail_place.odb
+early: stitch
+	signoff run signoff/lilac_gc.toml --early $(BUILD)/stitch.odb
 
 ci-flow: check-sdc check early
 

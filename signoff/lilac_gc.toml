@@ -82,7 +82,7 @@ output_ns = [0.0, 20.0]
 # Scan shift at 20 MHz: the tester takes 20 ns of the 50 ns period each way,
 # counted at the clk_core pin.
 [[timing.port]]
-name = "adc_data*"
+name = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 
