@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something. Each record beside this file gives
+the tool's lines, the diagnosis and what followed. Setup and hold are at the
+slow corner unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - design
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - standard-cell area
+   * - synthesis_first
+     - 4 clusters
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.794 mm2
+   * - placement_first
+     - 4 clusters
+     - detailed placement
+     - +0.011
+     - 0
+     - not repaired (ideal clocks)
+     -
+     -
+     - 0.905 mm2 placed
+   * - 01_stitch_clock_tree
+     - 4 clusters
+     - clock tree
+     - +0.003 after stitching
+     -
+     - +0.050 in shift after ``scan_hold``
+     -
+     -
+     -
+   * - 02_route_four_clusters
+     - 4 clusters
+     - detailed route (database lost)
+     - -0.038 at global route
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+   * - placement_three_clusters
+     - 3 clusters
+     - detailed placement
+     - +0.018
+     - 0
+     - -0.420 (ideal clocks, before repair)
+     -
+     -
+     - 0.726 mm2 before scan
+   * - bench_mutants
+     - 3 clusters
+     - RTL bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
