@@ -15,9 +15,11 @@ set arguments [list \
 detailed_route {*}$arguments
 
 # ANTENNAS
-# Each round of diodes reroutes the nets that they touch.
+# Each round of diodes reroutes the nets that they touch, and every reroute
+# repeats the pin access of the whole die, so the global route stage leaves
+# a wide margin and few rounds remain for here.
 for {set round 0} {$round < $route_repeats && [check_antennas]} {incr round} {
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$arguments
 }
 check_antennas -report_file $reports/detail_route_antennas.rpt

@@ -20,7 +20,7 @@ set route_adjustment(Metal5) 0.15
 set congestion_iterations 100
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_margin 20
+set antenna_margin 40                    ;# percent below the rule's ratio
 
 # DETAILED ROUTE
 set route_repeats 2                      ;# antenna repair and reroute rounds

@@ -22,13 +22,13 @@ PASS signs it off, and no such run exists yet. Each figure names its run.
 | --- | --- | --- | --- |
 | throughput | 8 core cycles per sample | 8 | bench `workload`, runs/bench_mutants.rst (commit `93d379e`) |
 | latency at the pins | at most 32 cycles, fixed | 32, never varies | same run |
-| core clock at slow corner | 9.259 ns | placement WNS +0.011 ns, ideal clocks, 4 clusters | runs/placement_first.rst |
+| core clock at slow corner | 9.259 ns | placement WNS +0.018 ns, TNS 0, ideal clocks | runs/placement_three_clusters.rst |
 | ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | derived margins only | doc/plan.rst |
 | static IR drop | under 1.6% at the peak workload | not run | |
 | current density | under 56% of the DC limit at the workload | not run | |
-| decap | at least 5% of cell area, 100 um reach | 6.4%, 36.5 um at placement, 4 clusters | runs/placement_first.rst |
-| spare cells | at least 1.5%, 150 um reach | 2.1%, 112.5 um at placement, 4 clusters | runs/placement_first.rst |
-| antenna, fill, DRC, LVS | clean on the final GDS | not run | |
+| decap | at least 5% of cell area, 100 um reach | 6.44%, 36.2 um at placement | runs/placement_three_clusters.rst |
+| spare cells | at least 1.5%, 150 um reach | 2.29%, 111.1 um at placement | runs/placement_three_clusters.rst |
+| antenna, fill, DRC, LVS | clean on the final GDS | not run; a route at 4 clusters reached 0 router violations and 0 antenna faults, but its database was lost | runs/02_route_four_clusters.rst |
 | bench on RTL | pass | 11 of 11 items | runs/bench_mutants.rst |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, five survivors listed | runs/bench_mutants.rst |
 | coverage | 90% lines and branches | 98.6% lines, 96.9% branches | runs/bench_mutants.rst |
