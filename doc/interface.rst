@@ -269,8 +269,8 @@ are for test.
 
 ``u_taps`` holds the FIR taps at 0 to 47, cluster ``c`` tap ``j`` at
 ``48 + 16 * c + j``, and cluster ``c``'s delay at ``128 + c``. Words 133 to
-255 are free, and so are the words of clusters that are not built (112 to
-127 and 132 with four clusters).
+255 are free, and so are the words of clusters that are not built (96 to
+127 and 131 to 132 with three clusters).
 
 Registers
 ---------

@@ -9,9 +9,8 @@ belongs to this level alone.
 
 The function, ports and registers are in the Lilac-GC specification and the
 Lilac-GC interface. Sizes that depend on the cell count are worked at
-``NUM_CLUSTERS`` = 4 and are first estimates until the first full synthesis,
-after which ``NUM_CLUSTERS`` is set within 3 to 5 to come nearest 33,000
-cells.
+``NUM_CLUSTERS`` = 3, the count within 3 to 5 that comes nearest the
+planned 33,000 cells after the first full synthesis.
 
 Flow
 ----
@@ -146,10 +145,10 @@ Die and core
 ~~~~~~~~~~~~
 
 The core is square at 53% starting utilization, cells and macros over the
-core area. The outline below is a first estimate from 0.60 mm2 of cells
-(the cell estimate before scan) and the macro area from the kit's LEF. The
-first full synthesis replaces the cell figure, and the outline joins the
-specification's limits at RTL freeze.
+core area. The outline below follows the first full synthesis at three
+clusters (runs/synthesis_first.rst and runs/placement_three_clusters.rst),
+with the macro area from the kit's LEF. It joins the specification's limits
+at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +179,16 @@ specification's limits at RTL freeze.
 
    * - quantity
      - arithmetic
-     - value (estimate)
+     - value
+   * - standard cells before scan
+     - synthesis at three clusters
+     - 0.726 mm2
    * - core area
-     - (0.600 + 0.789) mm2 / 0.53
-     - 2.620 mm2
-   * - core side
+     - (0.726 + 0.789) mm2 / 0.53
+     - 2.857 mm2
+   * - core
      - square root, rounded up to the row and site grid
-     - 1,620 um
+     - 1,690.56 x 1,693.44 um
    * - core ring and gaps, each side
      - two 10 um rings, three 5 um gaps
      - 35 um
@@ -197,15 +199,12 @@ specification's limits at RTL freeze.
      - 70 + 70 um
      - 140 um
    * - die side
-     - 1,620 + 2 x (35 + 180 + 140) um
-     - 2,330 um
+     - 1,693.44 + 2 x 355.32 um, rounded to the grid
+     - 2,404 um
 
-Scan flops alone add about 0.08 mm2 (5,000 flops, 16.3 um2 more each for
-``sg13g2_sdfrbp_1`` than ``sg13g2_dfrbp_1``), which at 53% moves the core to
-about 1,665 um. The die is core-limited. Each pad row between the
-180 x 180 um corners is 2,330 - 2 x (140 + 180) = 1,690 um long, of which the
-16 pads take 1,280 um, so the pads sit at a pitch of about 105 um with IO
-filler between them.
+The first estimate from the plan's 0.60 mm2 of cells gave a 1,620 um core
+and a 2,330 um die. The die is core-limited. Each side's 16 pads sit at
+108 um pitch with I/O filler between them.
 
 Pads
 ~~~~
@@ -247,7 +246,7 @@ the north-east end next to SPI.
 Middle band and unit regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The band between the rows is 1,620 - 2 x 336.46 = 947 um high and holds no
+The band between the rows is 1,693.44 - 2 x 336.46 = 1,020.5 um high and holds no
 macro from the west pads to the east pads. The datapath crosses the die there
 with Metal1 to Metal5 free. Regions are placement guides, not fences.
 
@@ -308,8 +307,9 @@ Scan
 
 There are four chains, in on ``adc_data[3:0]`` and out on ``vid_data[3:0]``
 through the scan output mux that ``test_mode`` selects. About 5,000 flops
-give about 1,250 per chain at ``NUM_CLUSTERS`` = 4 and about 1,380 at 5. One
-load at 20 MHz takes 1,250 x 50 ns = 62.5 us.
+give about 1,250 per chain in the plan's estimate. The stitched design at
+three clusters has 5,843 scan flops in chains of 1,460 and 1,461, so one
+load at 20 MHz takes 1,461 x 50 ns = 73 us.
 
 In ``test_mode`` every clock gate is open (``SCE`` of ``sg13g2_slgcp_1``),
 and the chip and datapath resets come straight from ``rst_n``, so a shifted
@@ -669,29 +669,27 @@ VSS, and checks the wires and vias next to the pads first.
 Decap and spare cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-Both are placed as fixed groups, one at the centre of each square of a grid
-laid over all standard-cell area, before global placement. No point of a
-square of pitch ``p`` is more than ``p / sqrt(2)`` from its centre. The
-standard-cell area is the band (1,620 x 947 um), the free ends of the north
-row (370 x 336 um) and the south row (256 x 336 um), and the rows above
-``u_taps`` (417 x 218 um).
+The arithmetic sets the grids, and the placed design is measured against
+the targets by ``make check``.
 
-* Decap: at least 5% of 0.60 mm2 is 30,000 um2 (estimate). A distance of
-  100 um allows a pitch of 141 um. We use 135 um, which gives 12 x 7 squares
-  in the band, 3 x 3 and 2 x 3 in the free ends and 4 x 2 above ``u_taps``.
-  That is 107 groups of 23 ``sg13g2_decap_8`` (292 um2 each, 31,257 um2 in
-  all).
-* Spare cells: at least 1.5% of 0.60 mm2 is 9,000 um2 (estimate). A distance
-  of 150 um allows 212 um, so the grid is at most 210 um. The band takes
-  8 x 5 squares of 202.5 x 189.4 um (at most 139 um from the centre), and
-  each free end and the area above ``u_taps`` take 2 x 2. That is 52 groups
-  of about 175 um2 (9,100 um2), each with two flops with reset, a multiplexer
-  and a few NAND, NOR and inverter cells. Spare inputs are tied, and no spare
-  flop is on a chain.
+* Decap: at least 5% of the cell area, and every logic cell within 100 um.
+  A square box of side ``p`` has no point more than ``p / sqrt(2)`` from its
+  centre, so boxes of 65 um keep every point within 46 um of a decap cell
+  placed in the box. After global placement every 65 um box of
+  standard-cell area gets at least one ``sg13g2_decap_8``, and more in
+  proportion to the logic placed in it, until the total reaches about 6% of
+  the logic area. At three clusters this placed 53,813 um2 (6.44%), with the
+  farthest logic cell 36.2 um from decap.
+* Spare cells: at least 1.5% of the cell area, and every standard cell
+  within 150 um of a group. A distance of 150 um allows a grid of 212 um, so
+  the groups stand on a 9 x 9 grid of at most 200 um over the core, each
+  with flops, a multiplexer and NAND, NOR and inverter cells. Inputs are
+  tied, the cells are ``dont_touch`` (the flops are left free for the tree
+  builder), and no spare flop is on a chain. At three clusters the groups
+  hold 19,106 um2 (2.29%), with the farthest cell 111.1 um from a group.
 
-Both together add about 40,000 um2, which moves the starting utilization
-from 52.9% to about 54.5%. Both grids are recomputed from the final
-outline.
+Together they add about 73,000 um2, which placement absorbs in the space
+that 53% starting utilization leaves.
 
 Checks of our own
 -----------------

@@ -79,7 +79,7 @@ clusters of 16 taps on the output history::
     y[n]   = sat((acc[n] + 512) >>> 10, 10)
 
 Tap ``h[0]`` looks one sample ahead and ``h[1]`` is the main tap. The sum
-``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 4.
+``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 3.
 
 The history ``u_hist`` holds the saturated ``y``, sign-extended to 16 bits,
 at address ``n mod 1024``. Every cluster reads ``y[n - D]`` from the
