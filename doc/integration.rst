@@ -14,8 +14,9 @@ in the Lilac-GC specification.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database and collects
-them in ``build/lilac_gc/views/``. None of them is kept in the repository.
+The views below are to be built from the final routed database into
+``build/lilac_gc/views/`` by a ``make views`` target, which does not exist
+yet. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +163,9 @@ which is at most about 0.4 s at 59.94 fields per second. ``STATUS`` shows the
 lock and the sequence position, and ``UPDATE_COUNT``, ``SEQ_COUNT`` and
 ``DELAY0`` to ``DELAY4`` show progress.
 
-To load a new reference the host clears ``REF_VALID``, writes ``u_ref`` and
-sets ``REF_VALID`` again. Writing 1 and then 0 to ``CORE_RESET`` restarts the
+To load a new reference the host clears ``REF_VALID``, waits until
+``STATUS`` bits 1 and 2 are clear, writes ``u_ref`` and sets ``REF_VALID``
+again. Writing 1 and then 0 to ``CORE_RESET`` restarts the
 datapath with the initial taps, while the registers and ``u_ref`` keep their
 contents.
 
@@ -172,7 +174,7 @@ Memory BIST
 
 BIST starts on a rising edge of ``bist_start`` or a write of 1 to
 ``BIST_RUN``. It runs March C- over all eight macros at 108 MHz and takes
-about 10,240 core cycles (95 us). ``bist_done`` then rises and stays high
+10,254 core cycles (95 us). ``bist_done`` then rises and stays high
 until the next start, and ``bist_fail`` is valid while ``bist_done`` is high.
 The fail map of the eight macros is in ``STATUS`` bits 23:16. During BIST the
 datapath is held in reset and ``vid_data`` reads 512. Afterwards every
@@ -184,4 +186,8 @@ Sign-off status
 ---------------
 
 No sign-off run of the final layout exists yet, so nothing in these notes is
-signed off. Each open item stands in ``signoff/pending`` with its figure.
+signed off and no hand-off view is final. The RTL is not frozen. What runs
+today is the bench with mutants and coverage on the RTL, the flow through
+scan stitching with our floorplan check, and signoff's early run of the
+constraints. Open items stand in ``tb/pending``, and the run records in
+``runs/`` give the latest figures.
