@@ -10,8 +10,10 @@ in IHP SG13G2 with eight SRAM macros and a 64-pad ring, laid out flat.
 
 <img src="doc/images/lilac_gc_placed.png" width="320" alt="Placed layout">
 
-The picture shows the placed design: pad ring, the two SRAM rows on the north
-and south core edges, and the logic in the band between them.
+The picture shows the placed design at three clusters (commit `93d379e`, drawn
+by `flow/picture.py`): the pad ring, the SRAM rows on the north and south core
+edges, the logic in the band between them, decap (green) and spare groups
+(orange).
 
 ## Targets and results
 
