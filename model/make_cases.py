@@ -8,11 +8,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lilac_gc_model import (  # noqa: E402
     CLUSTER_TAPS, CTRL_ADAPT_EN, CTRL_BIST_RUN, CTRL_CORE_RESET, CTRL_CORR_EN, CTRL_LOAD_TAPS, CTRL_REF_VALID,
-    FIR_TAPS, LOAD_COUNT, NUM_CLUSTERS, REG_ADAPT_FIRST, REG_CTRL, REG_DELAY0, REG_FIELD_COUNT, REG_GCR_LINE,
-    REG_GCR_OFFSET, REG_GHOST_MIN, REG_ID, REG_IIR_CLAMP, REG_LEVEL, REG_MAIN_LAG, REG_SEQ_COUNT, REG_STATUS,
-    REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, TAPS_DELAY_BASE, TAPS_IIR_BASE, TARGET_ACC_A, TARGET_CAP_IN,
-    TARGET_CAP_OUT, TARGET_EST, TARGET_HIST, TARGET_REF, TARGET_REGS, TARGET_TAPS, UPDATE_LOADS_EARLIEST,
-    UPDATE_LOADS_LATEST, Chip, Event, front_end, initial_taps, timing_variants, updated_tap,
+    FIR_TAPS, LOAD_COUNT, LOAD_TAPS_LATEST, MAIN_TAP, NUM_CLUSTERS, REG_ADAPT_FIRST, REG_CTRL, REG_DELAY0,
+    REG_FIELD_COUNT, REG_GCR_LINE, REG_GCR_OFFSET, REG_GHOST_MIN, REG_ID, REG_IIR_CLAMP, REG_LEVEL, REG_MAIN_LAG,
+    REG_SEQ_COUNT, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, TAPS_DELAY_BASE, TAPS_IIR_BASE,
+    TARGET_ACC_A, TARGET_CAP_IN, TARGET_CAP_OUT, TARGET_EST, TARGET_HIST, TARGET_REF, TARGET_REGS, TARGET_TAPS,
+    PLACEMENT_LATEST, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, Chip, Event, front_end, initial_taps,
+    timing_variants, updated_tap, working_tap,
 )
 from video import COMPACT_KEEP, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
 
@@ -144,6 +145,48 @@ def static_taps(rng):
     return taps
 
 
+STEP_INPUT = 256
+STEP_TAP = 8
+
+
+def tap_steps(case):
+    """FIR taps loaded under a constant input, each one moving the output by its own step.
+
+    Every tap but the main one gains STEP_TAP and the main tap gives up the
+    sum, so the output ends where it began. Two taps that switch on the same
+    output leave out one of the expected values.
+    """
+    taps = initial_taps()
+    step_taps = [STEP_TAP] * FIR_TAPS
+    step_taps[MAIN_TAP] = 1024 - STEP_TAP * (FIR_TAPS - 1)
+    for k in range(FIR_TAPS):
+        taps[k] = (step_taps[k] << 12) & ALL
+        case.add("wr", TARGET_TAPS, k, taps[k])
+    case.add("idle", 512 + STEP_INPUT, 0)
+    case.add("slots", 100)
+
+    working = [working_tap(initial_taps()[k]) for k in range(FIR_TAPS)]
+    values = [output_code(working)]
+    for k in range(FIR_TAPS):
+        working[k] = step_taps[k]
+        values.append(output_code(working))
+    for value in values:
+        case.add("step", value)
+    case.add("watch", LOAD_TAPS_LATEST + 4 * LOAD_COUNT)
+    case.write_reg(REG_CTRL, CTRL_LOAD_TAPS)
+    case.add("steps")
+
+    # Zero input with zero cluster taps flushes the history before the static taps.
+    case.add("idle", 512, 0)
+    case.add("slots", 100)
+    case.add("idle", 512, 1)
+
+
+def output_code(working):
+    total = sum(h * STEP_INPUT for h in working)
+    return max(-512, min(511, (total + 512) >> 10)) + 512
+
+
 def case_canceller():
     rng = np.random.default_rng(11)
     # The lead-in at mid scale lets the look-ahead tap reach the first video sample.
@@ -153,6 +196,7 @@ def case_canceller():
     taps = static_taps(rng)
     case = Case("canceller", 12000)
     case.add("idle", 512, 1)
+    tap_steps(case)
     case.write_reg(REG_GCR_LINE, 5)
     case.write_reg(REG_ADAPT_FIRST, 0)
     write_taps(case, taps, tap_addresses())
@@ -241,6 +285,8 @@ SWEEP = 40                             # FIR taps written while the adapter upda
 IIR_CLAMP = 256
 ACC_SPARE_WORDS = 60
 ACC_MARKS = (0x0A5A5A5A, 0x00C3C3C3, 0x7F00FF01)
+SECOND_SEQUENCE_FIELDS = 6             # short fields that complete the second sequence
+RETURN_DELAY = 100                     # where the first moved cluster is sent back to
 
 # Cluster taps set before the update: above and below the clamp, one that
 # overflows 24 bits, and small values whose leakage rounds toward minus
@@ -261,7 +307,7 @@ def overflow_word(term):
 
 
 def case_workload():
-    lines = [SHORT_LINES] * SEQUENCE_END + [24, 24, 10]
+    lines = [SHORT_LINES] * SEQUENCE_END + [24, 24, 10] + [SHORT_LINES] * SECOND_SEQUENCE_FIELDS
     spec = VideoSpec(fields=len(lines), lines=lines, start_position=1, gcr_line=2, jumps={16: 4},
                      gcr_offset=140, ghosts=WORKLOAD_GHOSTS, compact=COMPACT_FIELDS)
     adc = make_stream(spec).adc
@@ -372,11 +418,19 @@ def case_workload():
     events.append(Event(reload + WRITE_SLOTS, "reg", (REG_CTRL, enabled | CTRL_LOAD_TAPS)))
     events.append(Event(placed + 4000 + WRITE_SLOTS, "reg", (REG_CTRL, enabled | CTRL_LOAD_TAPS)))
 
+    # The first moved cluster is sent back before the second placement, so its
+    # ghost is free again while the cluster select still holds the old delay.
+    returned = placed + 6000
+    events.append(Event(returned + 1 + WRITE_EFFECT, "mem", (TARGET_TAPS, TAPS_DELAY_BASE, RETURN_DELAY)))
+    events.append(Event(returned + 1 + WRITE_SLOTS + WRITE_EFFECT, "reg", (REG_CTRL, enabled | CTRL_LOAD_TAPS)))
+
     restore_at = reload - WRITE_SLOTS * len(presets) - 100
     for address in presets:
         events.append(Event(restore_at, "mem", (TARGET_TAPS, address, 0)))
 
-    records = run_variants(make_chip, adc, events, timing_variants())
+    # The model runs on past the stream until every variant has placed again.
+    padded = np.concatenate([adc, np.full(PLACEMENT_LATEST + 4096, 512, dtype=np.int64)])
+    records = run_variants(make_chip, padded, events, timing_variants())
     chip, record = records[0]
     assert [u.index for u in record.updates] == [end], "updates in unexpected fields"
     update = record.updates[0]
@@ -454,8 +508,26 @@ def case_workload():
     for c in range(NUM_CLUSTERS):
         script.read(TARGET_REGS, REG_DELAY0 + c, delays[c])
     script.read(TARGET_REGS, REG_SEQ_COUNT, 1)
+
+    # second placement in the same datapath reset
+    assert moved == [0] and delays[0] != RETURN_DELAY
+    assert script.time < returned, "the placement checks outlast their slot"
+    script.at(returned)
+    script.write(TARGET_TAPS, TAPS_DELAY_BASE, RETURN_DELAY)
+    script.write(TARGET_REGS, REG_CTRL, enabled | CTRL_LOAD_TAPS)
+    script.at(returned + 400)
+    script.read(TARGET_REGS, REG_DELAY0, RETURN_DELAY)
     assert script.time < len(adc) - 100, "the checks outlast the stream"
     case.add("at", len(adc) - 1)
+    second = [r.correlations[1] for _, r in records]
+    assert all(len(r.correlations) == 2 for _, r in records)
+    assert all(other[3] == second[0][3] and other[4] == second[0][4] for other in second)
+    _, _, _, delays_after, moved_after = second[0]
+    assert 0 in moved_after and delays_after[0] == delays[0], "the second placement does not return cluster 0"
+    case.add("poll", TARGET_REGS, REG_SEQ_COUNT, 2, 0xFFFF, 400)
+    case.add("poll", TARGET_TAPS, TAPS_DELAY_BASE, delays_after[0], ALL, 600)
+    for c in range(NUM_CLUSTERS):
+        case.read(TARGET_TAPS, TAPS_DELAY_BASE + c, delays_after[c])
 
     # The swept taps leave the working taps open from the update's first load
     # until they are loaded again.

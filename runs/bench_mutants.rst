@@ -50,34 +50,56 @@ busy time, a ``bist_start`` pin high at reset release, the reset release in
 test mode, ignored command bits, a full register read-back and SPI reads
 behind the correlator.
 
-Survivors
----------
+Tests for the survivors
+-----------------------
 
-Five mutants survive. Each needs a better test, which is not written yet.
+Five mutants survived this run. Two got better tests, and a second run
+(``--only lock,design,bench,mutants,coverage -j 8``, same RTL) gave::
+
+    PASS  bench        11 of 11 items passed, 40 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 558 s
+    96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+with 98.6% of lines, 97.1% of branches and 35.7 s of RTL simulation over the
+seven runs.
+
+* The ``canceller`` run now starts with a step check. Tap 1 is set to 648
+  and every other FIR tap to 8, a constant input is held and ``LOAD_TAPS``
+  is written, so each tap load moves the output by its own step and the
+  bench expects 49 distinct values in turn. A tap that switches a slot early
+  merges two steps, which caught mutant 0.
+* The ``workload`` run gained six short fields, so a second sequence
+  completes within one datapath reset. SPI first moves cluster 0 back from
+  the placed delay, and the second placement must move it again. That caught
+  mutant 108.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - where
-     - why the bench misses it
+     - status
    * - 0
      - ``gc_fir.sv`` tap strobe of tap 36 stuck at 1
-     - the tap takes its pending value one slot early, which the bench
-       cannot tell from a legal earlier acknowledge; a check that no two taps
-       switch on the same output would catch it
+     - caught by ``canceller``
    * - 14
      - ``gc_clock_gate.sv`` test pin stuck at 0
-     - shows only in scan mode, which the RTL bench does not run; the scan
-       shift simulation of the netlist is the test for it
+     - survives; shows only in scan mode, which the RTL bench does not run.
+       The scan shift simulation of the netlist is to test it.
    * - 93
      - ``gc_peak_search.sv`` idle raised one cycle early
-     - the result's consumers wait several cycles before reading it
+     - survives; the main lag, peak list and strengths are loaded on the
+       same edge and read at least a cycle later, so no pin-level test was
+       found. Not proved equivalent.
    * - 107
-     - ``gc_adapter.sv`` bit 1 of the sample count in the level and sign
-       passes
-     - new with the level pass; not yet analysed
+     - ``gc_adapter.sv`` bit 1 of the sample count of the level and sign
+       passes inverted
+     - survives; the count only feeds a compare with 512, and the mutated
+       count also reaches 512 after exactly 512 steps, so it looks
+       equivalent. That rests on reasoning only, since the tool's proof did
+       not finish.
    * - 108
      - ``gc_cluster_select.sv`` dropped flag
-     - shows only at a second placement within one datapath reset, about
-       5 s more bench time
+     - caught by ``workload``

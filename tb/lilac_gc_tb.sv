@@ -376,6 +376,43 @@ module lilac_gc_tb;
     vid_rise_cycle = -1;
   endtask
 
+  // OUTPUT STEPS
+  // While the input is constant, the distinct vid_data values seen in turn
+  // show the order in which the taps switch, whatever the load spacing.
+  logic [9:0] step_expected [$];
+  logic [9:0] step_seen [$];
+  bit         step_watching = 1'b0;
+
+  task automatic watch_steps(input int slots);
+    step_seen.delete();
+    step_watching = 1'b1;
+    @(posedge vid_clk);
+    step_seen.push_back(vid_data);
+    repeat (slots) begin
+      @(posedge vid_clk);
+      if (vid_data !== step_seen[$]) begin
+        step_seen.push_back(vid_data);
+      end
+    end
+    step_watching = 1'b0;
+  endtask
+
+  task automatic check_steps(input int number);
+    wait (!step_watching);
+    if (step_seen.size() != step_expected.size()) begin
+      fail($sformatf("command %0d: vid_data took %0d distinct values in turn, expected %0d", number,
+                     step_seen.size(), step_expected.size()));
+    end
+    foreach (step_expected[i]) begin
+      if (i < step_seen.size() && step_seen[i] !== step_expected[i]) begin
+        fail($sformatf("command %0d: value %0d of the steps is %0d, expected %0d", number, i, step_seen[i],
+                       step_expected[i]));
+        break;
+      end
+    end
+    step_expected.delete();
+  endtask
+
   task automatic run_command(input string op, input logic [31:0] a, input logic [31:0] b,
                              input logic [31:0] c, input logic [31:0] d, input logic [31:0] e, input int number);
     logic [31:0] value;
@@ -488,6 +525,14 @@ module lilac_gc_tb;
         #(4 * period_ns);
         chip_reset(0);
       end
+      "step": step_expected.push_back(a[9:0]);
+      "watch": begin
+        fork
+          watch_steps(a);
+        join_none
+        wait (step_watching);
+      end
+      "steps": check_steps(number);
       "bist_pin_level": bist_start = a[0];
       "bist_runs": begin
         if (bist_runs != int'(a)) begin

@@ -32,8 +32,8 @@ PASS signs it off, and no such run exists yet. Each figure names its run.
 | spare cells | at least 1.5%, 150 um reach | 2.29%, 111.1 um at placement | runs/placement_three_clusters.rst |
 | antenna, fill, DRC, LVS | clean on the final GDS | not run; a route at 4 clusters reached 0 router violations and 0 antenna faults, but its database was lost | runs/02_route_four_clusters.rst |
 | bench on RTL | pass | 11 of 11 items | runs/bench_mutants.rst |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20, five survivors listed | runs/bench_mutants.rst |
-| coverage | 90% lines and branches | 98.6% lines, 96.9% branches | runs/bench_mutants.rst |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, three survivors listed | runs/bench_mutants.rst |
+| coverage | 90% lines and branches | 98.6% lines, 97.1% branches | runs/bench_mutants.rst |
 
 Open items are listed in `signoff/pending` and `tb/pending`.
 
