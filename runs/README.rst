@@ -53,6 +53,15 @@ slow corner unless a record says otherwise.
      - 0
      - 0 router violations
      -
+   * - 03_route_three_clusters
+     - 3 clusters
+     - detailed route, antenna rounds (in progress)
+     - +0.01 after global-route repair
+     - 0
+     - +0.05
+     - 0
+     - 0 router violations, 2 antenna nets left
+     -
    * - placement_three_clusters
      - 3 clusters
      - detailed placement
