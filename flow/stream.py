@@ -77,7 +77,7 @@ with tempfile.TemporaryDirectory() as folder:
 # FILL
 # Every fill stays 10 um inside the seal ring. Activ and GatPoly fill may lie
 # only where no cell does, so they take the ring channel, the macro halos and
-# the space around the bond pads, in a checkerboard of their own tiles.
+# the space around the bond pads.
 def um(value):
     return int(round(value / layout.dbu))
 
@@ -123,17 +123,17 @@ def shapes(layer, datatype, skipped=()):
 inside = shapes(39, 0).holes().sized(-um(10.0))
 device_free = inside - (standard + large).sized(um(1.5))
 
-# Activ takes two tiles of five and GatPoly three, because the cells leave
-# GatPoly further below its global minimum than Activ.
+# Activ and GatPoly fill alternate in tiles of 50 um, so that neither comes
+# near the other.
 tile = um(50.0)
 activ_tiles = db.Region()
 for column in range(die.left // tile, die.right // tile + 1):
     for row in range(die.bottom // tile, die.top // tile + 1):
-        if (column + 2 * row) % 5 in (0, 2):
+        if (column + row) % 2 == 0:
             activ_tiles.insert(db.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
 activ_tiles.merge()
-fill(device_free & activ_tiles.sized(-um(0.6)), "FILL_ACTIV", 1, 4.0, 4.0, 5.0, 5.0)
-fill((device_free - activ_tiles).sized(-um(0.6)), "FILL_GATPOLY", 5, 5.0, 1.4, 5.8, 2.2)
+fill(device_free & activ_tiles.sized(-um(0.6)), "FILL_ACTIV", 1, 4.0, 4.0, 5.2, 5.2)
+fill((device_free - activ_tiles).sized(-um(0.6)), "FILL_GATPOLY", 5, 4.0, 4.0, 4.8, 4.8)
 
 # Metal fill runs along each layer's preferred direction and keeps 1 um from
 # the layer's own wires, 4.9 um on the top metals. Standard cells carry

@@ -30,7 +30,7 @@ PASS signs it off, and no such run exists yet. Each figure names its run.
 | current density | under 56% of the DC limit at the workload | not run | |
 | decap | at least 5% of cell area, 100 um reach | 6.44%, 36.2 um at placement | runs/placement_three_clusters.rst |
 | spare cells | at least 1.5%, 150 um reach | 2.29%, 111.1 um at placement | runs/placement_three_clusters.rst |
-| antenna, fill, DRC, LVS | clean on the final GDS | not run; a route at 4 clusters reached 0 router violations and 0 antenna faults, but its database was lost | runs/02_route_four_clusters.rst |
+| antenna, fill, DRC, LVS | clean on the final GDS | not run on a GDS; the route at 3 clusters has no overflow and 0 router violations, with antenna rounds still running | runs/03_route_three_clusters.rst |
 | bench on RTL | pass | 11 of 11 items | runs/bench_mutants.rst |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, three survivors listed | runs/bench_mutants.rst |
 | coverage | 90% lines and branches | 98.6% lines, 97.1% branches | runs/bench_mutants.rst |
