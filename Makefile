@@ -9,7 +9,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 .PHONY: synth floorplan macros scan pdn global_place spares repair detail_place place \
-        stitch clock_tree scan_hold global_route detail_route finish report clock-report picture check-sdc check early ci-flow signoff-layout signoff-decks clean-flow
+        stitch clock_tree scan_hold global_route detail_route antennas finish report clock-report picture check-sdc check early ci-flow signoff-layout signoff-decks clean-flow
 
 # STAGES
 # Each stage reads the database of the one before it and reruns only when the
@@ -58,8 +58,11 @@ global_route: scan_hold
 detail_route: global_route
 	$(STAGE) detail_route global_route flow/detail_route.tcl $(ROUTE_SETTINGS)
 
-finish: detail_route
-	$(STAGE) finish detail_route flow/finish.tcl $(SETTINGS) flow/stream.py flow/layout_picture.py
+antennas: detail_route
+	$(STAGE) antennas detail_route flow/antennas.tcl $(ROUTE_SETTINGS)
+
+finish: antennas
+	$(STAGE) finish antennas flow/finish.tcl $(SETTINGS) flow/stream.py flow/layout_picture.py
 
 # REPORTS
 # Timing of every mode at both corners, and the clock tree, for any stage

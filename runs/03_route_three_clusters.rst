@@ -1,5 +1,5 @@
-Route at three clusters (in progress)
-=====================================
+Route at three clusters
+=======================
 
 The design of commit ``93d379e`` and later (three clusters, the adapter's
 level pass, the shift constraints of commit ``051ee8f``) was taken through
@@ -46,8 +46,16 @@ The first pass reached zero violations, and each antenna round reran it::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 2 net violations.
 
-A third round was running. No final database, GDS, extraction or sign-off
-timing exists for this run yet.
+The third round ended clean, with one antenna net left for the new
+``antennas`` stage::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 1 net violations.
+    ROUTE 0 violations after detailed routing
+
+The ``finish`` stage then added fill (Activ density 36.4%, GatPoly 15.7%)
+and was writing the GDS when this record was written. No extraction, GDS
+check or sign-off timing exists for this run yet.
 
 .. list-table::
    :header-rows: 1
@@ -66,4 +74,4 @@ timing exists for this run yet.
      - 0
    * - antenna nets after detailed routing
      - 23, then 0
-     - 17, then 2, round three running
+     - 17, then 2, then 1 left

@@ -55,12 +55,12 @@ slow corner unless a record says otherwise.
      -
    * - 03_route_three_clusters
      - 3 clusters
-     - detailed route, antenna rounds (in progress)
+     - detailed route, fill
      - +0.01 after global-route repair
      - 0
      - +0.05
      - 0
-     - 0 router violations, 2 antenna nets left
+     - 0 router violations, 1 antenna net left
      -
    * - placement_three_clusters
      - 3 clusters
