@@ -85,18 +85,18 @@ def um(value):
 def fill(region, name, layer, width, height, pitch_x, pitch_y):
     pattern = layout.create_cell(name)
     pattern.shapes(layout.layer(layer, 22)).insert(db.Box(0, 0, um(width), um(height)))
+    left = db.Region()
+    gap = db.Vector(um(pitch_x - width), um(pitch_y - height))
     chip.fill_region(region, pattern.cell_index(), db.Box(0, 0, um(width), um(height)),
-                     db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), db.Point(0, 0))
+                     db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), db.Point(0, 0), left, gap)
     count = sum(instance.cell_inst.size() for instance in chip.each_inst() if instance.cell_index == pattern.cell_index())
     print(f"FILL {name}: {count} shapes of {width} x {height} um")
+    return left
 
 
 # Standard cells are told from macros, pads and bond pads by their height.
-# Metal fill keeps clear of the outline of every cell that is dense on the
-# layer, so that their contents need not be flattened.
 standard = db.Region()
 large = db.Region()
-large_cells = set()
 for instance in chip.each_inst():
     if instance.cell_index == ring.cell_index() or instance.cell.name.startswith("VIA_"):
         continue
@@ -104,7 +104,6 @@ for instance in chip.each_inst():
         standard.insert(instance.bbox())
     else:
         large.insert(instance.bbox())
-        large_cells.add(instance.cell_index)
 standard.merge()
 large.merge()
 standard_cells = {instance.cell_index for instance in chip.each_inst() if instance.bbox().height() < um(10.0)}
@@ -135,24 +134,33 @@ activ_tiles.merge()
 fill(device_free & activ_tiles.sized(-um(0.6)), "FILL_ACTIV", 1, 4.0, 4.0, 5.2, 5.2)
 fill((device_free - activ_tiles).sized(-um(0.6)), "FILL_GATPOLY", 5, 4.0, 4.0, 4.8, 4.8)
 
-# Metal fill runs along each layer's preferred direction and keeps 1 um from
-# the layer's own wires, 4.9 um on the top metals. Standard cells carry
-# Metal1 only.
+# Metal fill runs along each layer's preferred direction and keeps 0.6 um
+# from the layer's own shapes, 4.9 um on the top metals. Whatever bars leave
+# open takes 1 um squares, which reach between the Metal2 wires of the
+# standard cell rows. The macros and pads are read shape by shape, since
+# their views leave room for fill. Standard cells carry Metal1 only, and their
+# rows are left alone on that layer.
 metal_fill = [
-    ("FILL_METAL1", 8, 5.0, 2.0, 6.2, 3.2, 1.0),
-    ("FILL_METAL2", 10, 2.0, 5.0, 3.2, 6.2, 1.0),
-    ("FILL_METAL3", 30, 5.0, 2.0, 6.2, 3.2, 1.0),
-    ("FILL_METAL4", 50, 2.0, 5.0, 3.2, 6.2, 1.0),
-    ("FILL_METAL5", 67, 5.0, 2.0, 6.2, 3.2, 1.0),
-    ("FILL_TOPMETAL1", 126, 10.0, 5.0, 13.0, 8.0, 4.9),
-    ("FILL_TOPMETAL2", 134, 5.0, 10.0, 8.0, 13.0, 4.9),
+    ("METAL1", 8, 5.0, 2.0, 0.6),
+    ("METAL2", 10, 2.0, 5.0, 0.6),
+    ("METAL3", 30, 5.0, 2.0, 0.6),
+    ("METAL4", 50, 2.0, 5.0, 0.6),
+    ("METAL5", 67, 5.0, 2.0, 0.6),
+    ("TOPMETAL1", 126, 10.0, 5.0, 4.9),
+    ("TOPMETAL2", 134, 5.0, 10.0, 4.9),
 ]
-for name, layer, width, height, pitch_x, pitch_y, space in metal_fill:
-    skipped = large_cells | (standard_cells if layer == 8 else set())
-    keep_out = large if layer != 8 else large + standard
+blocked = shapes(160, 0) + shapes(26, 0).sized(um(1.0))
+for name, layer, width, height, space in metal_fill:
+    top = layer in (126, 134)
+    skipped = standard_cells if layer == 8 else set()
     metal = shapes(layer, 0, skipped) + shapes(layer, 2, skipped)
-    free = inside - metal.sized(um(space)) - keep_out.sized(um(space))
-    fill(free, name, layer, width, height, pitch_x, pitch_y)
+    free = inside - metal.sized(um(space)) - shapes(layer, 23) - blocked
+    if layer == 8:
+        free -= standard.sized(um(space))
+    gap = 3.0 if top else 1.2
+    left = fill(free, "FILL_" + name, layer, width, height, width + gap, height + gap)
+    if not top:
+        fill(left, "FILL_" + name + "_SMALL", layer, 1.0, 1.0, 1.8, 1.8)
 
 # DENSITY
 # Global density of each layer with its fill, for the run record. The kit's

@@ -53,9 +53,17 @@ The third round ended clean, with one antenna net left for the new
     [INFO ANT-0002] Found 1 net violations.
     ROUTE 0 violations after detailed routing
 
-The ``finish`` stage then added fill (Activ density 36.4%, GatPoly 15.7%)
-and was writing the GDS when this record was written. No extraction, GDS
-check or sign-off timing exists for this run yet.
+The ``finish`` stage then added fill and wrote the first GDS with the seal
+ring::
+
+    DENSITY Activ 36.4%
+    DENSITY GatPoly 15.7%
+    DENSITY TopMetal1 40.4%
+    DENSITY TopMetal2 35.2%
+    STREAM build/lilac_gc/final/lilac_gc.gds: 386 cells, die 2404.0 um
+
+No extraction, DRC, LVS, density-window check or sign-off timing has run on
+it yet, and one antenna net is still open.
 
 .. list-table::
    :header-rows: 1

@@ -8,12 +8,13 @@ sign-error LMS and placed at the strongest ghosts by a correlator over the
 8-field GCR sequence. It runs from one 108 MHz clock, eight cycles per sample,
 in IHP SG13G2 with eight SRAM macros and a 64-pad ring, laid out flat.
 
-<img src="doc/images/lilac_gc_placed.png" width="320" alt="Placed layout">
+<img src="doc/images/lilac_gc_routed.png" width="360" alt="Routed layout">
 
-The picture shows the placed design at three clusters (commit `93d379e`, drawn
-by `flow/picture.py`): the pad ring, the SRAM rows on the north and south core
-edges, the logic in the band between them, decap (green) and spare groups
-(orange).
+The picture shows the routed chip at three clusters with its pad ring and
+seal ring, drawn from the first GDS by `flow/layout_picture.py`: the SRAM rows
+on the north and south core edges and the logic in the band between them
+(runs/03_route_three_clusters.rst). That GDS has not been through DRC, LVS or
+sign-off.
 
 ## Targets and results
 
@@ -30,7 +31,7 @@ PASS signs it off, and no such run exists yet. Each figure names its run.
 | current density | under 56% of the DC limit at the workload | not run | |
 | decap | at least 5% of cell area, 100 um reach | 6.44%, 36.2 um at placement | runs/placement_three_clusters.rst |
 | spare cells | at least 1.5%, 150 um reach | 2.29%, 111.1 um at placement | runs/placement_three_clusters.rst |
-| antenna, fill, DRC, LVS | clean on the final GDS | not run on a GDS; the route at 3 clusters has no overflow and 0 router violations, with antenna rounds still running | runs/03_route_three_clusters.rst |
+| antenna, fill, DRC, LVS | clean on the final GDS | first GDS with seal ring and fill written; 0 router violations, 1 antenna net left; DRC and LVS not run | runs/03_route_three_clusters.rst |
 | bench on RTL | pass | 11 of 11 items | runs/bench_mutants.rst |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, three survivors listed | runs/bench_mutants.rst |
 | coverage | 90% lines and branches | 98.6% lines, 97.1% branches | runs/bench_mutants.rst |
