@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads 8
 .PHONY: synth floorplan macros scan pdn global_place spares repair detail_place place \
         stitch clock_tree scan_hold global_route detail_route route_repair eco antennas finish \
         report clock-report picture check-sdc check early ci-flow views \
-        check-final scan-sim reset-x current-density signoff signoff-layout signoff-decks clean-flow
+        check-final scan-sim reset-x current-density antenna-deck antenna-strict antenna-probe signoff signoff-layout signoff-decks clean-flow
 
 # STAGES
 # Each stage reads the database of the one before it and reruns only when the
@@ -143,14 +143,42 @@ reset-x: finish
 current-density:
 	$(CURRENT_DENSITY)
 
+# STRICTER ANTENNA DECK
+# The kit's deck passes a gate whose net has a diode anywhere, even one that
+# only a higher metal joins. This copy, edited at run time, counts a diode only
+# where the layers judged so far join it. The probe is a gate under a large
+# Metal1 plate, which must fail.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT := build/antenna_strict
+ANTENNA_STRICT = klayout -b -r $(CURDIR)/$(ANTENNA_OUT)/strict.drc
+ANTENNA_CHIP = ( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
+	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/lilac_gc.lyrdb > lilac_gc.log 2>&1 ) && \
+	python3 scripts/antenna_strict.py $(ANTENNA_OUT)/lilac_gc.lyrdb
+
+antenna-deck:
+	mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_OUT)/strict.drc
+	grep -q "area(d) > 0.16 ? 0 : area" $(ANTENNA_OUT)/strict.drc
+
+antenna-strict: finish antenna-deck
+	$(ANTENNA_CHIP)
+
+antenna-probe: antenna-deck
+	$(PYTHON_EXE) scripts/antenna_probe.py $(ANTENNA_OUT)/probe.gds
+	cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=probe.gds -rd topcell=antenna_probe -rd report=probe.lyrdb > probe.log 2>&1
+	! python3 scripts/antenna_strict.py $(ANTENNA_OUT)/probe.lyrdb
+
 # SIGN-OFF
 # The whole chip from a clean checkout to GDS, the sign-off run and the own
 # checks. Stages whose inputs are unchanged are kept, so it resumes where it
 # stopped. Every check runs even when an earlier one fails, and the target
 # fails at the end if any did.
-signoff: finish
+signoff: finish antenna-deck
 	status=0; \
 	signoff run signoff/lilac_gc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	( $(ANTENNA_CHIP) ) || status=1; \
 	$(CURRENT_DENSITY) || status=1; \
 	$(CHECK_FINAL) || status=1; \
 	$(SCAN_SIM) || status=1; \

@@ -396,8 +396,27 @@ edge and a 10 fF load, which is a read register at the pins.
 
 About 1 ns is left for the wire from ``A_DOUT`` and the skew between
 ``A_CLK`` and the register's clock. Each read register is therefore placed
-at its macro's pins with nothing between them, and the SRAM clock pins are
-balanced with the flops.
+at its macro's pins with nothing between them.
+
+This plan first asked for the SRAM clock pins to be balanced with their read
+and address registers. The layout keeps them early instead, because the
+timing of the finished chip calls for it (run 08 in ``runs/``, sign-off
+timing in func mode):
+
+* The tree builder clocks every SRAM about 0.91 ns (slow) and 0.40 ns (fast)
+  ahead of its read and address registers (``scripts/clock_report.tcl``).
+* With that offset the tightest read path from ``A_DOUT`` has +1.26 ns of
+  setup slack at slow, the tightest hold at an SRAM input +0.35 ns at slow and
+  +0.15 ns at fast, and the tightest setup at an SRAM input +2.39 ns.
+* Balanced pins would take the offset from the read path and from the input
+  hold. Subtracting it from those slacks (arithmetic, not a timing run)
+  leaves about +0.3 ns on the read path and about -0.56 ns of hold at slow
+  and -0.25 ns at fast on the address and data pins of every macro. Delay cells on each of those
+  inputs would then be needed, and would gain only address and data setup,
+  which has more than 2 ns to spare.
+
+The early clock is therefore kept, and the clock report records the offset
+of each macro in every run.
 
 The inputs have the opposite hazard. At the same clock edge the slow tables
 ask up to 0.92 ns of hold on ``A_ADDR`` and 0.87 ns on ``A_DIN`` (0.38 ns and
