@@ -103,3 +103,117 @@ seven runs.
    * - 108
      - ``gc_cluster_select.sv`` dropped flag
      - caught by ``workload``
+
+Test mode capture
+-----------------
+
+Mutant 14 keeps the clock gate of FIR tap 26 shut when ``test_mode`` is
+high. We answered it with one check at the end of the ``resets`` run, so
+no run was added to the bench list.
+
+* After a chip reset the bench waits for the adapter to go idle (``STATUS``
+  bit 1), writes the 48 FIR taps over SPI (+128 on even taps and -64 on odd
+  taps, 1024 = 1.0), writes ``LOAD_TAPS`` and holds the input at code 768
+  (+256). It expects ``vid_data`` 896, which these taps give.
+* It then raises ``test_mode`` with ``scan_en`` low. Test mode opens every
+  clock gate (Lilac-GC interface, Pins), so every working tap register loads
+  the canceller's load bus on every edge. That bus still holds the last
+  word of the load (cluster 2 tap 15), which is zero, so the bench expects
+  ``vid_data[9:4]`` to read 512 and ``vid_line`` 0. A FIR tap that keeps its
+  value moves the output by +32 or -16 codes. ``vid_data[3:0]`` carries the
+  scan chain tails and is not checked.
+* Test mode is left in reset, as in the reset release check before it.
+
+The check adds 312 us to the ``resets`` run (1.845 ms to 2.158 ms of
+simulated time), most of it in the 48 SPI writes.
+
+Mutant 14 now fails the ``resets`` run with::
+
+    BENCH ERROR at 2156288 ns: vid_data 544 vid_line 0 in test mode, expected 512 under 0x3f0
+
+The other two failures of the check were seen on broken copies of the
+bench, which were not kept. With every FIR tap written as +128 the output
+saturates and the loaded check reads 1023 against 896. With the adapter
+poll cut to a single ``STATUS`` read, the bench reports the adapter still
+busy after ``LOAD_TAPS``.
+
+``signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage
+-j 4`` with this bench and the same RTL gave::
+
+    PASS  coverage     3 of 3 items passed, 81 s
+    PASS  bench        11 of 11 items passed, 82 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1024 s
+    100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - previous run
+     - this run
+   * - mutants, all
+     - 26 of 30
+     - 29 of 30
+     - 30 of 30
+   * - mutants, control
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+   * - line coverage
+     - 90%
+     - 98.6%
+     - 98.6%
+   * - branch coverage
+     - 90%
+     - 97.1%
+     - 97.1%
+   * - RTL simulation, seven runs
+     - 40 s
+     - 35.7 s
+     - 41.9 s
+
+The seven runs are over the 40 s that the bench should keep to. Only the
+``resets`` run has more to simulate, 312 us or about 0.5 s at the 630 us/s
+it ran at here. The other six simulate exactly what they did before, so the
+rest of the rise from 35.7 s is the load of a second sign-off run on the
+same machine. We did not time the runs on an idle machine.
+
+Two survivors remain.
+
+* Mutant 93 lets the peak search report idle while its last result is still
+  being stored. The correlator then leaves its flush states one cycle early,
+  twice per pass. The result registers are loaded on the same edge as the
+  state change and are read at least a cycle later, so the main lag, the
+  peaks, the strengths and the placement are unchanged. What changes at the
+  pins is only when the correlation ends. ``STATUS`` bit 2 falls, and
+  ``SEQ_COUNT``, ``MAIN_LAG`` and any delay and tap writes to ``u_taps``
+  land, two core cycles earlier. The specification gives no cycle count for
+  a correlation. Where placement meets an adapter update or an SPI write on
+  ``u_taps``, the interface lets the first to arrive go first and gives no
+  cycle at which placement begins. A check on those two cycles would take
+  its expected value from the RTL itself, so we wrote none. A simulation of
+  the ``workload`` run with this mutant, with a probe on the correlator's
+  busy signal added to a scratch copy of the bench, showed both correlations
+  ending at cycles 926,617 and 1,457,556 against 926,619 and 1,457,558
+  without it, and the run passed.
+* We did not look further at mutant 107. As recorded above, the mutated
+  sample count also reaches 512 after exactly 512 steps, which rests on
+  reasoning, since the tool's proof did not finish.
+
+The capture check has limits that we know of.
+
+* Its expected value rests on two facts of the implementation that the
+  interface does not state. The working taps sit behind clock gates, and
+  the load bus keeps the last loaded word.
+* It sees only the gates of the 48 FIR taps. The cluster taps are zero and
+  the input is constant, so the gates of the cluster taps and delays, the
+  load register, the delay line, the cluster windows, the adapter and the
+  correlator are not seen in test mode.
+* The mutants run above was on the RTL. The gate-level runs were made
+  afterwards, on the finished netlist of record 08, with
+  ``--only lock,design,bench,gatesim -j 4``: ``PASS gatesim 14 of 14 items
+  passed``, the ``resets`` run with this check among them. ``vid_data[3:0]``
+  is not checked in test mode there either.

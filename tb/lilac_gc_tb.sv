@@ -413,6 +413,73 @@ module lilac_gc_tb;
     step_expected.delete();
   endtask
 
+  // TEST MODE CAPTURE
+  // With test_mode high and scan_en low every clock gate is open, so each
+  // working tap loads the canceller's load bus on every edge instead of only
+  // at its own load. That bus still holds the last word of the previous load
+  // (cluster 2 tap 15), which is zero here, so y must fall to 0 (vid_data
+  // 512). The FIR taps are +128 on even and -64 on odd taps, which gives 384
+  // on a constant input of +256. A tap that keeps its value in test mode moves
+  // y by +32 or -16, enough to show on vid_data[9:4].
+  localparam logic [9:0] CAPTURE_INPUT = 10'd768;
+  localparam logic [9:0] CAPTURE_LOADED = 10'd896;
+  localparam logic [9:0] CAPTURE_OPEN = 10'd512;
+  localparam int FIR_TAPS = 48;
+
+  task automatic wait_adapter_idle(input string when);
+    logic [31:0] value;
+    int          tries;
+    tries = 0;
+    do begin
+      spi_read(7'd0, 16'h0002, value);
+      tries++;
+    end while (value[1] !== 1'b0 && tries < 20);
+    if (value[1] !== 1'b0) begin
+      fail($sformatf("the adapter is still busy %s after %0d STATUS reads", when, tries));
+    end
+  endtask
+
+  // vid_data[3:0] carries the scan chain tails in test mode, so the mask
+  // leaves them out there.
+  task automatic expect_output(input logic [9:0] value, input logic [9:0] mask, input string when);
+    repeat (8) @(posedge vid_clk);
+    repeat (16) begin
+      @(posedge vid_clk);
+      if ((vid_data & mask) !== (value & mask) || vid_line !== 1'b0) begin
+        fail($sformatf("vid_data %0d vid_line %b %s, expected %0d under 0x%03h", vid_data, vid_line, when,
+                       value, mask));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_test_mode_capture();
+    wait_adapter_idle("after the chip reset");
+
+    // Taps and input
+    @(posedge adc_clk);
+    idle_code = CAPTURE_INPUT;
+    idle_quiet = 1'b0;
+    for (int k = 0; k < FIR_TAPS; k++) begin
+      spi_write(7'd8, 16'(k), k % 2 == 0 ? 32'h0008_0000 : 32'hFFFC_0000);
+    end
+    spi_write(7'd0, 16'h0001, 32'h0000_0010);
+    wait_adapter_idle("after LOAD_TAPS");
+    expect_output(CAPTURE_LOADED, 10'h3FF, "with the loaded taps");
+
+    // Open gates
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    expect_output(CAPTURE_OPEN, 10'h3F0, "in test mode");
+
+    // Leave test mode in reset
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    #(4 * period_ns);
+    chip_reset(0);
+  endtask
+
   task automatic run_command(input string op, input logic [31:0] a, input logic [31:0] b,
                              input logic [31:0] c, input logic [31:0] d, input logic [31:0] e, input int number);
     logic [31:0] value;
@@ -655,6 +722,9 @@ module lilac_gc_tb;
     rst_n = 1'b1;
     #100;
     run_case();
+    if (test == "resets") begin
+      check_test_mode_capture();
+    end
     repeat (8) @(posedge clk_core);
     if (latency_max >= 0) begin
       if (latency_min != latency_max) begin
