@@ -98,6 +98,15 @@ slow corner unless a record says otherwise.
      - 0
      - not run
      -
+   * - 08_signoff_eco
+     - 3 clusters
+     - full sign-off of the ECO round's GDS
+     - +0.063, every mode and corner
+     - 0
+     - +0.059
+     - 0
+     - clean (only the stale pending row failed); stricter antenna deck: 6 nets over
+     - 0.945 mm2 of cells
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

@@ -18,23 +18,22 @@ and the logic in the band between them.
 ## Status
 
 The design is **not signed off**. Only a `signoff` run that ends in SIGNOFF
-PASS signs it off, and no such run exists yet. The full run on the rebuilt
-chip (run 06) met setup and hold in every mode and corner and passed LVS,
-IR drop, equivalence, the RTL match, crossings, gatesim and mutants. These
-classes were open after it. The drc and routing items are listed in
-`tb/pending` with their figures:
+PASS signs it off. The full run on the database after the ECO round (run 08)
+passed every group but one: slack in every mode and corner, electrical, the
+kit's DRC and density decks, LVS, IR drop, power, equivalence, the RTL
+match, crossings, gatesim, bench, coverage and mutants. Its verdict was
+FAIL only because the pending drc row of run 06 had nothing left to cover,
+and that row has been removed. One item stays open in `tb/pending`:
 
-- electrical: run 06 had four fanout nets above the 300 fF limit and two
-  SRAM BIST address pins above their slew limit. The new ECO stage repairs
-  them: on its database electrical, slack (60 of 60, setup +0.063 ns, hold
-  +0.059 ns), parasitics and antenna pass (runs/07_eco.rst), but the other
-  checks have not run on it.
-- drc: the new Metal2 to Metal5 fill of run 06 broke the kit's largest
-  fill size, its grid and its density ceilings. The fill has been rewritten
-  (runs/07_eco.rst), and the kit's deck has not run on it yet. The bond-pad
-  exits, Metal1 fill and minimum densities that failed in run 05 passed.
-- routing: the signal ports stand on TopMetal2 bond pads, which the
-  top-layer check counts as routing above Metal5 (a tool item).
+- routing, top_layer (a `tool:` item): the check counts the 34 signal bond
+  pads on TopMetal2 as routing above Metal5. It was tried again with
+  signoff 1.6d and gave the same result. `scripts/check_floorplan.tcl`
+  (`make check-final`) stands in and finds no signal wire above Metal5.
+
+Our stricter antenna deck (`make antenna-strict`), which signoff does not
+run, failed on run 08: six nets whose gates see a cumulative Metal3 ratio of
+200.3 to 251.3 against 200, five of them at SRAM inputs
+(runs/08_signoff_eco.rst).
 
 The RTL is frozen as of commit `93d379e`; `rtl/` and `design.json` have not
 changed since. Later RTL changes need a reason from a report, a review or a
@@ -45,32 +44,35 @@ failing test. The die is 2,404 x 2,404 um (5.779 mm2) and the core
 
 ## Targets and results
 
-Each figure names its run. Run 06 is the full `signoff run` on the rebuilt
-chip. Run 07 is the ECO round on the same routed database.
+Each figure names its run. Run 08 is the full `signoff run` on the GDS of
+the ECO round (run 07) and our own checks on it.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | 8 core cycles per sample | 8 | bench `workload`, runs/bench_mutants.rst |
 | latency at the pins | at most 32 cycles, fixed | 32, never varies | same run |
-| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60) | runs/06_signoff_full.rst |
-| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack | runs/06_signoff_full.rst |
-| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.5 mV), 0.44% on VSS | runs/06_signoff_full.rst |
-| current density | under 70% of the DC limit at 1.25 times the peak workload | 42.1% (Metal1 rails) | `make current-density`, runs/06_signoff_full.rst |
-| decap | at least 5% of cell area, 100 um reach | 76.9%, 30.7 um | `make check-final`, runs/06_signoff_full.rst |
+| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.063 ns, hold +0.059 ns | runs/08_signoff_eco.rst |
+| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack | runs/08_signoff_eco.rst |
+| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.5 mV), 0.44% on VSS | runs/08_signoff_eco.rst |
+| current density | under 70% of the DC limit at 1.25 times the peak workload | 42.1% (Metal1 rails) | `make current-density`, runs/08_signoff_eco.rst |
+| decap | at least 5% of cell area, 100 um reach | 76.9%, 30.7 um | `make check-final`, runs/08_signoff_eco.rst |
 | spare cells | at least 1.5%, 150 um reach | 2.07%, 111.1 um | same |
-| antenna | clean | clean (check_antennas) | runs/06_signoff_full.rst |
-| fill density, DRC | clean on the final GDS | run 06: fill size, grid and density faults, no others in the decks read so far; fill rewritten, deck not yet run on it | runs/06_signoff_full.rst |
-| LVS | clean | 27 of 27 items | runs/06_signoff_full.rst |
-| slew, capacitance, fanout | Liberty and SDC limits | 6 pins over in run 06; none after the ECO (28 of 29 items, the 29th being the stale pending row) | runs/06, runs/07 |
-| scan shift, every chain | pass on the final netlist | 4 chains of 1,460 and 1,461, 0 misses | `make scan-sim`, runs/06_signoff_full.rst |
-| no unknown control output after reset | pass, four-state | pass, 0 unknown flops | `make reset-x`, runs/06_signoff_full.rst |
-| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim | runs/06_signoff_full.rst |
-| bench on RTL | pass | 11 of 11 items | runs/06_signoff_full.rst |
-| mutants | 26 of 30 and 14 of 20 | pass, three survivors listed | runs/06_signoff_full.rst |
+| antenna | clean | check_antennas clean; stricter deck: 6 nets at 200.3 to 251.3 against 200 | runs/08_signoff_eco.rst |
+| fill density, DRC | clean on the final GDS | clean; global densities 36.3% Activ, 42.3 to 52.0% Metal2 to Metal5 | runs/08_signoff_eco.rst |
+| LVS | clean | 27 of 27 items | runs/08_signoff_eco.rst |
+| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | runs/08_signoff_eco.rst |
+| scan shift, every chain | pass on the final netlist | 4 chains of 1,460 and 1,461, 0 misses | `make scan-sim`, runs/08_signoff_eco.rst |
+| no unknown control output after reset | pass, four-state | pass, 0 unknown flops | `make reset-x`, runs/08_signoff_eco.rst |
+| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim | runs/08_signoff_eco.rst |
+| bench on RTL | pass | 11 of 11 items | runs/08_signoff_eco.rst |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20, two survivors listed | runs/bench_mutants.rst (Test mode capture) |
 | coverage | 90% lines and branches | 98.6% lines, 97.1% branches | runs/bench_mutants.rst |
-| power at the peak workload | figure only | 71.3 mW at the typical corner | runs/06_signoff_full.rst |
+| power at the peak workload | figure only | 71.3 mW at the typical corner | runs/08_signoff_eco.rst |
 
-Open items are listed in `tb/pending`.
+The SRAM clock pins are clocked about 0.91 ns ahead of their registers at
+slow, on purpose: the implementation plan (Sizes and margins, SRAM read
+path) gives the slacks that call for it. Open items are listed in
+`tb/pending`.
 
 ## Using it
 
@@ -93,7 +95,8 @@ signoff's early run. Other targets:
 | `make model-test`, `make bench` | model tests; bench, mutants and coverage |
 | `make finish` | the whole flow to the GDS in `build/lilac_gc/final` |
 | `make signoff` | the flow to the GDS, the full `signoff run` and our own checks |
-| `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time |
+| `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make antenna-strict`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time |
+| `make antenna-probe` | the stricter antenna deck on a gate under a large plate, which must fail |
 | `make views` | hand-off views in `build/lilac_gc/views`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC |
 
 Every stage saves `build/lilac_gc/STAGE.odb` and reruns only when the content
