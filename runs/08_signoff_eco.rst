@@ -143,12 +143,14 @@ The six nets were traced through the GDS and the DEF:
      - 178 um
 
 On each, the router ran a long Metal3 wire from above the pin and climbed to
-Metal4 only at its far end, where the driver joins. ``check_antennas`` takes
-the driver's diffusion as protection on every layer once the net reaches it,
-so it passed them. It also reads only the LEF at an SRAM input: its own
-Metal3 ratio for ``A_ADDR[5]`` of ``u_cap_out`` was 176.8, and the missing
-part is about 14 um2 of Metal2 inside the macro. Record 09 adds diodes in
-the ``antennas`` stage for every gate pin that comes near the limit on a
+Metal4 only at its far end, where the driver joins. ``check_antennas`` does
+judge these gates without the driver's diffusion on Metal3, but its ratios
+were just under 200: 199.1 at the clock gate, and 162.1 to 197.8 at the SRAM
+inputs, because the SRAM LEF leaves out about 14 um2 of Metal2 inside the
+macro, which the deck reads in the GDS (for ``A_ADDR[5]`` of ``u_cap_out``
+176.8 against the deck's 247.3). The flow's repair keeps a 40% margin only at
+global route, and the check after detailed routing has none. Record 09 adds
+diodes in the ``antennas`` stage for every gate pin near the limit on a
 layer that has not yet reached its driver.
 
 SRAM clock pins
