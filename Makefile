@@ -69,7 +69,7 @@ eco: route_repair
 	$(STAGE) eco route_repair flow/eco.tcl flow/route_repair.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
 
 antennas: eco
-	$(STAGE) antennas eco flow/antennas.tcl $(ROUTE_SETTINGS)
+	$(STAGE) antennas eco flow/antennas.tcl flow/antenna_margin.py $(ROUTE_SETTINGS)
 
 finish: antennas
 	$(STAGE) finish antennas flow/finish.tcl flow/bond_pads.tcl $(SETTINGS) flow/stream.py flow/layout_picture.py
