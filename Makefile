@@ -173,12 +173,17 @@ antenna-probe: antenna-deck
 # SIGN-OFF
 # The whole chip from a clean checkout to GDS, the sign-off run and the own
 # checks. Stages whose inputs are unchanged are kept, so it resumes where it
-# stopped. Every check runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# stopped. The stricter antenna deck (about an hour, one thread) runs beside
+# the sign-off run (about two hours, 8 jobs). Every check runs even when an
+# earlier one fails, and the target fails at the end if any did.
+# SIGNOFF_FLAGS=--record writes the main figures to runs/signoff.csv.
+SIGNOFF_FLAGS :=
 signoff: finish antenna-deck
 	status=0; \
-	signoff run signoff/lilac_gc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	( $(ANTENNA_CHIP) ) || status=1; \
+	( $(ANTENNA_CHIP) ) > $(ANTENNA_OUT)/chip_check.log 2>&1 & antenna=$$!; \
+	signoff run signoff/lilac_gc.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ANTENNA_OUT)/chip_check.log; \
 	$(CURRENT_DENSITY) || status=1; \
 	$(CHECK_FINAL) || status=1; \
 	$(SCAN_SIM) || status=1; \
