@@ -107,6 +107,15 @@ slow corner unless a record says otherwise.
      - 0
      - clean (only the stale pending row failed); stricter antenna deck: 6 nets over
      - 0.945 mm2 of cells
+   * - 09_antenna_margin
+     - 3 clusters
+     - margin diodes, rebuilt from an empty build directory, full sign-off
+     - +0.061, every mode and corner
+     - 0
+     - +0.059
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.945 mm2 of cells
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

@@ -11,29 +11,32 @@ in IHP SG13G2 with eight SRAM macros and a 64-pad ring, laid out flat.
 <img src="doc/images/lilac_gc_routed.png" width="360" alt="Routed layout">
 
 The picture shows the finished chip with its pad ring, bond pads and seal
-ring, drawn from the GDS after the ECO round (runs/07_eco.rst) by
+ring, drawn from the GDS of run 09 (runs/09_antenna_margin.rst) by
 `flow/layout_picture.py`: the SRAM rows on the north and south core edges
 and the logic in the band between them.
 
 ## Status
 
 The design is **not signed off**. Only a `signoff` run that ends in SIGNOFF
-PASS signs it off. The full run on the database after the ECO round (run 08)
-passed every group but one: slack in every mode and corner, electrical, the
-kit's DRC and density decks, LVS, IR drop, power, equivalence, the RTL
-match, crossings, gatesim, bench, coverage and mutants. Its verdict was
-FAIL only because the pending drc row of run 06 had nothing left to cover,
-and that row has been removed. One item stays open in `tb/pending`:
+PASS signs it off. The full run on run 09's GDS, built from an empty build
+directory, ended in SIGNOFF OPEN: 28 groups passed (slack in every mode and
+corner, electrical, the kit's DRC and density decks, LVS, IR drop, power,
+equivalence, the RTL match, crossings, gatesim, bench, coverage, mutants and
+the rest), and one is open, on its row in `tb/pending`:
 
 - routing, top_layer (a `tool:` item): the check counts the 34 signal bond
-  pads on TopMetal2 as routing above Metal5. It was tried again with
-  signoff 1.6d and gave the same result. `scripts/check_floorplan.tcl`
+  pads on TopMetal2 as routing above Metal5. It was tried again in run 09
+  with signoff 1.6d and gave the same result. `scripts/check_floorplan.tcl`
   (`make check-final`) stands in and finds no signal wire above Metal5.
 
 Our stricter antenna deck (`make antenna-strict`), which signoff does not
-run, failed on run 08: six nets whose gates see a cumulative Metal3 ratio of
-200.3 to 251.3 against 200, five of them at SRAM inputs
-(runs/08_signoff_eco.rst).
+run, passes on run 09 (`31 rules, 0 gates over a limit`), after the antennas
+stage put margin diodes at the gates that failed it in run 08.
+
+Listed misses: the model test of adaptation at a realistic blanking level
+fails and stays in `tb/pending` with its figures (the canceller has no DC
+path, so the output's blanking settles near level / 1.05); the mutants 93
+and 107 survive (runs/bench_mutants.rst).
 
 The RTL is frozen as of commit `93d379e`; `rtl/` and `design.json` have not
 changed since. Later RTL changes need a reason from a report, a review or a
@@ -44,30 +47,31 @@ failing test. The die is 2,404 x 2,404 um (5.779 mm2) and the core
 
 ## Targets and results
 
-Each figure names its run. Run 08 is the full `signoff run` on the GDS of
-the ECO round (run 07) and our own checks on it.
+Each figure names its run. Run 09 is `make signoff SIGNOFF_FLAGS=--record`
+(the full `signoff run` and our own checks) on a chip built from an empty
+build directory with the margin diodes of the antennas stage.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | 8 core cycles per sample | 8 | bench `workload`, runs/bench_mutants.rst |
 | latency at the pins | at most 32 cycles, fixed | 32, never varies | same run |
-| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.063 ns, hold +0.059 ns | runs/08_signoff_eco.rst |
-| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack | runs/08_signoff_eco.rst |
-| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.5 mV), 0.44% on VSS | runs/08_signoff_eco.rst |
-| current density | under 70% of the DC limit at 1.25 times the peak workload | 42.1% (Metal1 rails) | `make current-density`, runs/08_signoff_eco.rst |
-| decap | at least 5% of cell area, 100 um reach | 76.9%, 30.7 um | `make check-final`, runs/08_signoff_eco.rst |
+| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.061 ns, hold +0.059 ns | runs/09_antenna_margin.rst |
+| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack | runs/09_antenna_margin.rst |
+| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.5 mV), 0.44% on VSS | runs/09_antenna_margin.rst |
+| current density | under 70% of the DC limit at 1.25 times the peak workload | 42.1% (Metal1 rails) | `make current-density`, runs/09_antenna_margin.rst |
+| decap | at least 5% of cell area, 100 um reach | 76.9%, 30.7 um | `make check-final`, runs/09_antenna_margin.rst |
 | spare cells | at least 1.5%, 150 um reach | 2.07%, 111.1 um | same |
-| antenna | clean | check_antennas clean; stricter deck: 6 nets at 200.3 to 251.3 against 200 | runs/08_signoff_eco.rst |
-| fill density, DRC | clean on the final GDS | clean; global densities 36.3% Activ, 42.3 to 52.0% Metal2 to Metal5 | runs/08_signoff_eco.rst |
-| LVS | clean | 27 of 27 items | runs/08_signoff_eco.rst |
-| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | runs/08_signoff_eco.rst |
-| scan shift, every chain | pass on the final netlist | 4 chains of 1,460 and 1,461, 0 misses | `make scan-sim`, runs/08_signoff_eco.rst |
-| no unknown control output after reset | pass, four-state | pass, 0 unknown flops | `make reset-x`, runs/08_signoff_eco.rst |
-| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim | runs/08_signoff_eco.rst |
-| bench on RTL | pass | 11 of 11 items | runs/08_signoff_eco.rst |
+| antenna | clean | signoff's antenna group and check_antennas clean; stricter deck: 0 gates over a limit | runs/09_antenna_margin.rst |
+| fill density, DRC | clean on the final GDS | clean; global densities 36.3% Activ, 42.2 to 52.0% Metal2 to Metal5 | runs/09_antenna_margin.rst |
+| LVS | clean | 27 of 27 items | runs/09_antenna_margin.rst |
+| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | runs/09_antenna_margin.rst |
+| scan shift, every chain | pass on the final netlist | 4 chains of 1,460 and 1,461, 0 misses | `make scan-sim`, runs/09_antenna_margin.rst |
+| no unknown control output after reset | pass, four-state | pass, 0 unknown flops | `make reset-x`, runs/09_antenna_margin.rst |
+| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim | runs/09_antenna_margin.rst |
+| bench on RTL | pass | 11 of 11 items | runs/09_antenna_margin.rst |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20, two survivors listed | runs/bench_mutants.rst (Test mode capture) |
 | coverage | 90% lines and branches | 98.6% lines, 97.1% branches | runs/bench_mutants.rst |
-| power at the peak workload | figure only | 71.3 mW at the typical corner | runs/08_signoff_eco.rst |
+| power at the peak workload | figure only | 71.4 mW at the typical corner | runs/09_antenna_margin.rst |
 
 The SRAM clock pins are clocked about 0.91 ns ahead of their registers at
 slow, on purpose: the implementation plan (Sizes and margins, SRAM read
@@ -101,8 +105,11 @@ signoff's early run. Other targets:
 
 Every stage saves `build/lilac_gc/STAGE.odb` and reruns only when the content
 of its inputs changes, so `make signoff` resumes from the stages it has.
-A whole build takes about three hours on 8 threads, most of it in detailed
-routing, and the sign-off run about two more.
+A whole build from an empty build directory took 90 minutes on 8 threads in
+run 09, most of it in detailed routing and its repairs, and `make signoff`
+72 more, most of that in signoff's drc group. `make signoff` exits 0 when
+signoff does, which it also does on SIGNOFF OPEN: the verdict line says
+whether the chip is signed off.
 
 ## Layout of the repository
 
