@@ -204,7 +204,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench with mutants and coverage, and the flow
 # through placement with its own checks and signoff's early run.
-.PHONY: ci model-test bench
+.PHONY: ci model-test bench mutant-proof
 
 model-test:
 	python3 scripts/model_tests.py
@@ -212,4 +212,10 @@ model-test:
 bench:
 	signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench
 
-ci: model-test bench ci-flow
+# The surviving mutant 107 is proved equivalent by a script of our own; with
+# another bit inverted (a bad input) the proof must fail.
+mutant-proof:
+	python3 scripts/mutant_107_proof.py
+	! python3 scripts/mutant_107_proof.py --bit 0 > /dev/null
+
+ci: model-test mutant-proof bench ci-flow

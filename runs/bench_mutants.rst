@@ -98,8 +98,8 @@ seven runs.
        passes inverted
      - survives; the count only feeds a compare with 512, and the mutated
        count also reaches 512 after exactly 512 steps, so it looks
-       equivalent. That rests on reasoning only, since the tool's proof did
-       not finish.
+       equivalent. The tool's proof did not finish; our own script proves
+       it (Proof for mutant 107, below).
    * - 108
      - ``gc_cluster_select.sv`` dropped flag
      - caught by ``workload``
@@ -199,9 +199,38 @@ Two survivors remain.
   busy signal added to a scratch copy of the bench, showed both correlations
   ending at cycles 926,617 and 1,457,556 against 926,619 and 1,457,558
   without it, and the run passed.
-* We did not look further at mutant 107. As recorded above, the mutated
-  sample count also reaches 512 after exactly 512 steps, which rests on
-  reasoning, since the tool's proof did not finish.
+* We did not look further at mutant 107 in this round. As recorded above,
+  the mutated sample count also reaches 512 after exactly 512 steps; the
+  next section proves it.
+
+Proof for mutant 107
+--------------------
+
+``scripts/mutant_107_proof.py`` (``make mutant-proof``, part of ``make
+ci``) proves mutant 107 equivalent to the design in two steps. First, it
+reads ``rtl/gc_adapter.sv`` and fails unless ``sign_count`` appears only in
+its 10-bit declaration, in resets to zero (4), in one increment by one, and
+in compares ``!= SIGN_LEN`` (1), with ``SIGN_LEN`` equal to ``ADAPT_LEN`` of
+the package (512). Both designs then reset and count on the same
+conditions, and the rest of the design sees the register only through the
+compare. Second, it steps the mutant's count f(x) = (x + 1) xor 2 from 0:
+it returns to 0 after 1,024 steps, and for every number of increments k
+the compare of the design (k mod 1,024) and of the mutant give the same
+value. By induction over the cycles, the compare, and hence every other
+register and output, is the same in both. The script printed::
+
+   uses: declaration 1, resets to zero 4, increment 1, compares with SIGN_LEN = 512: 1
+   counts: bit 1 inverted, mutant period 1024, compare equal for all 1024 increment counts of the joint period
+   PASS mutant 107 is equivalent
+
+It was seen to fail on two bad inputs: with bit 0 inverted instead
+(``FAIL after 512 increments the design holds 512 and the mutant 0``), and
+on a scratch copy of the adapter whose ``level_done`` also read
+``sign_count[0]`` (``FAIL a use of sign_count that the proof does not
+cover, line 477``). ``make mutant-proof`` runs the first of them each time
+and fails if the proof passes there. signoff's mutants group still counts
+107 as a survivor, since its own proof did not finish; our proof does not
+change that count.
 
 The capture check has limits that we know of.
 

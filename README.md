@@ -36,7 +36,8 @@ stage put margin diodes at the gates that failed it in run 08.
 Listed misses: the model test of adaptation at a realistic blanking level
 fails and stays in `tb/pending` with its figures (the canceller has no DC
 path, so the output's blanking settles near level / 1.05); the mutants 93
-and 107 survive (runs/bench_mutants.rst).
+and 107 survive (runs/bench_mutants.rst); 107 is proved equivalent by our
+own script (`make mutant-proof`), which signoff's count does not take in.
 
 The RTL is frozen as of commit `93d379e`; `rtl/` and `design.json` have not
 changed since. Later RTL changes need a reason from a report, a review or a
@@ -88,15 +89,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, the bench with mutants and coverage under
-`signoff`, and the flow through scan stitching with the floorplan check and
-signoff's early run. Other targets:
+It runs the model's tests, our proof for mutant 107, the bench with mutants
+and coverage under `signoff`, and the flow through scan stitching with the
+floorplan check and signoff's early run. Other targets:
 
 | target | what it does |
 | --- | --- |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make report`, `make check`, `make early` | timing report, floorplan and scan check, early sign-off |
-| `make model-test`, `make bench` | model tests; bench, mutants and coverage |
+| `make model-test`, `make bench`, `make mutant-proof` | model tests; bench, mutants and coverage; the proof that mutant 107 is equivalent |
 | `make finish` | the whole flow to the GDS in `build/lilac_gc/final` |
 | `make signoff` | the flow to the GDS, the full `signoff run` and our own checks |
 | `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make antenna-strict`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time |
