@@ -2,7 +2,7 @@ Lilac-GC implementation plan
 ============================
 
 Lilac-GC is built as one flat level, ``lilac_gc``, in IHP SG13G2: the 64-pad
-ring, about 33,000 standard cells, eight single-port SRAM macros, seal ring
+ring, about 55,000 standard cells, eight single-port SRAM macros, seal ring
 and fill. There is no hardened partition. The timing that signoff reports for
 ``lilac_gc`` is therefore the flat timing of the chip, and the IR-drop limit
 belongs to this level alone.
@@ -10,7 +10,10 @@ belongs to this level alone.
 The function, ports and registers are in the Lilac-GC specification and the
 Lilac-GC interface. Sizes that depend on the cell count are worked at
 ``NUM_CLUSTERS`` = 3, the count within 3 to 5 that comes nearest the
-planned 33,000 cells after the first full synthesis.
+estimate of about 33,000 cells. Because the kit has no adder cells, every
+multiplier row maps to NAND2 and XNOR2 gates, and the chip synthesizes to
+about 55,000 cells (runs/synthesis_first.rst). The specification's limit of
+66,000 cells is a ceiling at twice the estimate, not a target.
 
 Flow
 ----

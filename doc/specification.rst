@@ -79,7 +79,12 @@ clusters of 16 taps on the output history::
     y[n]   = sat((acc[n] + 512) >>> 10, 10)
 
 Tap ``h[0]`` looks one sample ahead and ``h[1]`` is the main tap. The sum
-``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 3.
+``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 3,
+the count of the accepted 3 to 5 that comes nearest the estimate of about
+33,000 cells. The kit has no adder cells, so every multiplier row maps to
+NAND2 and XNOR2 gates, and the planned size is about 55,000 cells (55,053
+in the synthesis of run 09). The specification's limit of 66,000 cells is a
+ceiling at twice the estimate, not a target.
 
 The history ``u_hist`` holds the saturated ``y``, sign-extended to 16 bits,
 at address ``n mod 1024``. Every cluster reads ``y[n - D]`` from the

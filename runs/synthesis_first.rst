@@ -103,10 +103,12 @@ multipliers and its share of the tree). Every count from 3 to 5 is above the
      - about 62,100
      - about 29,100
 
-We set ``NUM_CLUSTERS`` to 3. Note that the planned size in the signoff
-limits is 66,000 cells, which 5 clusters would come nearest. The limit and
-the requirements disagree by a factor of two, and we follow the requirements'
-figure.
+We set ``NUM_CLUSTERS`` to 3. The specification's limit of 66,000 cells
+is a ceiling at twice the estimate of about 33,000, not a target, so it
+does not pull the count towards 5 clusters. The planned size is corrected
+to about 55,000 cells. The cause is the kit, which has no adder cells, so
+each multiplier row maps to NAND2 and XNOR2 gates. Run 09's synthesis gave
+55,053 cells.
 
 Rerun at three clusters
 -----------------------

@@ -95,3 +95,7 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 5779216.0

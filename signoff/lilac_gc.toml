@@ -164,12 +164,8 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement, with scan_en and test_mode held low in functional mode"
 
 # OUTLINE
-# The die and core that 53% starting utilization gave at RTL freeze
-# (implementation plan, Die and core).
-[[goal]]
-figure = "die_area_um2"
-max = 5779216.0
-
+# The core that 53% starting utilization gave at RTL freeze (implementation
+# plan, Die and core). The die stands in the specification's limits.
 [[goal]]
 figure = "core_area_um2"
 max = 2862862.0
