@@ -59,6 +59,154 @@ foreach net [$block getNets] {
 }
 global_connect
 
+# BRANCH BALANCE
+# The tree builder hangs the clock gates and the SRAM clock pins on one
+# shallow trunk, and gives each gate's registers, and the ungated registers,
+# a subtree of their own. Registers then arrive 0.5 to 1.0 ns after the trunk,
+# depending on the depth of their subtree. A chain of delay cells at each
+# branch input brings its registers' mean arrival to one target. The target
+# is the latest branch, or the SRAM clock pins plus the offset if that is
+# later, and in that case the SRAM pins get a chain too.
+set ::clock_tree_built 1
+read_sdc $sdc(func)
+set_propagated_clock [all_clocks]
+
+proc clock_arrival {pin} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+proc mean_arrival {pins} {
+  set times [lmap pin $pins {clock_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The branch input of a register is the clock pin of its gate, or, for an
+# ungated register, the input of the topmost tree buffer below the pad. A
+# delay chain of an earlier round counts as part of the trunk.
+proc branch_input {iterm} {
+  set input $iterm
+  while {1} {
+    set driver ""
+    foreach candidate [[$input getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock pin [[$iterm getInst] getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] || [string match clkdly_* [$driver getName]]} {
+      return $input
+    }
+    if {[string match *gcp* $master]} {
+      return [$driver findITerm CLK]
+    }
+    set input [$driver findITerm A]
+  }
+}
+
+proc insert_delay {iterm count name} {
+  global clock_delay_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $clock_delay_cell]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [$box yMin]
+  set net [$iterm getNet]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set cell [odb::dbInst_create $block $master "clkdly_${name}_$stage"]
+    set output [odb::dbNet_create $block "clkdly_${name}_${stage}_net"]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    $cell setLocation [expr {$x + $stage * [$master getWidth]}] $y
+    $cell setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set branches [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  dict lappend branches [branch_input $iterm] $pin
+}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [get_pins [$inst getName]/A_CLK] [get_pins [$inst getName]/A_BIST_CLK]
+  }
+}
+
+# The target is fixed in the first round. A branch first gets 70% of the
+# cells that the estimate asks for, since a chain cannot be shortened, and
+# each later round fills what is still missing to the nearest whole cell, by
+# the delay that a cell gave on that branch. The SRAM pins get a chain only when they lead by more than the
+# offset's tolerance.
+set steps [dict create]
+set added 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set means [dict map {input pins} $branches {mean_arrival $pins}]
+  set sram [mean_arrival $sram_pins]
+  if {$round == 0} {
+    set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $sram + $clock_sram_offset)}]
+  }
+  set registers [lmap pin [concat {*}[dict values $branches]] {clock_arrival $pin}]
+  puts [format "BALANCE round %d: branch means %.3f to %.3f, registers %.3f to %.3f, SRAM pins %.3f, target %.3f ns" \
+    $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $sram $target]
+
+  set changed [dict create]
+  dict for {input mean} $means {
+    set step [expr {[dict exists $steps $input] ? [dict get $steps $input] : $clock_delay_estimate}]
+    set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+    if {![dict exists $steps $input]} {
+      set count [expr {int(floor(0.7 * ($target - $mean) / $step))}]
+    }
+    if {$count > 0} {
+      insert_delay $input $count "${round}_[incr added]"
+      dict set changed $input [list $mean $count]
+    }
+  }
+  if {$target - $clock_sram_offset - $sram > $clock_sram_tolerance} {
+    set step [expr {[dict exists $steps sram] ? [dict get $steps sram] : $clock_delay_estimate}]
+    set count [expr {max(1, int(floor(($target - $clock_sram_offset - $sram) / $step + 0.5)))}]
+    foreach pin $sram_pins {
+      insert_delay [sta::sta_to_db_pin $pin] $count "${round}_[incr added]"
+    }
+    dict set changed sram [list $sram $count]
+  }
+  if {![dict size $changed]} break
+
+  # Delay of one cell on each branch that moved, once the new cells are legal
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {input change} $changed {
+    lassign $change mean count
+    set now [expr {$input eq "sram" ? [mean_arrival $sram_pins] : [mean_arrival [dict get $branches $input]]}]
+    set step [expr {($now - $mean) / $count}]
+    if {$step > 0.02} {
+      dict set steps $input $step
+    }
+  }
+}
+puts "BALANCE [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkdly_*]] delay cells"
+global_connect
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which is
 # measured again once the tree exists.

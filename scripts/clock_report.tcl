@@ -84,6 +84,57 @@ foreach clock {clk_core spi_sck} {
   set mean($clock) [row "$clock registers" $pins]
 }
 
+# SPREAD BY CAUSE
+# Each register's clock path is walked back to the pad through the tree's
+# buffers, and the registers are grouped by whether a clock gate lies on the
+# path, by the number of buffers and by the distance from the clock pad.
+set pad_box [[$block findInst u_pad_clk_core] getBBox]
+set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set micron [$block getDbUnitsPerMicron]
+set by_kind [dict create]
+set by_depth [dict create]
+set by_distance [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set buffers 0
+  set gated 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} break
+    if {[string match *gcp* $master]} {
+      set gated 1
+      set input [$driver findITerm CLK]
+    } else {
+      incr buffers
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pad_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pad_y)) / $micron}]
+  dict lappend by_kind [expr {$gated ? "behind a clock gate" : "ungated"}] $pin
+  dict lappend by_depth [format "%2d buffers%s" $buffers [expr {$gated ? ", gated" : ""}]] $pin
+  dict lappend by_distance [format "%4d to %4d um from the pad" [expr {int($distance / 500) * 500}] [expr {int($distance / 500) * 500 + 500}]] $pin
+}
+line ""
+line "clk_core registers by cause"
+foreach table [list $by_kind $by_depth $by_distance] {
+  foreach key [lsort [dict keys $table]] {
+    row "  $key" [dict get $table $key]
+  }
+}
+
 # SRAM CLOCK PINS
 # Each macro's two clock pins against the mean of its own read register and
 # of the registers that launch its address.
