@@ -46,9 +46,9 @@ def output_level_errors(record, spec):
 
 
 # ADAPTATION
-def ghost_run(levels, registers):
-    spec = VideoSpec(fields=56, lines=5, start_position=2, gcr_line=2, ghosts=[(12, 0.25), (105, -0.2)],
-                     noise=1.0, seed=3, bar_flat=24, bar_edge=8, **levels)
+def ghost_run(levels, registers, ghosts=((12, 0.25), (105, -0.2)), seed=3):
+    spec = VideoSpec(fields=56, lines=5, start_position=2, gcr_line=2, ghosts=list(ghosts),
+                     noise=1.0, seed=seed, bar_flat=24, bar_edge=8, **levels)
     stream = make_stream(spec)
     chip = Chip(registers={**registers, REG_GCR_LINE: 2, REG_STEP: 4, REG_CTRL: CTRL_ADAPT_EN | CTRL_REF_VALID},
                 memories={TARGET_REF: reference_words(spec)})
@@ -88,6 +88,62 @@ def test_adaptation_shrinks_ghosts_about_the_output_level_at_a_realistic_blankin
         assert last < 0.5 * first, (sign, first, last)
     offsets = [offset for _, _, offset in errors]
     assert max(abs(offset) for offset in offsets) < 40, offsets
+
+
+# AGAINST THE TRANSMITTED VIDEO
+# Sync stays at code 40 while blanking moves, as with an ADC clamped at the sync tip.
+TRANSMITTED_CASES = [(blank, ghosts) for blank in (240, 260, 280, 300)
+                     for ghosts in (((12, 0.25), (105, -0.2)), ((9.5, -0.15), (110.5, 0.1)))]
+
+
+def transmitted_errors(record, stream, spec):
+    """Sign, blanking error, ghost energy and peak error of each confirmed window against the transmitted video."""
+    fields = []
+    for window in record.windows:
+        if not window.field_ok:
+            continue
+        span = slice(window.window.start + 16, window.window.start + 528)
+        difference = record.y[span] + 512 - stream.transmitted[span]
+        blanking = float(np.median(difference[stream.transmitted[span] == spec.blank]))
+        residual = difference - blanking
+        fields.append((-1 if window.field_sign else 1, blanking, float(np.sum(residual * residual)),
+                       float(np.max(np.abs(residual)))))
+    return fields
+
+
+# The canceller works about code 512 and cancels a channel whose DC gain about
+# blanking is 1 + sum(amplitudes), so blanking should move from 0 toward
+# (blank - 512) * (1 / gain - 1) and not beyond. The tolerance is one code for
+# the rounding of y and of the median, plus the level over the bar amplitude,
+# because the adapter sees the canceller's low-frequency gain only through the
+# bar and resolves the bar to about one code.
+def test_adaptation_meets_the_transmitted_video_at_realistic_blanking_levels():
+    misses = []
+    print("case | energy before after | blanking before after expected overshoot | peak before after",
+          file=sys.stderr)
+    for index, (blank, ghosts) in enumerate(TRANSMITTED_CASES):
+        spec, stream, record = ghost_run({"blank": blank, "sync": 40}, {}, ghosts, seed=20 + index)
+        fields = transmitted_errors(record, stream, spec)
+        assert len(record.updates) == len(fields) > 30
+        gain = 1 + sum(amplitude for _, amplitude in ghosts)
+        expected = (blank - 512) * (1 / gain - 1)
+        tolerance = 1 + abs(blank - 512) / spec.bar_amplitude
+        delays = "whole" if all(delay == int(delay) for delay, _ in ghosts) else "fractional"
+        for sign in (1, -1):
+            own = np.array([field[1:] for field in fields if field[0] == sign])
+            before = own[:3].mean(axis=0)
+            after = own[-3:].mean(axis=0)
+            overshoot = max(0.0, own[:, 0].max() - max(0.0, expected), min(0.0, expected) - own[:, 0].min())
+            case = f"{blank} {delays} {sign:+d}"
+            print(f"{case} | {before[1]:.0f} {after[1]:.0f} | {before[0]:.1f} {after[0]:.1f} {expected:.1f} "
+                  f"{overshoot:.1f} | {before[2]:.1f} {after[2]:.1f}", file=sys.stderr)
+            if not after[1] < 0.5 * before[1]:
+                misses.append(f"{case} energy {before[1]:.0f} to {after[1]:.0f}")
+            if abs(after[0] - expected) > tolerance:
+                misses.append(f"{case} blanking {after[0]:.1f} against {expected:.1f} +- {tolerance:.1f}")
+            if overshoot > tolerance:
+                misses.append(f"{case} overshoot {overshoot:.1f} over {tolerance:.1f}")
+    assert not misses, "; ".join(misses)
 
 
 # LOCK

@@ -133,6 +133,7 @@ class Stream:
     signs: list                        # GCR sign of each field
     positions: list                    # sequence position of each field
     field_starts: list                 # sample index of each field's first line
+    transmitted: np.ndarray = None     # in codes before the channel, unrounded
 
 
 def make_stream(spec):
@@ -161,7 +162,9 @@ def make_stream(spec):
         received += np.random.default_rng(spec.seed).normal(0.0, spec.noise, len(received))
     codes = np.rint(spec.blank + received)
     codes[:spec.lead_in] = 512
-    return Stream(np.clip(codes, 0, 1023).astype(np.int64), signs, positions, field_starts)
+    transmitted = spec.blank + video
+    transmitted[:spec.lead_in] = 512
+    return Stream(np.clip(codes, 0, 1023).astype(np.int64), signs, positions, field_starts, transmitted)
 
 
 def reference_words(spec):
