@@ -112,6 +112,74 @@ budget, not the board's. ``mbist`` has the clocks and exceptions of
 are judged in ``func`` only, because the datapath is held in reset while BIST
 runs.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the west side and feeds 6,009 registers, 110 clock
+gates and the 16 clock pins of the eight SRAMs. The tree builder treats the
+clock gates and the SRAM pins alike, as the sinks of one shallow trunk, and
+builds a subtree of its own below each gate and one for the 2,178 ungated
+registers. Without further work the registers' arrival follows the depth of
+their subtree. The clock report of run 09 (``make clock-report``, finish
+stage, slow corner, extracted) shows where the spread came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - buffers from the pad
+     - arrival (ns)
+   * - behind a gate, no subtree (FIR and cluster taps, 12 each)
+     - 1,232
+     - 9
+     - 1.405 to 1.423
+   * - behind a gate, 1 to 4 levels
+     - 1,982
+     - 10 to 13
+     - 1.583 to 1.871
+   * - behind the correlator's MAC gate, 5 levels
+     - 617
+     - 14
+     - 1.967 to 1.969
+   * - ungated
+     - 2,178
+     - 15 to 16
+     - 1.740 to 1.864
+   * - SRAM clock pins, on the trunk
+     - 16
+     - 5
+     - 0.945
+
+* Gated against ungated and the depth below each gate account for the whole
+  0.564 ns. Within one depth the spread is at most 0.027 ns.
+* Distance from the west root does not show. Every band of 500 um from the
+  pad spans the full range, because the H-tree balances its own branches.
+* The fan-out fix-up in ``flow/clock_tree.tcl`` split no net in run 09.
+* The SRAM pins lead each register by that register's subtree, 0.46 to
+  1.02 ns. The offset was a side effect of the trunk.
+
+Targets at slow, extracted, for the finished chip:
+
+* Register spread at most 0.25 ns. This keeps any skew between two
+  ``clk_core`` registers below the 0.3 ns setup uncertainty. At fast it
+  scales to about 0.11 ns, so hold repair is needed only on short paths.
+* SRAM clock pins 1.0 ns ahead of the register mean, within 0.85 to
+  1.15 ns, and at least 0.35 ns ahead at fast. The figures are derived in
+  SRAM read path below.
+
+The clock tree stage builds the tree as before and then balances it. Every
+branch input (the clock pin of a gate, or the input of the ungated
+registers' top buffer) gets a chain of ``sg13g2_buf_2`` cells, placed beside
+it, so that the mean arrival of its registers meets one target. The target
+is the latest branch, or the SRAM pins plus 1.0 ns if that is later, and in
+that case the SRAM pins get chains of their own. A chain cannot be shortened,
+so the first round places 70% of the estimated cells and two or three more
+rounds fill the rest with the delay that a cell was measured to give on
+that branch. The SRAM offset is therefore a designed figure of the stage
+(``clock_sram_offset`` in ``flow/settings_route.tcl``), and the clock report
+checks it in every run.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
@@ -401,25 +469,39 @@ About 1 ns is left for the wire from ``A_DOUT`` and the skew between
 ``A_CLK`` and the register's clock. Each read register is therefore placed
 at its macro's pins with nothing between them.
 
-This plan first asked for the SRAM clock pins to be balanced with their read
-and address registers. The layout keeps them early instead, because the
-timing of the finished chip calls for it (run 08 in ``runs/``, sign-off
-timing in func mode):
+The SRAM clock pins are clocked ahead of their read and address registers
+by a designed offset ``d`` (Clock tree). With run 08's sign-off timing in
+func mode (``d`` = 0.91 ns at slow and 0.40 ns at fast) the tightest read
+path from ``A_DOUT`` had +1.26 ns of setup slack at slow, the tightest hold
+at an SRAM input +0.35 ns at slow and +0.15 ns at fast, and the tightest
+setup at an SRAM input +2.39 ns. Each of these moves one for one with
+``d``, and the fast corner's tree delay is about 0.44 times the slow
+corner's, so:
 
-* The tree builder clocks every SRAM about 0.91 ns (slow) and 0.40 ns (fast)
-  ahead of its read and address registers (``scripts/clock_report.tcl``).
-* With that offset the tightest read path from ``A_DOUT`` has +1.26 ns of
-  setup slack at slow, the tightest hold at an SRAM input +0.35 ns at slow and
-  +0.15 ns at fast, and the tightest setup at an SRAM input +2.39 ns.
-* Balanced pins would take the offset from the read path and from the input
-  hold. Subtracting it from those slacks (arithmetic, not a timing run)
-  leaves about +0.3 ns on the read path and about -0.56 ns of hold at slow
-  and -0.25 ns at fast on the address and data pins of every macro. Delay cells on each of those
-  inputs would then be needed, and would gain only address and data setup,
-  which has more than 2 ns to spare.
+.. list-table::
+   :header-rows: 1
 
-The early clock is therefore kept, and the clock report records the offset
-of each macro in every run.
+   * - check
+     - slack as a function of ``d`` (ns, slow)
+     - bound on ``d``
+   * - read path setup, at least 0.5 ns
+     - 0.35 + d
+     - d >= 0.15
+   * - SRAM input hold at slow, at least 0.25 ns without delay cells
+     - d - 0.56
+     - d >= 0.81
+   * - SRAM input hold at fast, at least 0.1 ns
+     - 0.44 d - 0.25
+     - d >= 0.80
+   * - SRAM input setup, at least 1 ns
+     - 3.30 - d
+     - d <= 2.30
+
+We take ``d`` = 1.0 ns, within 0.85 to 1.15 ns. Balanced pins (``d`` = 0)
+would leave about 0.35 ns on the read path and need delay cells on every
+address and data input of every macro, only to gain input setup that has
+more than 2 ns to spare. The clock report records the offset of each macro
+in every run.
 
 The inputs have the opposite hazard. At the same clock edge the slow tables
 ask up to 0.92 ns of hold on ``A_ADDR`` and 0.87 ns on ``A_DIN`` (0.38 ns and
@@ -762,8 +844,9 @@ input and failed there.
    * - supply current density
      - ``make current-density``
      - the same currents doubled (``--current-scale 2``)
-   * - clock skew and insertion delay
-     - ``make clock-report``
-     - none, it only measures
+   * - register spread and SRAM clock lead (Clock tree)
+     - ``make clock-report`` on a routed database
+     - run 09's finished database, whose tree predates the balance (spread
+       0.564 ns, SRAM lead 0.808 ns)
 
 ``make signoff`` runs them all after the sign-off run.

@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Each record beside this file gives
 the tool's lines, the diagnosis and what followed. Setup and hold are at the
-slow corner unless a record says otherwise.
+slow corner unless a record says otherwise. The clock spread is that of the
+``clk_core`` registers at slow from ``scripts/clock_report.tcl``, extracted
+on a routed database and estimated before routing.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +19,7 @@ slow corner unless a record says otherwise.
      - overflow
      - DRC
      - standard-cell area
+     - clock spread (ns)
    * - synthesis_first
      - 4 clusters
      - synthesis
@@ -26,6 +29,7 @@ slow corner unless a record says otherwise.
      -
      -
      - 0.794 mm2
+     -
    * - placement_first
      - 4 clusters
      - detailed placement
@@ -35,6 +39,7 @@ slow corner unless a record says otherwise.
      -
      -
      - 0.905 mm2 placed
+     -
    * - 01_stitch_clock_tree
      - 4 clusters
      - clock tree
@@ -44,6 +49,7 @@ slow corner unless a record says otherwise.
      -
      -
      -
+     - 0.75 (estimated)
    * - 02_route_four_clusters
      - 4 clusters
      - detailed route (database lost)
@@ -52,6 +58,7 @@ slow corner unless a record says otherwise.
      -
      - 0
      - 0 router violations
+     -
      -
    * - 03_route_three_clusters
      - 3 clusters
@@ -62,6 +69,7 @@ slow corner unless a record says otherwise.
      - 0
      - 0 router violations, 1 antenna net left
      -
+     -
    * - 04_route_repair
      - 3 clusters
      - hold and setup repair on the routed design
@@ -70,6 +78,7 @@ slow corner unless a record says otherwise.
      - +0.008 at fast
      -
      - 0 router violations
+     -
      -
    * - 05_signoff_first
      - 3 clusters
@@ -80,6 +89,7 @@ slow corner unless a record says otherwise.
      - 0
      - 561 to 64 Pad.fR a layer, 149 M1Fil.c, 14 density windows
      -
+     -
    * - 06_signoff_full
      - 3 clusters, rebuilt
      - full sign-off, GDS with bond-pad exits and new fill
@@ -89,6 +99,7 @@ slow corner unless a record says otherwise.
      - 0
      - fill faults: 101,253 MxFil.a2, 218 off grid, 12 windows over 75%
      - 0.923 mm2 of logic, 1.515 mm2 with macros
+     - 0.564
    * - 07_eco
      - 3 clusters
      - ECO round, GDS
@@ -97,6 +108,7 @@ slow corner unless a record says otherwise.
      - +0.059
      - 0
      - not run
+     -
      -
    * - 08_signoff_eco
      - 3 clusters
@@ -107,6 +119,7 @@ slow corner unless a record says otherwise.
      - 0
      - clean (only the stale pending row failed); stricter antenna deck: 6 nets over
      - 0.945 mm2 of cells
+     - 0.564
    * - 09_antenna_margin
      - 3 clusters
      - margin diodes, rebuilt from an empty build directory, full sign-off
@@ -116,6 +129,7 @@ slow corner unless a record says otherwise.
      - 0
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.945 mm2 of cells
+     - 0.564
    * - placement_three_clusters
      - 3 clusters
      - detailed placement
@@ -125,9 +139,11 @@ slow corner unless a record says otherwise.
      -
      -
      - 0.726 mm2 before scan
+     -
    * - bench_mutants
      - 3 clusters
      - RTL bench, mutants, coverage
+     -
      -
      -
      -

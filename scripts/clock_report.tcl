@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings.tcl
+source flow/settings_route.tcl
 
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
@@ -82,6 +83,10 @@ foreach clock {clk_core spi_sck} {
     }
   }
   set mean($clock) [row "$clock registers" $pins]
+  if {$clock eq "clk_core"} {
+    lassign [spread $pins] count low core_mean high
+    set core_spread [expr {$high - $low}]
+  }
 }
 
 # SPREAD BY CAUSE
@@ -207,4 +212,40 @@ foreach net [$block getNets] {
 }
 line ""
 line "largest clock net fanout $largest ($where)"
+
+# TARGETS
+# The implementation plan's targets hold on the routed chip: the register
+# spread at slow, and the SRAM clock pins' lead on the register mean at slow
+# and fast. Estimated arrivals before routing are only reported.
+set clock_spread_limit 0.25
+set clock_sram_offset_fast 0.35
+set misses {}
+set leads [lmap pin $macro_pins {expr {$core_mean - [arrival $pin]}}]
+set lead_low [tcl::mathfunc::min {*}$leads]
+set lead_high [tcl::mathfunc::max {*}$leads]
+line ""
+line [format "SRAM clock pins lead the register mean by %.3f to %.3f ns" $lead_low $lead_high]
+if {$routed && $corner eq "slow"} {
+  if {$core_spread > $clock_spread_limit} {
+    lappend misses [format "register spread %.3f ns over %.3f" $core_spread $clock_spread_limit]
+  }
+  if {$lead_low < $clock_sram_offset - $clock_sram_tolerance || $lead_high > $clock_sram_offset + $clock_sram_tolerance} {
+    lappend misses [format "SRAM lead %.3f to %.3f ns outside %.2f +- %.2f" $lead_low $lead_high $clock_sram_offset $clock_sram_tolerance]
+  }
+}
+if {$routed && $corner eq "fast" && $lead_low < $clock_sram_offset_fast} {
+  lappend misses [format "SRAM lead %.3f ns at fast under %.2f" $lead_low $clock_sram_offset_fast]
+}
+if {!$routed} {
+  line "targets not judged on estimated parasitics"
+} elseif {[llength $misses]} {
+  foreach miss $misses {
+    line "TARGET MISSED: $miss"
+  }
+} else {
+  line "targets met"
+}
 close $report
+if {[llength $misses]} {
+  error "clock targets missed at $corner"
+}
