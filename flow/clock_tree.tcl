@@ -116,10 +116,9 @@ proc branch_input {iterm} {
   }
 }
 
-proc insert_delay {iterm count name} {
-  global clock_delay_cell
+proc insert_delay {iterm count name cell_master} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $clock_delay_cell]
+  set master [[ord::get_db] findMaster $cell_master]
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [$box yMin]
@@ -151,11 +150,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The target is fixed in the first round. A branch first gets 70% of the
-# cells that the estimate asks for, since a chain cannot be shortened, and
-# each later round fills what is still missing to the nearest whole cell, by
-# the delay that a cell gave on that branch. The SRAM pins get a chain only when they lead by more than the
-# offset's tolerance.
+# The target is fixed in the first round: the latest branch, or the SRAM
+# pins' mean plus the offset if that is later. Each SRAM clock pin is a
+# branch of its own whose goal is the target less the offset. A branch first
+# gets 70% of the cells that the estimate asks for, since a chain cannot be
+# shortened, and each later round fills what is still missing to the nearest
+# whole cell, by the delay that a cell gave on that branch.
 set steps [dict create]
 set added 0
 for {set round 0} {$round < 5} {incr round} {
@@ -164,31 +164,33 @@ for {set round 0} {$round < 5} {incr round} {
   set sram [mean_arrival $sram_pins]
   if {$round == 0} {
     set target [expr {max([tcl::mathfunc::max {*}[dict values $means]], $sram + $clock_sram_offset)}]
+    set goals [dict map {input mean} $means {set target}]
+    foreach pin $sram_pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set branches $iterm [list $pin]
+      dict set goals $iterm [expr {$target - $clock_sram_offset}]
+    }
+    set means [dict map {input pins} $branches {mean_arrival $pins}]
   }
-  set registers [lmap pin [concat {*}[dict values $branches]] {clock_arrival $pin}]
-  puts [format "BALANCE round %d: branch means %.3f to %.3f, registers %.3f to %.3f, SRAM pins %.3f, target %.3f ns" \
-    $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
-    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $sram $target]
+  set registers [lmap pin [concat {*}[dict values $branches]] {expr {$pin in $sram_pins ? [continue] : [clock_arrival $pin]}}]
+  set leads [lmap pin $sram_pins {expr {$target - [clock_arrival $pin]}}]
+  puts [format "BALANCE round %d: registers %.3f to %.3f, SRAM pins lead the target by %.3f to %.3f, target %.3f ns" \
+    $round [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $target]
 
   set changed [dict create]
   dict for {input mean} $means {
+    set goal [dict get $goals $input]
     set step [expr {[dict exists $steps $input] ? [dict get $steps $input] : $clock_delay_estimate}]
-    set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+    set count [expr {int(floor(($goal - $mean) / $step + 0.5))}]
     if {![dict exists $steps $input]} {
-      set count [expr {int(floor(0.7 * ($target - $mean) / $step))}]
+      set count [expr {int(floor(0.7 * ($goal - $mean) / $step))}]
     }
     if {$count > 0} {
-      insert_delay $input $count "${round}_[incr added]"
+      set cell [expr {[[[$input getInst] getMaster] isBlock] ? $clock_sram_delay_cell : $clock_delay_cell}]
+      insert_delay $input $count "${round}_[incr added]" $cell
       dict set changed $input [list $mean $count]
     }
-  }
-  if {$target - $clock_sram_offset - $sram > $clock_sram_tolerance} {
-    set step [expr {[dict exists $steps sram] ? [dict get $steps sram] : $clock_delay_estimate}]
-    set count [expr {max(1, int(floor(($target - $clock_sram_offset - $sram) / $step + 0.5)))}]
-    foreach pin $sram_pins {
-      insert_delay [sta::sta_to_db_pin $pin] $count "${round}_[incr added]"
-    }
-    dict set changed sram [list $sram $count]
   }
   if {![dict size $changed]} break
 
@@ -197,8 +199,7 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   dict for {input change} $changed {
     lassign $change mean count
-    set now [expr {$input eq "sram" ? [mean_arrival $sram_pins] : [mean_arrival [dict get $branches $input]]}]
-    set step [expr {($now - $mean) / $count}]
+    set step [expr {([mean_arrival [dict get $branches $input]] - $mean) / $count}]
     if {$step > 0.02} {
       dict set steps $input $step
     }

@@ -14,9 +14,10 @@ set clock_buffer_distance 100.0
 # are delayed to one mean arrival, and the SRAM clock pins lead it by the
 # offset that the SRAM read and input hold budgets ask for.
 set clock_delay_cell sg13g2_buf_2
+set clock_sram_delay_cell sg13g2_buf_8      ;# the SRAM clock pin is a heavy load
 set clock_delay_estimate 0.10             ;# ns a delay cell, first round only
 set clock_sram_offset 1.0                 ;# ns, SRAM clock pins ahead of the registers
-set clock_sram_tolerance 0.15            ;# ns
+set clock_sram_tolerance 0.15            ;# ns, judged by the clock report
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep the most room for
