@@ -112,11 +112,53 @@ early: stitch
 ci-flow: check-sdc check early
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC
-# in build/lilac_gc/views.
+# From the final database into build/lilac_gc/views: GDS, abstract LEF, a
+# timing model and SPEF for each corner, the netlist with and without supply
+# pins, the SDC of each mode as the timer writes it, the pad list and the scan
+# chain order. views-check reads them back, and views-update copies the LEF,
+# the timing models, the pad list and the chain order into views/, where
+# signoff compares them with the ones just built.
+VIEW_OUT := $(BUILD)/views
+VIEW_KEPT := lilac_gc.lef lilac_gc_slow.lib lilac_gc_typ.lib lilac_gc_fast.lib lilac_gc_pads.tsv lilac_gc_scan_chains.tsv
+VIEW := VIEW_OUT=$(VIEW_OUT) /usr/bin/time -f "%e s elapsed" $(OPENROAD)
+VIEW_PORTS := $(VIEW) flow/views_ports.tcl
+
+.PHONY: views-check views-update
+
 views: finish
-	FLOW_PREVIOUS=finish $(OPENROAD) flow/extract.tcl
-	for corner in slow fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done
+	$(VIEW) flow/views_extract.tcl
+	$(VIEW) flow/views.tcl
+	for corner in slow typ fast; do VIEW_CORNER=$$corner $(VIEW) flow/views_liberty.tcl || exit 1; done
+	for mode in func mbist shift; do VIEW_MODE=$$mode $(VIEW) flow/views_sdc.tcl || exit 1; done
+
+# The model must load with its LEF without a warning, and its port timing
+# must match the full chip's at each corner. A model with one arc 5% longer
+# must fail that compare. Each written SDC must give the same slacks as the
+# mode's own.
+views-check: views
+	mkdir -p $(VIEW_OUT)/check
+	$(PYTHON_EXE) scripts/views_lef_gds.py $(VIEW_OUT)/lilac_gc.lef $(VIEW_OUT)/lilac_gc.gds
+	python3 scripts/views_pads.py $(VIEW_OUT)/lilac_gc_pads.tsv doc/interface.rst
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_SUBJECT=full VIEW_TABLE=$(VIEW_OUT)/check/full_$$corner.tsv $(VIEW_PORTS) || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_SUBJECT=model VIEW_TABLE=$(VIEW_OUT)/check/model_$$corner.tsv $(VIEW_PORTS) \
+	    > $(VIEW_OUT)/check/model_$$corner.log 2>&1 || { cat $(VIEW_OUT)/check/model_$$corner.log; exit 1; }; \
+	  ! grep -E "WARNING|ERROR" $(VIEW_OUT)/check/model_$$corner.log || exit 1; \
+	  python3 scripts/views_compare.py $(VIEW_OUT)/check/full_$$corner.tsv $(VIEW_OUT)/check/model_$$corner.tsv || exit 1; \
+	done
+	python3 scripts/views_bad_liberty.py $(VIEW_OUT)/lilac_gc_slow.lib $(VIEW_OUT)/check/bad_slow.lib
+	VIEW_CORNER=slow VIEW_SUBJECT=model VIEW_LIBERTY=$(VIEW_OUT)/check/bad_slow.lib VIEW_TABLE=$(VIEW_OUT)/check/bad_slow.tsv $(VIEW_PORTS)
+	! python3 scripts/views_compare.py $(VIEW_OUT)/check/full_slow.tsv $(VIEW_OUT)/check/bad_slow.tsv
+	for mode in func mbist shift; do for corner in slow typ fast; do \
+	  own=$$(VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=own $(VIEW) flow/views_slack.tcl | grep "^SLACK" | cut -d" " -f5-); \
+	  written=$$(VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=written $(VIEW) flow/views_slack.tcl | grep "^SLACK" | cut -d" " -f5-); \
+	  echo "$$mode $$corner own: $$own"; \
+	  echo "$$mode $$corner written: $$written"; \
+	  [ -n "$$own" ] && [ "$$own" = "$$written" ] || exit 1; \
+	done; done
+
+views-update: views
+	cp $(addprefix $(VIEW_OUT)/,$(VIEW_KEPT)) views/
 
 # OWN CHECKS OF THE FINISHED CHIP
 # The floorplan, decap and spare rules and the clock tree on the finished
@@ -125,14 +167,18 @@ views: finish
 FINAL := $(BUILD)/final
 SIGNOFF_OUT := build/signoff/lilac_gc
 CHECK_FINAL := CHECK_DB=$(FINAL)/lilac_gc.odb $(OPENROAD) scripts/check_floorplan.tcl
+PAD_ORDER := python3 scripts/views_pads.py $(VIEW_OUT)/lilac_gc_pads.tsv doc/interface.rst
 SCAN_SIM := python3 scripts/scan_shift.py $(FINAL)/lilac_gc.v $(FINAL)/lilac_gc_scan_chains.tsv
 RESET_X := python3 scripts/reset_x.py $(FINAL)/lilac_gc.v
 CURRENT_DENSITY := python3 scripts/current_density.py $(SIGNOFF_OUT)
 CLOCK_FINAL := for corner in slow fast; do \
 	  CLOCK_STAGE=finish CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
 
-check-final: finish
+# The pad list of the final database against the interface's pin order as
+# well.
+check-final: views
 	$(CHECK_FINAL)
+	$(PAD_ORDER)
 
 scan-sim: finish
 	$(SCAN_SIM)
@@ -178,7 +224,7 @@ antenna-probe: antenna-deck
 # earlier one fails, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes the main figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
-signoff: finish antenna-deck
+signoff: views antenna-deck
 	status=0; \
 	( $(ANTENNA_CHIP) ) > $(ANTENNA_OUT)/chip_check.log 2>&1 & antenna=$$!; \
 	signoff run signoff/lilac_gc.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -186,6 +232,7 @@ signoff: finish antenna-deck
 	cat $(ANTENNA_OUT)/chip_check.log; \
 	$(CURRENT_DENSITY) || status=1; \
 	$(CHECK_FINAL) || status=1; \
+	$(PAD_ORDER) || status=1; \
 	$(SCAN_SIM) || status=1; \
 	$(RESET_X) || status=1; \
 	( $(CLOCK_FINAL) ) || status=1; \

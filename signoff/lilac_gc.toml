@@ -163,9 +163,89 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by location after placement, with scan_en and test_mode held low in functional mode"
 
+# HAND-OFF VIEWS
+# make views writes these from the final database and make views-update
+# copies them into views/.
+[[rebuilt]]
+committed = "views/lilac_gc.lef"
+built = "build/lilac_gc/views/lilac_gc.lef"
+
+[[rebuilt]]
+committed = "views/lilac_gc_slow.lib"
+built = "build/lilac_gc/views/lilac_gc_slow.lib"
+
+[[rebuilt]]
+committed = "views/lilac_gc_typ.lib"
+built = "build/lilac_gc/views/lilac_gc_typ.lib"
+
+[[rebuilt]]
+committed = "views/lilac_gc_fast.lib"
+built = "build/lilac_gc/views/lilac_gc_fast.lib"
+
+[[rebuilt]]
+committed = "views/lilac_gc_pads.tsv"
+built = "build/lilac_gc/views/lilac_gc_pads.tsv"
+
+[[rebuilt]]
+committed = "views/lilac_gc_scan_chains.tsv"
+built = "build/lilac_gc/views/lilac_gc_scan_chains.tsv"
+
 # OUTLINE
 # The core that 53% starting utilization gave at RTL freeze (implementation
 # plan, Die and core). The die stands in the specification's limits.
 [[goal]]
 figure = "core_area_um2"
 max = 2862862.0
+
+# FAULTS
+# Each of our own checks of the finished chip is run on a damaged copy of its
+# input. Those that read the finished build are planted at a release only,
+# and all call the scripts directly, because the make targets depend on the
+# finish stage. The current density check has no fault yet, because it reads
+# the sign-off run's ir folder and the copies carry only its report.json.
+[[fault]]
+name = "pads_swapped"
+build = "python3 tests/faults/swap_pads.py views/lilac_gc_pads.tsv west 1 2"
+command = "python3 scripts/views_pads.py views/lilac_gc_pads.tsv doc/interface.rst"
+says = "west slot 1: adc_data[1] (u_pad_adc_data_1), pin order has adc_data[0]"
+
+[[fault]]
+name = "scan_chain_short"
+build = "python3 tests/faults/skip_scan_flop.py $final/lilac_gc.v $final/lilac_gc_scan_chains.tsv"
+command = "python3 scripts/scan_shift.py $final/lilac_gc.v $final/lilac_gc_scan_chains.tsv"
+says = "chain 2: first tail mismatch"
+needs = ["$final/lilac_gc.v"]
+release = true
+
+[[fault]]
+name = "bist_done_without_reset"
+build = "python3 tests/faults/tie_off_reset.py $final/lilac_gc.v u_core/u_mbist/done"
+command = "python3 scripts/reset_x.py $final/lilac_gc.v"
+says = "flops unknown at the end of the reset, first u_core/u_mbist/done"
+needs = ["$final/lilac_gc.v"]
+release = true
+
+[[fault]]
+name = "spare_input_cut"
+build = "CHECK_DB=$final/lilac_gc.odb openroad -exit -no_init -no_splash -threads 4 tests/faults/untie_spare.tcl"
+command = "CHECK_DB=$final/lilac_gc.odb openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl"
+says = "FAIL spare_inputs"
+needs = ["$final/lilac_gc.odb", "build/lilac_gc/synth.odb"]
+release = true
+
+# The stricter deck takes over half an hour on the whole chip, so here it
+# runs on a window of 620 x 150 um across the west pad ring and the core
+# edge, which holds the planted gate. make antenna-strict judges the whole
+# chip.
+[[fault]]
+name = "antenna_plate"
+build = "$PYTHON_EXE tests/faults/plant_antenna.py $final/lilac_gc.gds"
+command = """
+make antenna-deck && mkdir -p build/antenna_window && \
+$PYTHON_EXE tests/faults/gds_window.py $final/lilac_gc.gds build/antenna_window/window.gds -60 1000 560 1150 && \
+klayout -b -r $PWD/build/antenna_strict/strict.drc -rd input=$PWD/build/antenna_window/window.gds -rd topcell=window \
+  -rd threads=4 -rd report=$PWD/build/antenna_window/window.lyrdb > build/antenna_window/window.log 2>&1 && \
+python3 scripts/antenna_strict.py build/antenna_window/window.lyrdb"""
+says = "1 gates over a limit"
+needs = ["$final/lilac_gc.gds"]
+release = true
