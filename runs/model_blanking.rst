@@ -333,6 +333,70 @@ shows that the output's blanking does settle near ``b``, that is near
 ``(blank - 512) / G + 512``, but only after 100 to 200 fields, and that it
 passes 13 to 24 codes beyond that level on the way.
 
+Fix at the cause (planned)
+--------------------------
+
+We then tried fixes in uncommitted copies of the model under
+``build/model_fix/``, each run on the 16 rows above (56 fields) and on the
+other model tests. The canceller filters about code 512 while the adapter
+treats it as if it filtered about the line level, since its regressors are
+taken about ``level`` and ``L_out`` and its error about ``L_out``. The
+output's blanking therefore carries ``F * (blank - 512)``, which no update
+term sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - energy after / before
+     - blanking error after, whole / fractional (codes)
+     - other model tests
+   * - as built
+     - 0.14 to 0.24
+     - 22.7 to 29.7 / 4.7 to 8.7
+     - the two listed misses fail
+   * - main tap set so that ``sum(h) + sum(g) = 1024`` after each update
+     - 0.16 to 0.33
+     - 0.0 to 4.5 / 0.0
+     - older miss passes; diverges to 6.7 times the energy at 240 fields
+   * - leak of the FIR taps' sum toward pass-through
+     - 0.12 to 0.37
+     - 1.0 to 6.7 / -2.3 to 1.7
+     - older miss passes; diverges at 240 fields
+   * - error about the input level
+     - 0.13 to 0.60
+     - 30 to 53 / -22 to -6
+     - breaks the output-level test
+   * - canceller about the line level
+     - 0.14 to 0.27
+     - 0.0 / -0.3 to 0.0
+     - all 12 pass
+
+Every tie of the DC gain from the adapter's side fights the LMS and leaves an
+AC residual, and two of them diverge in a long run. The fix that works is in
+the canceller. It adds a constant ``K`` to ``acc[n]``, so that
+``y - level = C * (x - level)``. After the last cluster tap the adapter loads
+``K = sat(level * (1024 - S), 24)``, where ``S`` is the sum of the working
+taps it has just loaded. ``K`` is 0 after the datapath reset, so pass-through
+is unchanged. At 240 fields the ghost energy ends at 3 to 10% and the
+blanking error at 0.0.
+
+With this fix the specification would state that a constant input ``x``
+settles at ``level + F * (x - level)``, so the output's blanking differs from
+the input's by ``(F - 1) * (blank - 512 - level)``, under a code here. The
+new test's bounds would then follow that rule (expected error
+``(blank - 512 - level) * (1 / G - 1)``, tolerance ``1 + |blank - 512 -
+level| / 150``), and all 16 rows meet them in the model copy. The same test
+fails on the model as built (27.0 codes against 0.0 +- 1.0).
+
+The change needs a 24-bit offset register and one more adder operand in the
+canceller, a running sum of the loaded taps and a short serial multiply in
+the adapter, and one more load slot (under 30 cycles of the adapter's
+budget). It is an RTL change after the freeze, on the recursive output path
+that the requirements name as a risk, so it is made with its model, bench
+case and a rebuild of the chip, not in this run. The model and the RTL are
+unchanged here, and both tests stay listed.
+
 Not checked
 -----------
 
