@@ -12,7 +12,7 @@ from lilac_gc_model import (  # noqa: E402
     REG_FIELD_COUNT, REG_GCR_LINE, REG_GCR_OFFSET, REG_GHOST_MIN, REG_ID, REG_IIR_CLAMP, REG_LEVEL, REG_MAIN_LAG,
     REG_SEQ_COUNT, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, TAPS_DELAY_BASE, TAPS_IIR_BASE,
     TARGET_ACC_A, TARGET_CAP_IN, TARGET_CAP_OUT, TARGET_EST, TARGET_HIST, TARGET_REF, TARGET_REGS, TARGET_TAPS,
-    PLACEMENT_LATEST, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, Chip, Event, front_end, initial_taps,
+    PLACEMENT_LATEST, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, WINDOW, Chip, Event, front_end, initial_taps,
     timing_variants, updated_tap, working_tap,
 )
 from video import COMPACT_KEEP, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
@@ -276,6 +276,34 @@ def status_word(window):
     return int(window.locked_after) | (position << 8)
 
 
+# CORRELATION TIME
+# Cycles of a correlation alone on its memories with the adapter idle
+# (Lilac-GC specification, Correlator, Run time).
+CORRELATION_START = 19                 # edge that starts phase 3 of slot n + 2
+LANES = 4
+PASSES = WINDOW // LANES
+FIRST_READS = 6
+PASS_PIPELINE = 9                      # multiply-accumulate stages and four u_est writes
+SEARCH_FLUSH = 3
+SCAN_FLUSH = 5
+ACQUIRE = 2
+WORDS_PER_MOVE = CLUSTER_TAPS + 1      # zeroed taps and the delay
+
+
+def correlation_cycles(lag0, delays, moved, clusters=NUM_CLUSTERS):
+    """From the edge that sets STATUS bit 2 to the edge that clears it."""
+    estimate = FIRST_READS + sum(WINDOW - LANES * p + PASS_PIPELINE for p in range(PASSES))
+    first = lag0 + 47
+    last = min(lag0 + 1012, WINDOW - 1)
+    candidates = last - first + 1 if first < WINDOW else 0
+    spans = sum(min(CLUSTER_TAPS, WINDOW - lag0 - d) if lag0 + d < WINDOW else 0 for d in delays)
+    delay_reads = clusters + 2
+    choice = clusters * clusters + clusters * (clusters + 1) + 1
+    writes = sum(WORDS_PER_MOVE if c in moved else 1 for c in range(clusters)) + 1 if moved else 0
+    scan = 1 + candidates + clusters + spans + SCAN_FLUSH
+    return estimate + SEARCH_FLUSH + delay_reads + scan + choice + ACQUIRE + delay_reads + writes + 1
+
+
 # WORKLOAD
 SHORT_LINES = 5
 SEQUENCE_END = 28                      # window that completes the first sequence
@@ -517,13 +545,19 @@ def case_workload():
     script.write(TARGET_REGS, REG_CTRL, enabled | CTRL_LOAD_TAPS)
     script.at(returned + 400)
     script.read(TARGET_REGS, REG_DELAY0, RETURN_DELAY)
-    assert script.time < len(adc) - 100, "the checks outlast the stream"
-    case.add("at", len(adc) - 1)
     second = [r.correlations[1] for _, r in records]
     assert all(len(r.correlations) == 2 for _, r in records)
     assert all(other[3] == second[0][3] and other[4] == second[0][4] for other in second)
-    _, _, _, delays_after, moved_after = second[0]
+    _, _, lag0_after, delays_after, moved_after = second[0]
     assert 0 in moved_after and delays_after[0] == delays[0], "the second placement does not return cluster 0"
+
+    # The second correlation is alone on its memories with the adapter off,
+    # so its start and end edges are exact.
+    assert moved_after == [0] and delays_after[1:] == delays[1:]
+    last_window = next(w for w in windows[SEQUENCE_END + 1:] if w.seq_done)
+    assert script.time < last_window.end - 100, "the checks outlast the second sequence"
+    cycles = correlation_cycles(lag0_after, [RETURN_DELAY] + delays[1:], moved_after)
+    case.add("corr_time", last_window.end, CORRELATION_START, cycles)
     case.add("poll", TARGET_REGS, REG_SEQ_COUNT, 2, 0xFFFF, 400)
     case.add("poll", TARGET_TAPS, TAPS_DELAY_BASE, delays_after[0], ALL, 600)
     for c in range(NUM_CLUSTERS):

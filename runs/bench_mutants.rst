@@ -90,9 +90,7 @@ seven runs.
        The scan shift simulation of the netlist is to test it.
    * - 93
      - ``gc_peak_search.sv`` idle raised one cycle early
-     - survives; the main lag, peak list and strengths are loaded on the
-       same edge and read at least a cycle later, so no pin-level test was
-       found. Not proved equivalent.
+     - caught by ``workload`` (Correlation time, below)
    * - 107
      - ``gc_adapter.sv`` bit 1 of the sample count of the level and sign
        passes inverted
@@ -246,3 +244,121 @@ The capture check has limits that we know of.
   ``--only lock,design,bench,gatesim -j 4``: ``PASS gatesim 14 of 14 items
   passed``, the ``resets`` run with this check among them. ``vid_data[3:0]``
   is not checked in test mode there either.
+
+Correlation time
+----------------
+
+Mutant 93 ends every correlation two core cycles early, and the
+specification gave no cycle count for a correlation, so nothing at the pins
+could tell. We made the end a specified event and gave the bench a check
+of it.
+
+* The specification (Correlator, Run time) now starts a correlation at the
+  edge that starts phase 3 of slot ``n + 2``, where ``x[n]`` is the last
+  sample of the window at position 8. When the correlation is alone on
+  ``u_ref``, the completed buffer, ``u_est`` and ``u_taps`` and the adapter
+  is idle, it lasts a fixed sum of steps. The estimate takes
+  6 + sum(1,033 - 4p) = 133,894 cycles, and placement 47 fixed cycles plus
+  one per candidate lag, one per span lag and the tap writes.
+* The interface (SPI protocol) now says that a register read returns the
+  register as it stands after the second ``clk_core`` edge that follows SPI
+  edge 24, and (Registers) that ``STATUS`` bit 2 falls on the edge at which
+  ``SEQ_COUNT`` and ``MAIN_LAG`` change.
+
+The step costs describe the frozen RTL. We worked them out from its source
+(read latency, queue, four multiply-accumulate stages and four writes per
+pass, one ``u_est`` read a cycle in the scan, the two stages of the peak
+search), and a probe of the correlator's state on a scratch copy of the
+bench, which was not kept, showed the same lengths. The bench does not take
+its expected value from a simulation. ``model/make_cases.py`` computes it
+from the specification's sum, with ``L0``, the delays before placement and
+the moved clusters from the model.
+
+The second correlation of the ``workload`` run is the one that fits. The
+adapter is off, and no SPI access reaches those memories while it runs.
+With ``L0 = 12``, delays 100, 300 and 500 before placement, 965 candidate
+lags, three whole spans and cluster 0 moved, the sum is 134,974 cycles. The
+generated case holds ``corr_time 27efc 13 20f3e`` (window sample 163,580,
+start edge 19, 134,974 cycles) in place of the wait for the end of the
+stream, which the check outlasts. The bench times three ``STATUS`` reads by
+holding SPI edge 24 until the ``clk_core`` fall in the chosen cycle:
+
+* after edge 19 from the slot start of ``x[n]``, bit 2 must be set,
+* after edge 134,992, the one before the end, it must still be set,
+* one frame later it must be clear, and the poll of ``SEQ_COUNT`` follows.
+
+The check adds no simulated time of note. The ``workload`` run grew from
+1,461,748 to 1,462,500 core cycles, the length of one more SPI frame.
+
+``signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage
+-j 4 --out build/signoff_mutant93`` with this bench and the same RTL gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        11 of 11 items passed, 33 s
+    PASS  coverage     3 of 3 items passed, 42 s
+    PASS  mutants      2 of 2 items passed, 492 s
+    100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Mutant 93 now fails the ``workload`` run (``mutants/runs/93.log``)::
+
+    BENCH ERROR at 13501409 ns: command 1394: STATUS 0x00000001 after edge 134992 of sample 163580, expected bit 2 set until edge 134993
+
+We also ran the design's RTL on two scratch copies of the case, which were
+not kept. With 134,975 cycles the end read fails (``STATUS 0x00000001 after
+edge 134993 ... expected bit 2 set until edge 134994``), so bit 2 falls
+exactly at edge 134,993 in this run. With start edge 18 the start read
+fails (``STATUS 0x00000001 after edge 18 ... expected bit 2 set from edge
+18``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - previous run
+     - this run
+   * - mutants, all
+     - 26 of 30
+     - 30 of 30
+     - 30 of 30
+   * - mutants, control
+     - 14 of 20
+     - 18 of 20
+     - 19 of 20
+   * - line coverage
+     - 90%
+     - 98.6%
+     - 98.6%
+   * - branch coverage
+     - 90%
+     - 97.1%
+     - 97.1%
+   * - RTL simulation, seven runs
+     - 40 s
+     - 41.9 s
+     - 21.3 s
+
+The simulation figure is signoff's ``rtl_simulation_s``. It moves with the
+load on the machine more than with the bench, as the previous section notes.
+
+What this leaves open:
+
+* One read fits at each end of a correlation. The check sees a late start
+  and an early end. An early start is not seen, and a late end only once it
+  passes the next read, about 800 cycles on.
+* Only a correlation alone on its memories has a specified length. The first
+  correlation of ``workload``, which meets the adapter, is not timed, and
+  neither is a scan repeated after an SPI write to a delay.
+* The bench reaches only one branch of each term of the sum. No run has
+  ``L0 > 976`` (no candidate lags), a span cut at lag 1,023 or a placement
+  that moves no cluster.
+* We ran the gate-level bench for ``workload`` alone, on the final netlist of
+  run 09, from seed 1 and from all ones, in a scratch build that follows
+  signoff's gatesim command. Both gave ``BENCH PASS``. The gatesim group
+  itself was not run.
+* The implementation plan (Correlator run time) still gives up to 262,144
+  cycles for the passes and about 2,150 for placement. The sum above gives
+  133,894, and at most 1,113 for placement without a repeated scan (three
+  clusters, every cluster moved).

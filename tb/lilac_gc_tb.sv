@@ -296,8 +296,12 @@ module lilac_gc_tb;
   bit          spi_busy = 1'b0;
 
   // Command bits 6:4 are ignored by the chip and are sent as the case gives them.
+  // With edge24_cycle given, rising edge 24 waits for the clk_core fall at
+  // which cycle holds that value. It is then half a period clear of both
+  // clock edges, and the longer low time only slows spi_sck.
   task automatic spi_frame(input bit read, input logic [6:0] command, input logic [15:0] address,
-                           input logic [31:0] wdata, input int edges, output logic [31:0] rdata);
+                           input logic [31:0] wdata, input int edges, output logic [31:0] rdata,
+                           input longint edge24_cycle = -1);
     logic [55:0] out;
     rdata = '0;
     out = {read, command, address, read ? 32'h0 : wdata};
@@ -306,7 +310,14 @@ module lilac_gc_tb;
     #(2 * SPI_HALF_NS - SPI_SETTLE_NS);
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       #(SPI_SETTLE_NS) spi_mosi = edge_number <= 56 ? out[56 - edge_number] : 1'b0;
-      #(SPI_HALF_NS - SPI_SETTLE_NS) spi_sck = 1'b1;
+      #(SPI_HALF_NS - SPI_SETTLE_NS);
+      if (edge_number == 24 && edge24_cycle >= 0) begin
+        do @(negedge clk_core); while (cycle < edge24_cycle);
+        if (cycle != edge24_cycle) begin
+          fail($sformatf("SPI edge 24 planned in cycle %0d reached it only in cycle %0d", edge24_cycle, cycle));
+        end
+      end
+      spi_sck = 1'b1;
       if (read && edge_number >= 25) begin
         if (edge_number >= 33 && edge_number <= 64) begin
           rdata[64 - edge_number] = spi_miso;
@@ -353,6 +364,56 @@ module lilac_gc_tb;
     end
     if (stream_index <= index) begin
       fail($sformatf("the stream stopped at %0d before sample %0d", stream_index, index));
+    end
+  endtask
+
+  // CORRELATION TIME
+  // STATUS bit 2 must rise start edges, and fall start + cycles edges, after
+  // the edge that starts the slot of window sample index. A register read
+  // takes STATUS after the second clk_core edge that follows SPI edge 24, so
+  // a timed read raises edge 24 two cycles before the edge it looks behind.
+  // One read fits at each end, so a late start and an early end are caught.
+  // An early start is not, and a late end only once it passes the next read,
+  // about 800 cycles on.
+  localparam int FRAME_LEAD_CYCLES = 400;
+
+  task automatic check_correlation_time(input int index, input int start, input int cycles, input int number);
+    int          entry_slot;
+    longint      slot_edge;
+    longint      end_edge;
+    logic [31:0] value;
+    wait_index(index - FRAME_LEAD_CYCLES / 8);
+    if (!streaming) begin
+      fail($sformatf("command %0d: the stream ended before sample %0d", number, index));
+      return;
+    end
+
+    // Slot edge of the sample
+    entry_slot = slot;
+    do @(negedge clk_core); while (slot == entry_slot);
+    slot_edge = cycle + 8 * (index - presented[slot % HISTORY]);
+    end_edge = slot_edge + start + cycles;
+
+    // Set from the start edge
+    spi_frame(1'b1, 7'd0, 16'h0002, 32'h0, 66, value, slot_edge + start - 2);
+    if (value[2] !== 1'b1) begin
+      fail($sformatf("command %0d: STATUS 0x%08h after edge %0d of sample %0d, expected bit 2 set from edge %0d",
+                     number, value, start, index, start));
+    end
+
+    // Still set after the edge before the end
+    #((end_edge - cycle - FRAME_LEAD_CYCLES) * period_ns);
+    spi_frame(1'b1, 7'd0, 16'h0002, 32'h0, 66, value, end_edge - 3);
+    if (value[2] !== 1'b1) begin
+      fail($sformatf("command %0d: STATUS 0x%08h after edge %0d of sample %0d, expected bit 2 set until edge %0d",
+                     number, value, start + cycles - 1, index, start + cycles));
+    end
+
+    // Clear one frame later
+    spi_read(7'd0, 16'h0002, value);
+    if (value[2] !== 1'b0) begin
+      fail($sformatf("command %0d: STATUS 0x%08h one frame after edge %0d of sample %0d, expected bit 2 clear",
+                     number, value, start + cycles, index));
     end
   endtask
 
@@ -536,6 +597,7 @@ module lilac_gc_tb;
         end
       end
       "status": poll_peak();
+      "corr_time": check_correlation_time(a, b, c, number);
       "peak": begin
         while (streaming && stream_index <= a) begin
           poll_peak();
