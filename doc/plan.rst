@@ -735,13 +735,14 @@ waits for the correlator.
 Correlator run time
 ~~~~~~~~~~~~~~~~~~~
 
-The correlator forms 1,024 lags four at a time, so 256 passes of up to 1,024
-reads of ``u_ref`` and the completed buffer in parallel take at most
-256 x 1,024 = 262,144 cycles (2.43 ms). The adapter's level and sign passes
-stall it by at most 1,024 cycles a field. Placement adds about 2,150 cycles. The shortest
-8-field sequence is 8 x 137,280 = 1,098,240 cycles, so a correlation ends
-well before the next ``seq_done``. A correlation spans about two of the
-shortest fields, which is why the adapter must stand ahead of the correlator
+The correlator forms 1,024 lags four at a time in 256 passes over ``u_ref``
+and the completed buffer, each shorter than the one before. Uncontended, the
+estimate takes 133,894 cycles (1.24 ms) and placement at most 1,113 more
+(Lilac-GC specification, Correlator, Run time). The adapter's level and sign
+passes stall it by at most 1,024 cycles a field. The shortest 8-field
+sequence is 8 x 137,280 = 1,098,240 cycles, so a correlation ends well
+before the next ``seq_done``. A correlation can still meet an adapter update
+in the same field, which is why the adapter stands ahead of the correlator
 on ``u_ref``.
 
 IR drop and current density
