@@ -213,10 +213,13 @@ effect after edge 56. A frame that ends earlier does nothing. The read is
 started at edge 24 and its data is driven from the falling edge after edge
 32, so the read must be granted within six ``spi_sck`` periods of edge 24
 (600 ns at 10 MHz). A read that is not granted by then returns 0 (see
-Requests that meet on a memory). ``spi_miso`` is driven while ``spi_cs_n``
-is low. ``spi_sck`` must never run faster than 10 MHz, across frames too,
-because the command, address and data registers of one request are held
-only until the next rising edge.
+Requests that meet on a memory). The request passes two synchronizer
+stages, and a register read returns the register as it stands after the
+second ``clk_core`` rising edge that follows edge 24. An edge 24 that falls
+within the setup time of a ``clk_core`` edge can be taken one edge later.
+``spi_miso`` is driven while ``spi_cs_n`` is low. ``spi_sck`` must never run
+faster than 10 MHz, across frames too, because the command, address and
+data registers of one request are held only until the next rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +273,9 @@ are for test.
 ``u_taps`` holds the FIR taps at 0 to 47, cluster ``c`` tap ``j`` at
 ``48 + 16 * c + j``, and cluster ``c``'s delay at ``128 + c``. Words 133 to
 255 are free, and so are the words of clusters that are not built (96 to
-127 and 131 to 132 with three clusters).
+127 and 131 to 132 with three clusters). The canceller's level offset is
+worked out by the adapter at every load sequence and has no word here, so
+it can't be read or written over SPI.
 
 Registers
 ---------
@@ -374,6 +379,11 @@ Registers
      - 100, 300, 500, 700, 900
      - bits 9:0, the canceller's current delay of clusters 0 to 4; a cluster
        that is not built reads 0
+
+``STATUS`` bit 2 is set for the whole correlation, placement included, and
+falls on the edge at which ``SEQ_COUNT`` and ``MAIN_LAG`` change. The
+specification (Correlator, Run time) gives the edges at which it rises and
+falls.
 
 ``LOAD_TAPS`` and ``BIST_RUN`` read 0. Writing 1 to either starts that
 action once. A write of 1 to ``LOAD_TAPS`` while the adapter is busy or the

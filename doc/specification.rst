@@ -76,10 +76,13 @@ clusters of 16 taps on the output history::
 
     acc[n] = sum(k = 0..47) h[k] * x[n + 1 - k]
            + sum(c) active[c][n] * sum(j = 0..15) g[c][j] * y[n - D[c] - j]
+           + K
     y[n]   = sat((acc[n] + 512) >>> 10, 10)
 
-Tap ``h[0]`` looks one sample ahead and ``h[1]`` is the main tap. The sum
-``acc`` is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 3,
+Tap ``h[0]`` looks one sample ahead and ``h[1]`` is the main tap. ``K`` is
+the level offset, a 24-bit two's complement value in the units of ``acc``
+that the adapter loads after the taps (see Adapter, Load). The sum ``acc``
+is exact (no intermediate rounding or wrap). ``NUM_CLUSTERS`` is 3,
 the count of the accepted 3 to 5 that comes nearest the estimate of about
 33,000 cells. The kit has no adder cells, so every multiplier row maps to
 NAND2 and XNOR2 gates, and the planned size is about 55,000 cells (55,053
@@ -92,12 +95,28 @@ history, including delays of 2 and 3: ``y[n - 2]`` is written three cycles
 before the first read that needs it. Delays of 1,009 to 1,023 also work
 exactly. Delays of 0 and 1 are illegal and give undefined output.
 
+Level offset
+~~~~~~~~~~~~
+
+The adapter sets ``K`` to ``level * (1024 - S)``, saturated, with ``S`` the
+sum of all working taps, so the canceller filters about the line level instead of
+about code 512 (``y - level = C * (x - level)`` for the filter ``C``). With
+``F = sum(h) / (1024 - sum(g))`` the canceller's gain at DC, a constant
+input ``x`` settles at::
+
+    y = level + F * (x - level)
+
+within the rounding of ``y``. The output's blanking then differs from the
+input's by ``(F - 1) * (x - level)``, which is small whatever the gain of
+the channel, because blanking lies near the line level. Until the line
+level is defined ``K`` is 0 and the canceller filters about code 512.
+
 Tap changes
 ~~~~~~~~~~~
 
-The adapter loads working taps and delays into the canceller one at a time
-(see Adapter). A tap or delay load acknowledged in slot ``s`` (the slot that captures
-``x[s]``) is first used for ``y[s + 1]``.
+The adapter loads working taps, delays and the level offset into the
+canceller one at a time (see Adapter). A load acknowledged in slot ``s``
+(the slot that captures ``x[s]``) is first used for ``y[s + 1]``.
 
 When a loaded delay differs from the cluster's current delay, the cluster's
 16 working taps are set to zero and ``active[c]`` is 0 for the 16 outputs
@@ -105,8 +124,8 @@ When a loaded delay differs from the cluster's current delay, the cluster's
 position. A load of an unchanged delay changes nothing.
 
 After the datapath reset the working taps are ``h[1] = 1024`` and all others
-zero, the delays are the initial delays below, and every cluster is active,
-so the chip passes video through unchanged.
+zero, ``K`` is 0, the delays are the initial delays below, and every cluster
+is active, so the chip passes video through unchanged.
 
 Line flag
 ~~~~~~~~~
@@ -262,10 +281,19 @@ Load
 ~~~~
 
 After the update, and whenever ``LOAD_TAPS`` is written with 1, the adapter
-loads the canceller in this order: the ``NUM_CLUSTERS`` delays (``u_taps``
-128 + c), then the 48 FIR taps and the ``16 * NUM_CLUSTERS`` cluster taps in
-address order, each as ``T >>> 12``. The canceller takes at most one load
-per slot.
+loads the canceller in this order:
+
+1. the ``NUM_CLUSTERS`` delays (``u_taps`` 128 + c)
+2. the 48 FIR taps and the ``16 * NUM_CLUSTERS`` cluster taps in address
+   order, each as ``T >>> 12``
+3. the level offset ``K = sat(level * (1024 - S), 24)``, where ``S`` is the
+   sum of the working taps of step 2
+
+``level`` is the line level (see Field polarity) as it stands when the
+first load is prepared, and 0 until eight windows have been seen since the
+datapath reset. ``K`` has no word in ``u_taps``. The canceller takes at
+most one load per slot, so a load sequence is ``17 * NUM_CLUSTERS + 49``
+loads (100 with three clusters).
 
 Initial values
 ~~~~~~~~~~~~~~
@@ -322,6 +350,60 @@ moves only for a clearly stronger ghost that no cluster covers. For each
 moved cluster the correlator writes the new delay to ``u_taps`` 128 + c and
 zero to its 16 tap words. Placement waits while the adapter is busy, and the
 adapter does not start while placement runs.
+
+Run time
+~~~~~~~~
+
+A correlation starts at the edge that starts phase 3 of slot ``n + 2``,
+where ``x[n]`` is the last sample (``w = 1023``) of the window at position 8.
+``STATUS`` bit 2 is set from that edge until the edge that ends the
+correlation, which is also the edge at which ``SEQ_COUNT`` and ``MAIN_LAG``
+change.
+
+When no other unit or SPI requests ``u_ref``, the completed buffer, ``u_est``
+or ``u_taps``, and the adapter stays idle, a correlation lasts exactly the sum
+of the steps below, in core cycles. Other requests can only lengthen it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - first reads of ``u_ref`` and the buffer, and the first three line words
+     - 6
+   * - pass ``p`` (lags ``4p`` to ``4p + 3``, ``p`` = 0 to 255): one term a
+       cycle, then the multiply-accumulate pipeline and the four ``u_est``
+       writes
+     - 1,024 - 4p + 9
+   * - end of the search for ``L0``
+     - 3
+   * - delay reads
+     - C + 2
+   * - candidate lags, one ``u_est`` read each, after a cycle to start
+     - 1 + B
+   * - span of cluster ``c``, one ``u_est`` read a lag, after a cycle to start
+     - 1 + S[c] for each cluster
+   * - end of the scan and the search
+     - 5
+   * - choice of the clusters
+     - C * C + C * (C + 1) + 1
+   * - ``u_taps`` acquired, and the delays read again under the lock
+     - 2 + C + 2
+   * - writes, only if a cluster moves: 17 for a moved cluster, 1 for any
+       other, and 1 to end
+     - W
+   * - result
+     - 1
+
+``C`` is ``NUM_CLUSTERS``. There are
+``B = min(L0 + 1012, 1023) - (L0 + 47) + 1`` candidate lags, or none when
+``L0 + 47 > 1023``. ``S[c]`` is ``min(16, 1024 - L0 - D[c])``, or 0 when
+``L0 + D[c] > 1023``, with ``D[c]`` the delay before placement.
+
+The passes add up to 133,888 cycles, so the last estimate is written 133,894
+cycles after the start. With three clusters, ``L0 = 12``, every span inside
+the line and one cluster moved, placement takes 47 + 965 + 48 + 20 = 1,080
+cycles and the correlation 134,974.
 
 Memory BIST
 -----------

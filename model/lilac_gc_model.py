@@ -16,7 +16,8 @@ MAIN_TAP = 1
 DELAY_MIN = 2
 DELAY_MAX = 1008
 SIGNS = (1, -1, 1, -1, -1, 1, -1, 1)          # positions 1 to 8
-LOAD_COUNT = NUM_CLUSTERS + FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS
+LOAD_COUNT = NUM_CLUSTERS + FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS + 1
+LOAD_OFFSET = 255                              # load address of the level offset, not a u_taps word
 CHIP_ID = 0x4C470001
 
 # REGISTERS
@@ -442,11 +443,15 @@ def initial_taps(taps=None, num_clusters=NUM_CLUSTERS):
     return taps
 
 
-def load_list(taps, num_clusters=NUM_CLUSTERS):
+def load_list(taps, num_clusters=NUM_CLUSTERS, level=0):
     """The loads of an update or of LOAD_TAPS, in their order: (address, value)."""
     loads = [(TAPS_DELAY_BASE + c, taps[TAPS_DELAY_BASE + c] & 0x3FF) for c in range(num_clusters)]
     for address in range(TAPS_IIR_BASE + CLUSTER_TAPS * num_clusters):
         loads.append((address, working_tap(taps[address])))
+
+    # level offset
+    taps_sum = sum(value for _, value in loads[num_clusters:])
+    loads.append((LOAD_OFFSET, sat(level * (1024 - taps_sum), 24)))
     return loads
 
 
@@ -467,6 +472,7 @@ class Canceller:
         self.g = np.zeros((num_clusters, CLUSTER_TAPS), dtype=np.int64)
         self.delay = [100 + 200 * c for c in range(num_clusters)]
         self.active_from = [0] * num_clusters
+        self.offset = 0
 
     def outputs(self):
         return self.y[self.pad:self.pad + self.count]
@@ -490,7 +496,7 @@ class Canceller:
                 stop = min(stop, start + min(self.delay[c] for c in far))
             index = np.arange(start, stop)
             segment = self.x[start + 1 - (FIR_TAPS - 1) + self.pad:stop + 1 + self.pad]
-            acc = np.convolve(segment, self.h, mode="valid")
+            acc = np.convolve(segment, self.h, mode="valid") + self.offset
             for c in far:
                 for j in range(CLUSTER_TAPS):
                     if self.g[c, j]:
@@ -514,7 +520,9 @@ class Canceller:
     def load(self, index, address, value):
         """A load that takes effect from output index on."""
         self.run_to(index)
-        if address >= TAPS_DELAY_BASE:
+        if address == LOAD_OFFSET:
+            self.offset = signed(value, 24)
+        elif address >= TAPS_DELAY_BASE:
             c = address - TAPS_DELAY_BASE
             if c < self.num_clusters and value != self.delay[c]:
                 self.delay[c] = value
@@ -706,7 +714,7 @@ class Chip:
         return self._schedule_loads(index + self.timing.update_loads_after, push, record)
 
     def _schedule_loads(self, first, push, record):
-        loads = load_list(self.mem[TARGET_TAPS], self.num_clusters)
+        loads = load_list(self.mem[TARGET_TAPS], self.num_clusters, self.level)
         for i, (address, value) in enumerate(loads):
             push(Event(first + i * self.timing.load_spacing, "load", (address, value)))
         last = first + (len(loads) - 1) * self.timing.load_spacing

@@ -75,8 +75,7 @@ def test_adaptation_shrinks_ghosts_at_a_realistic_blanking_level():
     check_ghosts_shrink({"blank": 300, "sync": 40}, {})
 
 
-# The cancelled output keeps blanking near level / 1.05 for these ghosts, about
-# 10 codes from the input level, so the error is judged about the output level.
+# Judged about the output level, as the adapter's own error is
 def test_adaptation_shrinks_ghosts_about_the_output_level_at_a_realistic_blanking_level():
     spec, stream, record = ghost_run({"blank": 300, "sync": 40}, {})
     errors = output_level_errors(record, spec)
@@ -111,12 +110,13 @@ def transmitted_errors(record, stream, spec):
     return fields
 
 
-# The canceller works about code 512 and cancels a channel whose DC gain about
-# blanking is 1 + sum(amplitudes), so blanking should move from 0 toward
-# (blank - 512) * (1 / gain - 1) and not beyond. The tolerance is one code for
-# the rounding of y and of the median, plus the level over the bar amplitude,
-# because the adapter sees the canceller's low-frequency gain only through the
-# bar and resolves the bar to about one code.
+# The canceller works about the line level and cancels a channel whose DC gain
+# about blanking is 1 + sum(amplitudes), so blanking should move from 0 toward
+# (blank - 512 - level) * (1 / gain - 1) and not beyond. The tolerance is one
+# code for the rounding of y and of the median, plus the distance of blanking
+# from the level over the bar amplitude, because the adapter sees the
+# canceller's low-frequency gain only through the bar and resolves the bar to
+# about one code.
 def test_adaptation_meets_the_transmitted_video_at_realistic_blanking_levels():
     misses = []
     print("case | energy before after | blanking before after expected overshoot | peak before after",
@@ -126,8 +126,9 @@ def test_adaptation_meets_the_transmitted_video_at_realistic_blanking_levels():
         fields = transmitted_errors(record, stream, spec)
         assert len(record.updates) == len(fields) > 30
         gain = 1 + sum(amplitude for _, amplitude in ghosts)
-        expected = (blank - 512) * (1 / gain - 1)
-        tolerance = 1 + abs(blank - 512) / spec.bar_amplitude
+        level = [window.level for window in record.windows if window.field_ok][-1]
+        expected = (blank - 512 - level) * (1 / gain - 1)
+        tolerance = 1 + abs(blank - 512 - level) / spec.bar_amplitude
         delays = "whole" if all(delay == int(delay) for delay, _ in ghosts) else "fractional"
         for sign in (1, -1):
             own = np.array([field[1:] for field in fields if field[0] == sign])

@@ -20,7 +20,7 @@ module gc_adapter
   output logic [15:0] update_count,
   output logic        load_valid,
   output logic [7:0]  load_addr,
-  output logic [11:0] load_data,
+  output logic [OFFSET_BITS-1:0] load_data,
   input  logic        load_ack,
   output logic        cap_in_req,
   output logic [9:0]  cap_in_addr,
@@ -53,9 +53,10 @@ module gc_adapter
   localparam logic [7:0] FIRST_DELAY = 8'(TAPS_DELAY_BASE);
   localparam logic [7:0] LAST_DELAY = 8'(TAPS_DELAY_BASE + NUM_CLUSTERS - 1);
   localparam logic [7:0] LAST_TAP = 8'(TAP_WORDS - 1);
+  localparam logic [7:0] OFFSET_ADDR = 8'(LOAD_OFFSET);
   localparam logic [4:0] LAST_GROUP = 5'(GROUPS - 1);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     ST_INIT,
     ST_IDLE,
     ST_START,
@@ -71,7 +72,8 @@ module gc_adapter
     ST_TAP_WRITE,
     ST_LOAD_READ,
     ST_LOAD_WAIT,
-    ST_LOAD_HOLD
+    ST_LOAD_HOLD,
+    ST_OFFSET
   } state_t;
 
   state_t state;
@@ -472,6 +474,7 @@ module gc_adapter
   logic level_done;
   logic sign_done;
   logic stream_done;
+  logic offset_done;
 
   assign init_done = word == LAST_DELAY + 8'd1 && taps_free;
   assign level_done = use_count == SIGN_LEN;
@@ -569,10 +572,17 @@ module gc_adapter
         end
       end
       ST_LOAD_HOLD: begin
-        if (load_ack && word == LAST_TAP) begin
+        if (load_ack && word == OFFSET_ADDR) begin
           state_next = ST_IDLE;
+        end else if (load_ack && word == LAST_TAP) begin
+          state_next = ST_OFFSET;
         end else if (load_ack) begin
           state_next = ST_LOAD_READ;
+        end
+      end
+      ST_OFFSET: begin
+        if (offset_done) begin
+          state_next = ST_LOAD_HOLD;
         end
       end
     endcase
@@ -614,7 +624,13 @@ module gc_adapter
         word <= word + 8'd1;
       end
       if (state == ST_LOAD_HOLD && load_ack) begin
-        word <= (word == LAST_DELAY) ? 8'd0 : word + 8'd1;
+        if (word == LAST_DELAY) begin
+          word <= 8'd0;
+        end else if (word == LAST_TAP) begin
+          word <= OFFSET_ADDR;
+        end else begin
+          word <= word + 8'd1;
+        end
       end
       if (state == ST_DELAY_WAIT && state_next == ST_GROUP) begin
         group <= '0;
@@ -801,6 +817,44 @@ module gc_adapter
     end
   end
 
+  // LEVEL OFFSET
+  // remainder starts at 1024 and drops by each working tap as it is
+  // acknowledged, so it ends at 1024 - S. The product of the level and
+  // remainder is then formed one level bit a cycle, least significant first,
+  // with the level's sign bit weighted -2^9.
+  logic [18:0] remainder;             // |1024 - S| < 2^18
+  logic [29:0] product;               // partial product above, unused level bits below
+  logic [3:0]  multiply_step;
+  logic [19:0] addend;
+  logic [19:0] partial;
+  logic        offset_in_range;
+  logic [OFFSET_BITS-1:0] offset;
+
+  assign addend = !product[0] ? 20'd0
+                : (multiply_step == 4'd9) ? -{remainder[18], remainder}
+                : {remainder[18], remainder};
+  assign partial = product[29:10] + addend;
+  assign offset_done = multiply_step == 4'd10;
+  assign offset_in_range = (&product[29:23]) || !(|product[29:23]);
+  assign offset = offset_in_range ? product[23:0] : {product[29], {23{!product[29]}}};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      product <= '0;
+      multiply_step <= '0;
+    end else if (load_begin) begin
+      remainder <= 19'd1024;
+      product <= {20'd0, level};
+      multiply_step <= '0;
+    end else if (state == ST_LOAD_HOLD && load_ack && !word[7]) begin
+      remainder <= remainder - {{7{load_data[11]}}, load_data[11:0]};
+    end else if (state == ST_OFFSET && !offset_done) begin
+      product <= {partial[19], partial, product[9:1]};
+      multiply_step <= multiply_step + 4'd1;
+    end
+  end
+
   // LOAD
   assign load_addr = word;
 
@@ -810,7 +864,10 @@ module gc_adapter
       load_data <= '0;
     end else if (state == ST_LOAD_WAIT && taps_back[1]) begin
       load_valid <= 1'b1;
-      load_data <= word[7] ? {2'b00, taps_rdata[9:0]} : taps_rdata[23:12];
+      load_data <= word[7] ? {14'd0, taps_rdata[9:0]} : {12'd0, taps_rdata[23:12]};
+    end else if (state == ST_OFFSET && offset_done) begin
+      load_valid <= 1'b1;
+      load_data <= offset;
     end else if (load_ack) begin
       load_valid <= 1'b0;
     end

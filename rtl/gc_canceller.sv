@@ -15,7 +15,7 @@ module gc_canceller
   input  logic [9:0]                             window_index,
   input  logic                                   load_valid,
   input  logic [7:0]                             load_addr,
-  input  logic [11:0]                            load_data,
+  input  logic [OFFSET_BITS-1:0]                 load_data,
   output logic                                   load_ack,
   output logic                                   hist_req,
   output logic                                   hist_we,
@@ -55,7 +55,7 @@ module gc_canceller
   // before the first read that needs it.
 
   localparam int PRODUCTS = FIR_TAPS + CLUSTER_TAPS * CLUSTERS;
-  localparam int ACC_BITS = 21 + $clog2(PRODUCTS + 1);     // |product| <= 2^20, plus rounding
+  localparam int ACC_BITS = 21 + $clog2(PRODUCTS + 9);     // |product| <= 2^20, |offset| <= 2^23, plus rounding
   localparam int FIR_VECTORS = 2 * 6;
   localparam int CLUSTER_VECTORS = 2 * 2 * CLUSTERS;
   localparam int VECTORS = FIR_VECTORS + CLUSTER_VECTORS + 2;
@@ -70,7 +70,7 @@ module gc_canceller
   logic        pending_valid;
   logic        pending_clk;
   logic [7:0]  pending_addr;
-  logic [11:0] pending_data;
+  logic [OFFSET_BITS-1:0] pending_data;
   logic        tap_strobe;
   logic        delay_strobe;
 
@@ -122,7 +122,7 @@ module gc_canceller
     .sample       (sample),
     .tap_strobe   (tap_strobe),
     .tap_addr     (pending_addr),
-    .tap_data     (pending_data),
+    .tap_data     (pending_data[11:0]),
     .products     (fir_products)
   );
 
@@ -143,7 +143,7 @@ module gc_canceller
       .tap_strobe   (tap_strobe),
       .delay_strobe (delay_strobe),
       .load_addr    (pending_addr),
-      .load_data    (pending_data),
+      .load_data    (pending_data[11:0]),
       .hist_valid   (hist_valid),
       .hist_data    (hist_rdata[9:0]),
       .delay        (delays[c]),
@@ -158,10 +158,33 @@ module gc_canceller
     end
   end
 
+  // LEVEL OFFSET
+  // The offset changes on the same edge as the taps, so it is first used for
+  // the same output.
+  logic                   offset_clk;
+  logic [OFFSET_BITS-1:0] offset;
+
+  gc_clock_gate u_offset_gate (
+    .clk       (clk),
+    .enable    (tap_strobe && pending_addr == 8'(LOAD_OFFSET)),
+    .test_mode (test_mode),
+    .gclk      (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else begin
+      offset <= pending_data;
+    end
+  end
+
   // ACCUMULATOR
   // Products stay in carry-save form up to the final adder. The accumulator
-  // restarts in phase 0 with the rounding constant, when the first products
-  // of the next output arrive.
+  // restarts in phase 0, when the first products of the next output arrive.
+  // The rounding constant then takes the place of the sum vector and the
+  // level offset that of the carry vector, which adds no adder to the
+  // recursive path.
   logic                              restart;        // phase 0, set a cycle ahead
   logic [VECTORS-1:0][ACC_BITS-1:0]  tree_operands;
   logic [ACC_BITS-1:0]               tree_sum;
@@ -180,7 +203,7 @@ module gc_canceller
   assign tree_operands = {cluster_products,
                           fir_products,
                           restart ? ROUNDING : acc_sum,
-                          restart ? '0 : acc_carry};
+                          restart ? ACC_BITS'(signed'(offset)) : acc_carry};
 
   gc_csa_tree #(
     .INPUTS (VECTORS),

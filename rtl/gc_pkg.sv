@@ -25,6 +25,8 @@ package gc_pkg;
   localparam int TAPS_IIR_BASE = 48;
   localparam int TAPS_DELAY_BASE = 128;
   localparam int MAIN_TAP = 1;
+  localparam int LOAD_OFFSET = 255;             // load address of the level offset, not a u_taps word
+  localparam int OFFSET_BITS = 24;
 
   // SPI TARGETS
   localparam logic [3:0] TGT_REGS = 4'd0;

@@ -91,7 +91,7 @@ module lilac_gc_core
   // TAP LOAD INTO THE CANCELLER
   logic        load_valid;
   logic [7:0]  load_addr;
-  logic [11:0] load_data;
+  logic [23:0] load_data;
   logic        load_ack;
 
   // SPI REQUESTS

@@ -413,3 +413,110 @@ Not checked
   of 128. The front end then found 28 of 56 GCR windows at every blanking
   level, so we used -0.15 and +0.1. No test covers the slicer under such an
   echo.
+
+Fix as built
+------------
+
+We then made the fix planned above in the specification (Lilac-GC
+specification, Canceller, Level offset, and Adapter, Load), the model and
+the RTL:
+
+* ``gc_canceller`` holds the level offset ``K`` in a 24-bit register that
+  is loaded like a tap, at load address 255, so it is first used for the
+  same output as the taps of its load sequence. When the accumulator
+  restarts, ``K`` takes the place of the carry vector, which was zero
+  there, so the recursive path gains a multiplexer but no adder or tree
+  operand. The accumulator stays at 28 bits.
+* ``gc_adapter`` keeps ``1024 - S`` while the working taps are
+  acknowledged, and after the last cluster tap multiplies it by the line
+  level taken at the start of the load sequence, one level bit a cycle (10
+  cycles). The product is saturated to 24 bits and loaded as one more load,
+  so a load sequence is 100 loads instead of 99.
+* The load bus is widened from 12 to 24 bits (``lilac_gc_core``, with the
+  address and width in ``gc_pkg``), so ``K`` changes in one load and no
+  half-loaded offset reaches the output.
+
+A standalone Yosys synthesis of the two modules, mapped to the kit's slow
+library (``build/level_synth/``), gives 4,455 cells for the adapter (3,915
+before) and 13,456 for the canceller (13,379), about 620 cells and 100
+flip-flops more. It is not the flow's synthesis, and the chip was not
+rebuilt.
+
+The model tests now give ``model: 12 passed, 0 failed``, and both listed
+rows are gone from ``tb/pending``. With the level offset the bounds of the
+new test follow the rule of the specification. The expected blanking error
+is ``(blank - 512 - level) * (1 / G - 1)`` and the tolerance
+``1 + |blank - 512 - level| / 150``. The line level lies within 2 codes of
+blanking in every case, so the expected error is 0.05 to 0.11 codes and the
+tolerance 1.007 to 1.013. The same test on the model as built fails::
+
+    FAIL test_adaptation_meets_the_transmitted_video_at_realistic_blanking_levels: 240 whole +1 blanking 27.0 against 0.0 +- 1.0; 240 whole +1 overshoot 36.0 over 1.0; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (16 cases, 56 fields)
+     - as built
+     - with the level offset
+   * - energy after / before
+     - 0.14 to 0.24
+     - 0.14 to 0.27
+   * - blanking error before, codes
+     - 5.0 to 12.3
+     - 0.0
+   * - blanking error after, whole delays
+     - 22.7 to 29.7
+     - 0.0
+   * - blanking error after, fractional delays
+     - 4.7 to 8.7
+     - -0.3 to 0.0
+   * - overshoot
+     - 13.0 to 24.0
+     - 0.0 to 1.0
+   * - peak error after
+     - 15.0 to 28.0
+     - 15.3 to 30.7
+
+The overshoot of the first column is taken against the old expected level
+``b``. The cases were regenerated with ``python3 model/make_cases.py``
+(``canceller``, ``move`` and ``workload`` changed), and then
+
+::
+
+    signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_level
+
+gave::
+
+    PASS  bench        11 of 11 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 59 s
+    PASS  mutants      2 of 2 items passed, 650 s
+            note: survivor 109 (control): rtl/gc_adapter.sv:694: bit 1 of 'sign_count + 10'd1' inverted ...
+    SIGNOFF PARTIAL lilac_gc (not signed off): 5 passed; ...
+
+Coverage is 98.663% of lines and 97.154% of branches. The mutants are 30
+of 30 over all modules and 19 of 20 in control logic. Three of the control
+mutants fall in the new logic (``offset_done``, the condition of the
+``remainder`` update and that of the ``product`` step) and the workload
+catches each. The survivor is mutant 107 of the record Bench, mutants and
+coverage (bit 1 of the sample count of the level and sign passes). It now
+carries the number 109 because the new logic adds places to the draw.
+``python3 scripts/mutant_107_proof.py`` still ends in ``PASS mutant 107 is
+equivalent`` on the changed adapter, and fails with ``--bit 0`` as before.
+Mutant 93 of that record is now caught by ``workload``.
+
+Not checked with the fix:
+
+* Synthesis in the flow, timing, gate simulation, equivalence and the
+  layout were not run. The multiplexer that replaces the AND gate on the
+  accumulator's carry input is on the recursive path and has no slack
+  figure yet.
+* We did not check whether any bench case saturates ``K``. The
+  saturation and the shift-and-add were compared with the model's formula
+  only in a scratch Python replay over 20,000 random levels and tap sets,
+  which is not kept.
+* The overshoot reaches 1.0 codes in five plus-field cases against a
+  tolerance of 1.007 to 1.013, so the test has about one hundredth of a
+  code of margin there.
+* The testbench was not changed. Its test-mode capture still passes, because
+  the last load is now the offset, which is 0 there since no line level is
+  defined.
