@@ -259,7 +259,7 @@ model-test:
 bench:
 	signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench
 
-# The surviving mutant 107 is proved equivalent by a script of our own; with
+# The surviving mutant (107, numbered 109 since the level offset) is proved equivalent by a script of our own; with
 # another bit inverted (a bad input) the proof must fail.
 mutant-proof:
 	python3 scripts/mutant_107_proof.py

@@ -180,9 +180,12 @@ Second review
        the reference (Lilac-GC specification, Error signs). Only the
        512-sample adapt range, inside the GCR line, takes part.
      - bench run ``workload`` (one update against the model); model tests
-       of ghosts shrinking over both polarities, at mid-scale blanking and
-       about the output level at blanking 300. The model test that measures
-       about the input level at blanking 300 fails and is listed.
+       of ghosts shrinking over both polarities, at mid-scale blanking, and
+       at blanking 300 about the input and the output level; the model test
+       against the transmitted video at blanking 240 to 300. That last test
+       showed that the output's blanking followed the canceller's DC gain,
+       which the update does not observe, so the canceller now filters about
+       the line level (Lilac-GC specification, Level offset).
    * - S2
      - Nothing aligned the field count with the transmitted 8-field GCR
        sequence. A power-up in the wrong field made the accumulator cancel or

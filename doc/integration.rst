@@ -1,52 +1,20 @@
 Lilac-GC integration notes
 ==========================
 
-Lilac-GC is a complete chip in IHP SG13G2, a flat layout of the 64-pad ring,
-the ghost-cancel core and eight SRAM macros, with seal ring and fill. It sits
-between a 10-bit video ADC and the decoder and replaces an earlier part,
-whose pinout and delay it keeps. The die is about 2.33 x 2.33 mm, a first
-estimate from the implementation plan that the first full layout replaces.
+Lilac-GC is a complete chip in IHP SG13G2. The ghost-cancel core, eight SRAM
+macros and the 64-pad ring are laid out flat with seal ring and fill on a
+die of 2,404 x 2,404 um. It runs from one 108 MHz clock and sits between a
+10-bit video ADC and the decoder, in place of an earlier part whose pinout
+and delay it keeps. The pins, registers and SPI protocol are in the Lilac-GC
+interface, and the function is in the Lilac-GC specification.
 
-These notes cover what a board or package integrator needs. The pins,
-registers and SPI protocol are in the Lilac-GC interface, and the function is
-in the Lilac-GC specification.
+We give the chip as built in run 09, which was built from an empty build
+directory and judged by ``make signoff SIGNOFF_FLAGS=--record`` at commit
+``07262f3``. Every figure below is from that run unless its row says
+otherwise. The chip is not signed off, because the run ended in SIGNOFF OPEN
+(see Open items).
 
-Hand-off views
---------------
-
-The views below are to be built from the final routed database into
-``build/lilac_gc/views/`` by a ``make views`` target, which does not exist
-yet. None of them is kept in the repository.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - contents
-   * - GDS
-     - ``lilac_gc.gds``
-     - final layout with seal ring and fill
-   * - LEF
-     - ``lilac_gc.lef``
-     - die outline, bond pads as pins, obstructions
-   * - Liberty
-     - ``lilac_gc_slow.lib``, ``lilac_gc_typ.lib``, ``lilac_gc_fast.lib``
-     - timing model of the pins in ``func``, from extracted parasitics
-   * - netlist
-     - ``lilac_gc.v``
-     - final netlist with pad cells and scan chains
-   * - SPEF
-     - ``lilac_gc_slow.spef``, ``lilac_gc_typ.spef``, ``lilac_gc_fast.spef``
-     - parasitics at maximum, nominal and minimum RC
-   * - SDC
-     - ``lilac_gc_func.sdc``, ``lilac_gc_shift.sdc``, ``lilac_gc_mbist.sdc``
-     - constraints of each mode, with the files that they read
-
-The pin order of every side is the interface's (Lilac-GC interface, Pin
-order) and is part of the hand-off.
-
-Pads and supplies
+Supplies and pads
 -----------------
 
 .. list-table::
@@ -55,26 +23,52 @@ Pads and supplies
    * - supply
      - nominal
      - characterized
-     - pads
+     - pad cell
+     - west
+     - east
+     - north
+     - south
    * - VDD, core
      - 1.20 V
      - 1.08 to 1.32 V
-     - 6 ``sg13g2_IOPadVdd``, at least one a side
+     - ``sg13g2_IOPadVdd``
+     - 1
+     - 1
+     - 2
+     - 2
    * - VSS, core
      - 0 V
      -
-     - 6 ``sg13g2_IOPadVss``, at least one a side
+     - ``sg13g2_IOPadVss``
+     - 1
+     - 1
+     - 2
+     - 2
    * - IOVDD, pad ring
      - 3.3 V
      - 3.0 to 3.6 V
-     - 9 ``sg13g2_IOPadIOVdd``
+     - ``sg13g2_IOPadIOVdd``
+     - 1
+     - 1
+     - 1
+     - 6
    * - IOVSS, pad ring
+     - 0 V
      -
-     -
-     - 9 ``sg13g2_IOPadIOVss``
+     - ``sg13g2_IOPadIOVss``
+     - 1
+     - 1
+     - 1
+     - 6
 
-Every core supply pad must be bonded, because the IR-drop budget feeds the
-grid from all twelve.
+The slots are those of the Lilac-GC interface (Pin order). The south side
+carries supplies only, and each of the other sides has at least one pad of each
+supply among its signals. ``clk_core`` sits mid-west between a VDD and a VSS
+pad.
+
+Every core supply pad must be bonded, because the grid is fed from all
+twelve. With all of them bonded the static IR drop at the peak workload is
+0.54% on VDD (6.53 mV) and 0.44% on VSS (5.29 mV).
 
 .. list-table::
    :header-rows: 1
@@ -91,67 +85,151 @@ grid from all twelve.
    * - ``spi_miso``
      - ``sg13g2_IOPadTriOut4mA``
 
-On the board ``test_mode`` and ``scan_en`` must be tied low. ``bist_start``
-is tied low unless a tester or host drives it. ``spi_miso`` is high impedance
-while ``spi_cs_n`` is high, so it needs a pull resistor if the host reads it
-then.
+On the board:
+
+* ``test_mode`` and ``scan_en`` must be tied low.
+* ``bist_start`` is tied low unless a tester or the host drives it.
+* ``spi_miso`` needs a pull resistor if the host reads it while ``spi_cs_n``
+  is high, because the pad is then high impedance.
+
+Power
+-----
+
+Power is taken at the peak workload, the 216.92 us of the bench's workload
+run (from 7,327.95 us on) in which the canceller, the correlator and the
+adapter all run. The toggle counts come from a simulation of the final
+netlist without cell delays, which leaves glitch power out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - total
+     - pad cells
+     - VDD current (estimate)
+     - source
+   * - typical, 1.20 V, 3.3 V, 25 C
+     - 71.35 mW
+     - 4.89 mW
+     - 55.4 mA
+     - signoff's power group, run 09
+   * - typical
+     - 71.34 mW
+     - 4.89 mW
+     - 55.4 mA
+     - ``scripts/power_corner.tcl`` on run 09
+   * - slow, 1.08 V, 3.0 V, 125 C
+     - 56.95 mW
+     - 4.02 mW
+     - 49.0 mA
+     - ``scripts/power_corner.tcl`` on run 09
+   * - fast, 1.32 V, 3.6 V, -40 C
+     - 88.68 mW
+     - 5.87 mW
+     - 62.7 mA
+     - ``scripts/power_corner.tcl`` on run 09
+
+* Our script reads the final database, the SPEF that signoff extracted for
+  the corner and the activity that signoff applied. Its typical total is
+  0.015% under signoff's because the timer leaves the SRAM read-data nets
+  without activity (run record Peak power at three corners).
+* The pad cells' power is mostly the charging of the board loads, which
+  IOVDD supplies. The VDD current is the total less the pad cells, divided
+  by VDD, so any share of the pad cells on VDD is left out.
+* The fast corner draws the most. The kit's fast SRAM views are
+  characterized at -55 C, the nearest it has to -40 C.
+
+The figures are rebuilt after ``make signoff``, one corner a run, into
+``build/power_corner``::
+
+   POWER_CORNER=slow_1p08V_125C openroad -exit -no_init -no_splash -threads 4 scripts/power_corner.tcl
 
 Board timing
 ------------
 
-The budgets outside the chip are the interface's (Lilac-GC interface, Port
-timing). The margins inside were derived from the kit's Liberty tables with a
-2.0 ns edge on every input and 10 pF on every output but ``spi_miso``, which
-takes 8 pF (Lilac-GC implementation plan, Sizes and margins). They are not yet results of a
-routed run.
+The constraints take a 2.0 ns edge on each input and 10 pF on each output
+but ``spi_miso``, which takes 8 pF because the tristate pad's tables end at
+10 pF with its own pin included. A heavier load slows the output pads and
+takes from the output setup slack below.
+
+The table gives the budgets of the Lilac-GC interface (Port timing) and the
+slack that signoff measured at the pins in ``func``, setup at slow and hold
+at fast.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - board budget
-     - setup margin (derived)
-     - hold margin (derived)
-   * - ``adc_data``
-     - valid 33 ns after the ``adc_clk`` rise at the pin, held to the next rise
-     - 5.5 ns
-     - 29.3 ns
+     - budget outside the chip
+     - setup slack, slow
+     - hold slack, fast
+   * - ``adc_data``, to the capture registers
+     - valid 33 ns after the ``adc_clk`` rise at the pin, held until the next
+       rise
+     - +4.588 ns (``adc_data[7]``)
+     - not listed
+   * - ``adc_data[3:0]``, to the first flop of each scan chain
+     - the same
+     - +1.366 ns (``adc_data[2]``)
+     - +31.073 ns (``adc_data[3]``)
    * - ``vid_data``, ``vid_line``
      - 30 ns setup and 2 ns hold at the decoder against the ``vid_clk`` rise
-     - 1.2 ns
-     - 36.0 ns
+       at the pin
+     - +5.202 ns (``vid_data[6]``)
+     - +34.397 ns (``vid_data[7]``)
    * - ``spi_mosi``
-     - valid 20 ns after the ``spi_sck`` fall
-     - 28.2 ns
-     - about 50 ns
+     - valid at most 20 ns after the ``spi_sck`` fall, held until the next
+       fall
+     - +27.567 ns
+     - not listed
    * - ``spi_miso``
-     - read by the master 20 ns before the ``spi_sck`` rise
-     - 17.6 ns
-     - about 50 ns
+     - valid at the host 20 ns before the next ``spi_sck`` rise
+     - +17.809 ns
+     - +55.167 ns
+   * - ``bist_done``, ``bist_fail``
+     - read within 20 ns by a tester that polls them
+     - +9.467 ns
+     - no hold check
 
-Note that the video setup margin is small at 10 pF, because the 4 mA data
-pads are slow into that load. A lighter load on ``vid_data`` and ``vid_line``
-adds margin.
+Notes on the table:
 
-``clk_core`` must not be faster than 108 MHz (9.259 ns). The 0.3 ns setup
-uncertainty is the only allowance for its jitter. ``adc_clk`` and
-``vid_clk`` are ``clk_core`` divided by 8, high in phases 0 to 3, and keep
-running while only the datapath is in reset.
+* The scan input paths from ``adc_data[3:0]`` are used in ``shift`` only,
+  but ``func`` times them against the ADC budget too. They are the tightest
+  ADC paths.
+* Signoff's slack table keeps one path per endpoint and, in run 09, lists no
+  hold path from ``adc_data`` into the capture registers or from
+  ``spi_mosi``. Those two holds are therefore not reported here.
+* ``rst_n``, ``bist_start`` and ``spi_cs_n`` are synchronized or bounded
+  inside the chip and have no board budget.
 
-Reset and bring-up
+``clk_core`` must not be faster than 108 MHz (9.259 ns), and the 0.3 ns
+setup uncertainty is the only allowance for its jitter. ``adc_clk`` and
+``vid_clk`` are ``clk_core`` divided by 8, high in phases 0 to 3. They keep
+running while only the datapath is in reset and are low while ``rst_n`` is
+low. ``spi_sck`` must never run faster than 10 MHz, across frames too.
+
+Reset and start-up
 ------------------
 
-The host brings the chip up over SPI in this order:
+The host brings the chip up in this order (Lilac-GC interface, Resets):
 
-#. Hold ``rst_n`` low until the supplies and ``clk_core`` are stable, then
-   release it. The first SPI frame may start 100 ns later.
-#. After the release the adapter writes the initial taps and delays and loads
-   them, so video passes through unchanged with the main tap at 1.0.
-#. Run BIST now if it is wanted (see below), because it clears every memory
-   and ``REF_VALID``.
+#. Power VDD and IOVDD with ``rst_n`` low, which resets all registers
+   asynchronously. While it is low ``spi_miso`` is high impedance,
+   ``vid_data`` reads 512, the other outputs are 0 and SPI frames have no
+   effect.
+#. Start ``clk_core`` and let it settle, because the release of ``rst_n`` is
+   synchronized to it.
+#. Release ``rst_n``. The first core edge after the release starts phase 0
+   (``adc_clk`` rises), and the datapath is released at the first edge that
+   starts phase 4. The adapter then writes and loads the initial taps, and
+   video passes through unchanged with the main tap at 1.0.
+#. Start the first SPI frame no earlier than 100 ns after ``rst_n`` rises.
+#. Run BIST now if it is wanted (see Test), because it clears all memories
+   and ``REF_VALID``. A ``bist_start`` pin that is already high when reset
+   ends counts as a rising edge and starts one run.
 #. Write the reference GCR waveform into ``u_ref`` (target 2, 1,024 words).
-   At 10 MHz each write frame takes 5.6 us, so the whole reference takes
-   about 6 ms.
+   At 10 MHz each write frame takes 5.6 us and the whole reference about
+   6 ms.
 #. Write any register that differs from its reset value (``GCR_LINE``,
    ``GCR_OFFSET``, ``ADAPT_FIRST``, ``STEP`` and the rest).
 #. Set ``REF_VALID``, then ``ADAPT_EN`` and ``CORR_EN`` in ``CTRL``.
@@ -165,29 +243,150 @@ lock and the sequence position, and ``UPDATE_COUNT``, ``SEQ_COUNT`` and
 
 To load a new reference the host clears ``REF_VALID``, waits until
 ``STATUS`` bits 1 and 2 are clear, writes ``u_ref`` and sets ``REF_VALID``
-again. Writing 1 and then 0 to ``CORE_RESET`` restarts the
-datapath with the initial taps, while the registers and ``u_ref`` keep their
-contents.
+again. Writing 1 and then 0 to ``CORE_RESET`` restarts the datapath with the
+initial taps, while the registers and ``u_ref`` keep their contents.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views from the final database into
+``build/lilac_gc/views``, and runs the flow first where its inputs have
+changed. The abstract LEF, the Liberty files, the pad list and the scan
+chain order are also committed in ``views/``, so that they can be read
+without a build. ``make views-check`` reads the built views back and
+compares the timing models with the full chip, and ``make views-update``
+copies the committed ones into ``views/``. The views of run 09 have not been
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - committed in ``views/``
+   * - GDS
+     - final layout with seal ring and fill
+     - no
+   * - abstract LEF
+     - die outline, bond pads as pins, obstructions
+     - yes
+   * - Liberty at slow, typical and fast
+     - timing model of the pins in ``func``, from extracted parasitics
+     - yes
+   * - netlists
+     - final netlist with pad cells and scan chains, with and without supply
+       pins
+     - no
+   * - SPEF
+     - parasitics at slow, typical and fast
+     - no
+   * - SDC
+     - constraints of ``func``, ``mbist`` and ``shift``
+     - no, the sources are in ``constraints/``
+   * - pad list
+     - pad cell, side and slot of each pin and supply pad
+     - yes
+   * - scan chain order
+     - the flops of each chain from scan input to scan output
+     - yes
+
+The pin order of each side is the interface's and is part of the hand-off.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is entered with ``test_mode`` high, which opens all clock gates, takes
+both resets straight from ``rst_n`` and puts the scan outputs on
+``vid_data[3:0]``. ``rst_n`` must therefore stay high while the chains are
+loaded. ``scan_en`` high shifts the chains and blocks all SRAM accesses. The
+four chains shift in on ``adc_data[3:0]`` and out on ``vid_data[3:0]`` with
+``clk_core`` at 20 MHz. One load of the longest chain takes 1,461 x 50 ns =
+73.05 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - flops
+   * - 0
+     - ``adc_data[0]``
+     - ``vid_data[0]``
+     - 1,460
+   * - 1
+     - ``adc_data[1]``
+     - ``vid_data[1]``
+     - 1,461
+   * - 2
+     - ``adc_data[2]``
+     - ``vid_data[2]``
+     - 1,461
+   * - 3
+     - ``adc_data[3]``
+     - ``vid_data[3]``
+     - 1,461
+
+The macros are not tested through scan. The flops left off the chains are
+listed in the Lilac-GC implementation plan (Scan), and the order of each
+chain is in the scan chain order file.
 
 Memory BIST
------------
+~~~~~~~~~~~
 
 BIST starts on a rising edge of ``bist_start`` or a write of 1 to
-``BIST_RUN``. It runs March C- over all eight macros at 108 MHz and takes
-10,254 core cycles (95 us). ``bist_done`` then rises and stays high
-until the next start, and ``bist_fail`` is valid while ``bist_done`` is high.
-The fail map of the eight macros is in ``STATUS`` bits 23:16. During BIST the
-datapath is held in reset and ``vid_data`` reads 512. Afterwards every
-memory's contents are lost, ``REF_VALID`` is clear, and the adapter writes
-the initial taps again, so the host repeats the bring-up from the reference
-write.
+``BIST_RUN``. It runs March C- over all eight macros at 108 MHz and is busy
+for 10,254 core cycles (94.9 us, Lilac-GC implementation plan, Memory BIST).
+``bist_done`` then rises and stays high until the next start, and
+``bist_fail`` is valid while ``bist_done`` is high. The fail map of the
+eight macros is in ``STATUS`` bits 23:16.
 
-Sign-off status
----------------
+During BIST the datapath is held in reset, ``vid_data`` reads 512, SPI
+writes to memories are ignored and SPI reads of memories return 0.
+Afterwards the contents of all memories are lost, ``REF_VALID`` is clear and the
+adapter writes the initial taps again. The host then repeats the start-up
+from the reference write.
 
-No sign-off run of the final layout exists yet, so nothing in these notes is
-signed off and no hand-off view is final. The RTL is not frozen. What runs
-today is the bench with mutants and coverage on the RTL, the flow through
-scan stitching with our floorplan check, and signoff's early run of the
-constraints. Open items stand in ``tb/pending``, and the run records in
-``runs/`` give the latest figures.
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - ``make scan-sim``, all chains of the final netlist in Icarus Verilog
+     - pass, 4 chains, 0 misses
+     - run 09
+   * - bench run ``bist`` in signoff's ``gatesim`` on the final netlist
+     - pass from three random starts and from all ones
+     - run 09
+   * - bench run ``bist_fault`` in signoff's ``gatesim`` on the final netlist
+     - pass from three random starts and from all ones
+     - run 09
+   * - ``make reset-x``, four-state simulation of the final netlist
+     - pass, no control output unknown after reset
+     - run 09
+
+Open items
+----------
+
+* The chip is not signed off. Run 09 ended in SIGNOFF OPEN with 28 groups
+  passed and the routing group open on its ``top_layer`` item, which is a
+  signoff tool issue. The check counts the 34 signal bond pads, which must
+  stand on TopMetal2, as nets above Metal5, and signoff 1.6d gave the same
+  result. ``make check-final`` stands in and finds no signal wire above
+  Metal5.
+* The corrected video follows the input's level: a constant input ``x``
+  settles at ``level + F * (x - level)``, where ``F`` is the canceller's DC
+  gain (Lilac-GC specification, Level offset). The decoder still sees the
+  channel's flat gain, which the canceller does not restore.
+* One mutant survives the bench, the adapter's sample count (numbered 109
+  since the level offset was added). It is proved equivalent by
+  ``make mutant-proof``, which signoff's count does not take in.
+* Hold from ``adc_data`` into the capture registers and from ``spi_mosi`` is
+  not reported (see Board timing).

@@ -86,8 +86,8 @@ seven runs.
      - caught by ``canceller``
    * - 14
      - ``gc_clock_gate.sv`` test pin stuck at 0
-     - survives; shows only in scan mode, which the RTL bench does not run.
-       The scan shift simulation of the netlist is to test it.
+     - caught by ``resets`` since the test-mode capture check (Test mode
+       capture, below)
    * - 93
      - ``gc_peak_search.sv`` idle raised one cycle early
      - caught by ``workload`` (Correlation time, below)
@@ -362,3 +362,27 @@ What this leaves open:
   cycles for the passes and about 2,150 for placement. The sum above gives
   133,894, and at most 1,113 for placement without a repeated scan (three
   clusters, every cluster moved).
+
+Level offset
+------------
+
+The canceller's level offset (Lilac-GC specification, Level offset) changed
+the adapter, the canceller and the load bus after the freeze, so the bench
+vectors were generated again and the same checks were run on the new RTL
+(commit ``7a419cb``)::
+
+    signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_level
+
+* bench 11 of 11, with every run passing and no change to the testbench
+* coverage 98.663% of lines and 97.154% of branches
+* mutants 30 of 30 over all modules and 19 of 20 in control logic
+
+The new logic adds places to the draw, so the numbers moved. The three
+mutants drawn in the new logic (the end of the multiply, the condition of
+the running remainder and the product step) are caught by ``workload``. The
+one survivor is now number 109, which is the same change as the earlier
+107 (bit 1 of ``sign_count + 1`` inverted in ``gc_adapter.sv``), and
+``make mutant-proof`` still proves it equivalent and still fails with
+``--bit 0``. signoff reports two other mutants (5 and 6) as proved
+equivalent by its own proof.
+
