@@ -273,6 +273,12 @@ at RTL freeze.
      - 1,693.44 + 2 x 355.32 um, rounded to the grid
      - 2,404 um
 
+The outline stays fixed from RTL freeze on (``core_side_um`` in
+``flow/settings.tcl``). The level offset added about 600 cells after the
+freeze, which a derived outline would have grown to a 2,408 um die, over the
+specification's limit. In the fixed outline the starting utilization is
+53.3%, within the floorplan check's 0.5 points of 53%.
+
 The first estimate from the plan's 0.60 mm2 of cells gave a 1,620 um core
 and a 2,330 um die. The die is core-limited. Each side's 16 pads sit at
 108 um pitch with I/O filler between them.

@@ -1,6 +1,8 @@
 # FLOORPLAN
 set core_utilization 0.53
-set core_side_um ""                      ;# empty: derived from the netlist
+# The outline is the one frozen at RTL freeze, which the specification's
+# limits hold, so a later netlist fills it a little more.
+set core_side_um 1690.56
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
