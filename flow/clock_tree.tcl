@@ -137,6 +137,30 @@ proc insert_delay {iterm count name cell_master} {
   $iterm connect $net
 }
 
+# Takes the last cells of a branch's chain out again, for a branch that a
+# round took past the target.
+proc remove_delay {iterm count} {
+  set block [ord::get_db_block]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [$iterm getNet]
+    set cell ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set cell [$candidate getInst]
+      }
+    }
+    if {$cell eq "" || ![string match clkdly_* [$cell getName]] || [llength [$net getITerms]] != 2} {
+      return $stage
+    }
+    set input [[$cell findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    $iterm connect $input
+  }
+  return $count
+}
+
 set branches [dict create]
 foreach pin [all_registers -clock clk_core -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -155,7 +179,8 @@ foreach inst [$block getInsts] {
 # branch of its own whose goal is the target less the offset. A branch first
 # gets 70% of the cells that the estimate asks for, since a chain cannot be
 # shortened, and each later round fills what is still missing to the nearest
-# whole cell, by the delay that a cell gave on that branch.
+# whole cell, by the delay that a cell gave on that branch, taking cells out
+# again where a round went past the goal.
 set steps [dict create]
 set added 0
 for {set round 0} {$round < 5} {incr round} {
@@ -190,6 +215,11 @@ for {set round 0} {$round < 5} {incr round} {
       set cell [expr {[[[$input getInst] getMaster] isBlock] ? $clock_sram_delay_cell : $clock_delay_cell}]
       insert_delay $input $count "${round}_[incr added]" $cell
       dict set changed $input [list $mean $count]
+    } elseif {$count < 0 && [dict exists $steps $input]} {
+      set removed [remove_delay $input [expr {-$count}]]
+      if {$removed > 0} {
+        dict set changed $input [list $mean [expr {-$removed}]]
+      }
     }
   }
   if {![dict size $changed]} break
