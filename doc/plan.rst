@@ -855,5 +855,16 @@ input and failed there.
      - ``make clock-report`` on a routed database
      - run 09's finished database, whose tree predates the balance (spread
        0.564 ns, SRAM lead 0.808 ns)
+   * - pad order against the interface's pin order
+     - ``scripts/views_pads.py`` on the views' pad list, in ``make
+       check-final`` and ``make signoff``
+     - a copy of the pad list with two pads swapped
+   * - hand-off views against the full chip (LEF outline and pins,
+       Liberty port timing, written SDC slacks)
+     - ``make views-check``
+     - a Liberty copy with one arc 5% longer, built in by the target
 
-``make signoff`` runs them all after the sign-off run.
+``make signoff`` runs them all after the sign-off run, except the views
+check. signoff's faults group plants a bad input for each in a copy of the
+project (runs/faults.rst), all but current density, whose currents stay in
+the sign-off run's own folder, which a fault's copy does not carry.

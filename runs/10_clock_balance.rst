@@ -1,0 +1,143 @@
+Balanced clock tree and level offset
+====================================
+
+This run closes the chip after two changes. The clock tree stage balances
+the tree towards the implementation plan's targets (Clock tree), and the
+RTL has the canceller's level offset (Lilac-GC specification, Level offset),
+which the model test against the transmitted video asked for
+(runs/model_blanking.rst). The chip was built from an empty build directory
+in a clean clone of commit ``cc750b3`` (``make finish``, 8 threads, 90
+minutes). ``make signoff SIGNOFF_FLAGS=--record`` then ran in the same clone
+at commit ``b40a45e``, whose later changes touch no stage input (views,
+pending list, documents), with signoff 1.6d.
+
+Clock tree
+----------
+
+Run 09's clock report, grouped by cause (``scripts/clock_report.tcl``,
+finish stage, slow corner, extracted; buffers are counted from the pad)::
+
+    clk_core registers             6009   1.405   1.753   1.969   0.564
+      behind a clock gate          3831   1.405   1.693   1.969   0.564
+      ungated                      2178   1.740   1.860   1.864   0.124
+       9 buffers, gated            1232   1.405   1.406   1.423   0.018
+      10 buffers, gated             300   1.583   1.583   1.583   0.000
+      11 buffers, gated             150   1.655   1.655   1.655   0.000
+      12 buffers, gated             461   1.750   1.773   1.773   0.023
+      13 buffers, gated            1071   1.850   1.867   1.871   0.021
+      14 buffers, gated             617   1.967   1.968   1.969   0.002
+      15 buffers                     42   1.740   1.749   1.753   0.013
+      16 buffers                   2136   1.837   1.862   1.864   0.027
+      500 to 1000 um from the pad  1861   1.405   1.755   1.969   0.564
+    clk_core SRAM clock pins         16   0.945   0.945   0.946   0.001
+
+The spread came from the depth of each register's subtree below the
+trunk, not from distance, and the SRAM pins sat on the trunk with the 110
+clock gates. The stage now puts a chain of ``sg13g2_buf_2`` at each branch
+input and of ``sg13g2_buf_8`` at each SRAM clock pin, so that every branch
+meets one target and the SRAM pins lead it by 1.0 ns. We ran the stage alone
+on the stitched database until it converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - estimated arrival after the stage (ns)
+     - delay cells
+     - fault, and the change that followed
+   * - target recomputed each round
+     - branch means 2.97 to 3.08
+     - 1,022
+     - a chain into each SRAM pin raised the target every round; the
+       target is now fixed in the first round
+   * - cells stacked at one point
+     - registers up to 3.27 after legalization
+     - 709
+     - chains now step along the row, and each round is legalized before
+       it is measured
+   * - first round by the estimate
+     - registers 2.68 to 2.95
+     - 613
+     - short branches overshot; the first round now places 70% of the
+       estimate, and later rounds fill by the step measured on the branch
+   * - one chain for all SRAM pins
+     - SRAM pins lead 0.83 to 1.10
+     - 616
+     - each SRAM pin is now a branch of its own, chained with ``buf_8`` (a
+       ``buf_2`` into the SRAM pin moved it 0.27 ns a cell)
+   * - no trim, on the level-offset netlist
+     - registers 2.67 to 3.05
+     - 685
+     - cluster tap branches overshot by up to 0.16 ns; cells are now taken
+       out again where a round went past its goal
+   * - this run
+     - registers 2.67 to 2.96, SRAM pins lead 0.99 to 1.11
+     - 666
+     -
+
+Two clean builds were stopped before this one. The first, of the balanced
+tree alone (commit ``137ccfc``), reached global route with 0 overflow,
+setup -0.00 ns and hold +0.03 ns, and was stopped in detailed routing when
+the level offset landed. The second (commit ``7a419cb``) derived its outline
+from the larger netlist and gave a 2,408 um die, over the specification's
+limit of 2,404 um, so it was stopped at global route and the floorplan now
+keeps the outline of RTL freeze (implementation plan, Die and core).
+
+The finished chip, at slow (extracted)::
+
+    clk_core registers             6110   1.740   1.968   2.171   0.432
+      behind a clock gate          3931   1.740   1.954   2.171   0.432
+      ungated                      2179   1.879   1.994   2.000   0.120
+      13 buffers, gated             653   1.780   1.857   1.862   0.082
+      14 buffers, gated            2045   1.878   1.935   1.957   0.079
+      15 buffers, gated             738   1.975   2.010   2.055   0.080
+      16 buffers, gated             482   2.073   2.074   2.078   0.006
+      17 buffers                   2132   1.981   1.997   2.000   0.019
+      17 buffers, gated              12   2.171   2.171   2.171   0.000
+    clk_core SRAM clock pins         16   0.923   0.998   1.121   0.198
+    SRAM clock pins lead the register mean by 0.847 to 1.046 ns
+    TARGET MISSED: register spread 0.432 ns over 0.250
+    TARGET MISSED: SRAM lead 0.847 to 1.046 ns outside 1.00 +- 0.15
+
+At fast the registers lie from 0.761 to 0.943 ns (0.182, against 0.248 in
+run 09) and the SRAM pins lead by 0.370 to 0.456 ns, which meets the 0.35 ns
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow, extracted)
+     - target
+     - run 09
+     - this run
+   * - register spread
+     - at most 0.25 ns
+     - 0.564 ns
+     - 0.432 ns, missed
+   * - register mean
+     -
+     - 1.753 ns
+     - 1.968 ns
+   * - SRAM lead over the register mean
+     - 0.85 to 1.15 ns
+     - 0.808 ns, a side effect of the trunk
+     - 0.847 to 1.046 ns, one pin pair 3 ps short
+   * - SRAM lead at fast
+     - at least 0.35 ns
+     - about 0.40 ns
+     - 0.370 to 0.456 ns
+   * - ungated registers
+     -
+     - 1.740 to 1.864 ns
+     - 1.879 to 2.000 ns
+
+The balance worked on placement estimates, where the branches met within
+0.29 ns. Routed and extracted, they part again by their number of cells:
+the later a group, the more chain cells it carries, from 1.857 ns at 13
+cells below the pad to 2.171 ns at 17. The estimate therefore gives the
+wires of the large subtrees too much weight against the chain cells, and the
+chains of the short branches came out too long. Both targets stay missed and listed in ``tb/pending``
+(``clock_report``), which is the first of the two attempts that the plan
+allows. The second attempt is to measure the branches on extracted
+parasitics after routing and trim or extend the chains there, as an ECO
+round before the ``eco`` stage.
