@@ -266,9 +266,13 @@ module lilac_gc_tb;
     bist_start_cycle = rst_n ? cycle : -1;
   end
 
+  // A netlist's random start can raise bist_done before the reset clears
+  // it, which is no BIST run.
   always @(posedge bist_done) begin
     longint taken;
-    bist_runs++;
+    if (rst_n) begin
+      bist_runs++;
+    end
     if (bist_start_cycle >= 0) begin
       taken = cycle - bist_start_cycle;
       $display("bist_start to bist_done %0d cycles", taken);
