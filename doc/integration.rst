@@ -8,9 +8,9 @@ die of 2,404 x 2,404 um. It runs from one 108 MHz clock and sits between a
 and delay it keeps. The pins, registers and SPI protocol are in the Lilac-GC
 interface, and the function is in the Lilac-GC specification.
 
-We give the chip as built in run 09, which was built from an empty build
-directory and judged by ``make signoff SIGNOFF_FLAGS=--record`` at commit
-``07262f3``. Every figure below is from that run unless its row says
+We give the chip as built in run 10, which was built from an empty build
+directory at commit ``cc750b3`` and judged by ``make signoff
+SIGNOFF_FLAGS=--record`` at commit ``cc30050``. Every figure below is from that run unless its row says
 otherwise. The chip is not signed off, because the run ended in SIGNOFF OPEN
 (see Open items).
 
@@ -68,7 +68,7 @@ pad.
 
 Every core supply pad must be bonded, because the grid is fed from all
 twelve. With all of them bonded the static IR drop at the peak workload is
-0.54% on VDD (6.53 mV) and 0.44% on VSS (5.29 mV).
+0.54% on VDD (6.48 mV).
 
 .. list-table::
    :header-rows: 1
@@ -109,29 +109,29 @@ netlist without cell delays, which leaves glitch power out.
      - VDD current (estimate)
      - source
    * - typical, 1.20 V, 3.3 V, 25 C
-     - 71.35 mW
+     - 74.03 mW
      - 4.89 mW
-     - 55.4 mA
-     - signoff's power group, run 09
+     - 57.6 mA
+     - signoff's power group, run 10
    * - typical
-     - 71.34 mW
+     - 74.02 mW
      - 4.89 mW
-     - 55.4 mA
-     - ``scripts/power_corner.tcl`` on run 09
+     - 57.6 mA
+     - ``scripts/power_corner.tcl`` on run 10
    * - slow, 1.08 V, 3.0 V, 125 C
-     - 56.95 mW
+     - 59.12 mW
      - 4.02 mW
-     - 49.0 mA
-     - ``scripts/power_corner.tcl`` on run 09
+     - 51.0 mA
+     - ``scripts/power_corner.tcl`` on run 10
    * - fast, 1.32 V, 3.6 V, -40 C
-     - 88.68 mW
+     - 91.95 mW
      - 5.87 mW
-     - 62.7 mA
-     - ``scripts/power_corner.tcl`` on run 09
+     - 65.2 mA
+     - ``scripts/power_corner.tcl`` on run 10
 
 * Our script reads the final database, the SPEF that signoff extracted for
   the corner and the activity that signoff applied. Its typical total is
-  0.015% under signoff's because the timer leaves the SRAM read-data nets
+  0.01% under signoff's because the timer leaves the SRAM read-data nets
   without activity (run record Peak power at three corners).
 * The pad cells' power is mostly the charging of the board loads, which
   IOVDD supplies. The VDD current is the total less the pad cells, divided
@@ -166,29 +166,29 @@ at fast.
    * - ``adc_data``, to the capture registers
      - valid 33 ns after the ``adc_clk`` rise at the pin, held until the next
        rise
-     - +4.588 ns (``adc_data[7]``)
+     - +4.637 ns (``adc_data[7]``)
      - not listed
    * - ``adc_data[3:0]``, to the first flop of each scan chain
      - the same
-     - +1.366 ns (``adc_data[2]``)
-     - +31.073 ns (``adc_data[3]``)
+     - +1.371 ns (``adc_data[1]``)
+     - +31.080 ns (``adc_data[3]``)
    * - ``vid_data``, ``vid_line``
      - 30 ns setup and 2 ns hold at the decoder against the ``vid_clk`` rise
        at the pin
-     - +5.202 ns (``vid_data[6]``)
-     - +34.397 ns (``vid_data[7]``)
+     - +4.988 ns (``vid_data[8]``)
+     - +34.399 ns (``vid_data[4]``)
    * - ``spi_mosi``
      - valid at most 20 ns after the ``spi_sck`` fall, held until the next
        fall
-     - +27.567 ns
+     - +27.540 ns
      - not listed
    * - ``spi_miso``
      - valid at the host 20 ns before the next ``spi_sck`` rise
-     - +17.809 ns
-     - +55.167 ns
+     - +17.700 ns
+     - +55.196 ns
    * - ``bist_done``, ``bist_fail``
      - read within 20 ns by a tester that polls them
-     - +9.467 ns
+     - +9.314 ns
      - no hold check
 
 Notes on the table:
@@ -196,7 +196,7 @@ Notes on the table:
 * The scan input paths from ``adc_data[3:0]`` are used in ``shift`` only,
   but ``func`` times them against the ADC budget too. They are the tightest
   ADC paths.
-* Signoff's slack table keeps one path per endpoint and, in run 09, lists no
+* Signoff's slack table keeps one path per endpoint and, in run 10, lists no
   hold path from ``adc_data`` into the capture registers or from
   ``spi_mosi``. Those two holds are therefore not reported here.
 * ``rst_n``, ``bist_start`` and ``spi_cs_n`` are synchronized or bounded
@@ -255,8 +255,8 @@ changed. The abstract LEF, the Liberty files, the pad list and the scan
 chain order are also committed in ``views/``, so that they can be read
 without a build. ``make views-check`` reads the built views back and
 compares the timing models with the full chip, and ``make views-update``
-copies the committed ones into ``views/``. The views of run 09 have not been
-built.
+copies the committed ones into ``views/``. The committed views are run
+10's, and ``make views-check`` passed on them (runs/views.rst).
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +303,8 @@ both resets straight from ``rst_n`` and puts the scan outputs on
 ``vid_data[3:0]``. ``rst_n`` must therefore stay high while the chains are
 loaded. ``scan_en`` high shifts the chains and blocks all SRAM accesses. The
 four chains shift in on ``adc_data[3:0]`` and out on ``vid_data[3:0]`` with
-``clk_core`` at 20 MHz. One load of the longest chain takes 1,461 x 50 ns =
-73.05 us.
+``clk_core`` at 20 MHz. One load of a chain takes 1,486 x 50 ns =
+74.3 us.
 
 .. list-table::
    :header-rows: 1
@@ -316,19 +316,19 @@ four chains shift in on ``adc_data[3:0]`` and out on ``vid_data[3:0]`` with
    * - 0
      - ``adc_data[0]``
      - ``vid_data[0]``
-     - 1,460
+     - 1,486
    * - 1
      - ``adc_data[1]``
      - ``vid_data[1]``
-     - 1,461
+     - 1,486
    * - 2
      - ``adc_data[2]``
      - ``vid_data[2]``
-     - 1,461
+     - 1,486
    * - 3
      - ``adc_data[3]``
      - ``vid_data[3]``
-     - 1,461
+     - 1,486
 
 The macros are not tested through scan. The flops left off the chains are
 listed in the Lilac-GC implementation plan (Scan), and the order of each
@@ -360,22 +360,22 @@ Results
      - result
      - run
    * - ``make scan-sim``, all chains of the final netlist in Icarus Verilog
-     - pass, 4 chains, 0 misses
-     - run 09
+     - pass, 4 chains of 1,486, 0 misses
+     - run 10
    * - bench run ``bist`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 09
+     - run 10
    * - bench run ``bist_fault`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 09
+     - run 10
    * - ``make reset-x``, four-state simulation of the final netlist
      - pass, no control output unknown after reset
-     - run 09
+     - run 10
 
 Open items
 ----------
 
-* The chip is not signed off. Run 09 ended in SIGNOFF OPEN with 28 groups
+* The chip is not signed off. Run 10 ended in SIGNOFF OPEN with 29 groups
   passed and the routing group open on its ``top_layer`` item, which is a
   signoff tool issue. The check counts the 34 signal bond pads, which must
   stand on TopMetal2, as nets above Metal5, and signoff 1.6d gave the same
@@ -390,3 +390,8 @@ Open items
   ``make mutant-proof``, which signoff's count does not take in.
 * Hold from ``adc_data`` into the capture registers and from ``spi_mosi`` is
   not reported (see Board timing).
+* The clock tree misses the implementation plan's register spread (0.432 ns
+  against 0.25 ns at slow) and one SRAM clock pin pair leads the registers
+  by 0.847 ns against 0.85 ns. Timing is met with them in every mode and
+  corner (runs/10_clock_balance.rst).
+* Release 1.0 has not been made.

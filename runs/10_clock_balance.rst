@@ -136,8 +136,136 @@ The balance worked on placement estimates, where the branches met within
 the later a group, the more chain cells it carries, from 1.857 ns at 13
 cells below the pad to 2.171 ns at 17. The estimate therefore gives the
 wires of the large subtrees too much weight against the chain cells, and the
-chains of the short branches came out too long. Both targets stay missed and listed in ``tb/pending``
+chains of the short branches came out too long. A read of the finished database (extracted at slow, one session, not
+committed) groups the 112 gated and ungated branches by the length of their
+chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain cells
+     - branches
+     - mean arrival of their registers (ns)
+   * - 0 to 2
+     - 5
+     - 1.91 to 1.99
+   * - 4
+     - 4
+     - 1.824
+   * - 5
+     - 26
+     - 1.895
+   * - 6
+     - 35
+     - 1.978
+   * - 7
+     - 41
+     - 2.073
+   * - 8
+     - 1
+     - 2.171
+
+A chain cell gives 0.099 ns there (654 ``buf_2`` cells, 0.097 to 0.181 ns),
+and the arrival rises by one cell's delay per cell. Without their chains
+the chained branches would arrive between 1.38 and 1.43 ns, so their
+differing chain lengths came from the estimate, not from the routed tree.
+Six cells on each of them would bring them to about 1.97 to 2.02 ns, beside
+the large subtrees at 1.91 to 1.99 ns.
+
+Both targets stay missed and listed in ``tb/pending``
 (``clock_report``), which is the first of the two attempts that the plan
 allows. The second attempt is to measure the branches on extracted
 parasitics after routing and trim or extend the chains there, as an ECO
 round before the ``eco`` stage.
+
+Sign-off
+--------
+
+The first ``make signoff`` in the clone failed signoff's gatesim group on
+the ``bist`` run from seed 1, on both netlists::
+
+    fail synth/test=bist: fails from seed1: BENCH FAIL 1 errors, after: BENCH ERROR at 1508014 ns: command 58: 3 BIST runs ended, expected 2
+
+A copy of the bench with a print on every ``bist_done`` edge, compiled from
+signoff's own command on the synthesized netlist, showed the extra edge at
+time 0 with ``rst_n`` low: the netlist's random start raised ``bist_done``
+before the reset cleared it. The bench counted it as a run. The bench now
+counts only edges with ``rst_n`` high (commit ``cc30050``), and the same
+copy then passed from seeds 1, 2 and 3. We stopped that sign-off run (its
+other groups had passed up to then) and ran ``make signoff
+SIGNOFF_FLAGS=--record`` again at ``cc30050``, with the build unchanged::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  bench        11 of 11 items passed, 24 s
+    PASS  slack        60 of 60 items passed, 166 s
+    PASS  electrical   28 of 28 items passed, 165 s
+    PASS  gatesim      14 of 14 items passed, 470 s
+    OPEN  routing      5 of 6 items passed, 943 s
+    PASS  power        4 of 4 items passed, 993 s
+    PASS  ir           2 of 2 items passed, 1303 s
+    PASS  lvs          27 of 27 items passed, 1611 s
+    PASS  mutants      2 of 2 items passed, 1805 s
+    PASS  drc          3 of 3 items passed, 3539 s
+    PASS  faults       1 of 1 items passed, 3 s
+    SIGNOFF OPEN lilac_gc (not signed off): 29 passed; open: routing; not applicable: lock, frozen, levels, record
+
+The open item is the routing group's ``top_layer``, the ``tool:`` row in
+``tb/pending``, tried again here with the same result (34 signal bond pads
+counted on TopMetal2). The lock group has nothing to compare in the clone,
+whose folder has no locked copy beside it; in the main checkout ``signoff
+run --only lock`` passes 2 of 2 with the same limits file. ``record`` wrote
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 09
+     - run 10
+   * - setup slack, worst of every mode and corner
+     - +0.0608 ns
+     - +0.0826 ns
+   * - hold slack, worst
+     - +0.0589 ns
+     - +0.0528 ns
+   * - synthesized cells
+     - 55,053
+     - 56,133
+   * - cell area
+     - 944,734 um2
+     - 963,307 um2
+   * - power at the peak workload, typical
+     - 71.35 mW
+     - 74.03 mW
+   * - IR drop, VDD
+     - 0.54% (6.53 mV)
+     - 0.54% (6.48 mV)
+   * - DRC, kit decks
+     - clean, 3,839 s
+     - clean, 3,539 s
+   * - LVS
+     - 27 of 27
+     - 27 of 27
+   * - mutants
+     - 30 of 30, 18 of 20
+     - 30 of 30, 19 of 20 (survivor 109, proved by ``make mutant-proof``)
+   * - coverage
+     - 98.6% lines, 97.1% branches
+     - 98.7% lines, 97.2% branches
+
+Our own checks, run by the same ``make signoff``:
+
+* stricter antenna deck: ``31 rules, 0 gates over a limit`` (62 margin
+  diodes and 10 repair diodes in the antennas stage)
+* current density: Metal1 rails at 45.5% of the DC limit at 1.25 times the
+  power, against 70%
+* check-final: decap 73.39% of the logic area with a reach of 30.8 um,
+  spares 2.03% with a reach of 111.4 um, no signal wire above Metal5, chains
+  of 1,486 flops each; pad order 64 pads, 0 faults
+* scan-sim: four chains of 1,486, 0 misses in 1,615 tail and 2,972 load
+  bits each (3,100 shifts at 50 ns)
+* reset-x: 0 of 6,176 flops unknown at the end of the reset
+* clock report: missed at slow, as above, so ``make signoff`` exited 2
+
+The power rose with the level offset's cells and the 666 delay cells. The
+worst paths of every mode are in runs/worst_paths.rst.

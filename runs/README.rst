@@ -130,6 +130,16 @@ on a routed database and estimated before routing.
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.945 mm2 of cells
      - 0.564
+   * - 10_clock_balance
+     - 3 clusters, level offset
+     - balanced clock tree, rebuilt from an empty build directory, full sign-off
+     - +0.083, every mode and corner
+     - 0
+     - +0.053
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.963 mm2 of cells
+     - 0.432 (target 0.25, missed)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

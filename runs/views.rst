@@ -1,5 +1,5 @@
-Hand-off views of run 09
-========================
+Hand-off views
+==============
 
 The hand-off views are written from the final database by ``make views``
 and read back by ``make views-check``. We built them from run 09's final
@@ -10,8 +10,8 @@ own). ``make views`` itself was not run, because it depends on ``finish``
 and would have rebuilt stages while the clock tree stage was changing.
 
 The LEF, the three Liberty files, the pad list and the scan chain order in
-``views/`` are the ones built here. They must be written again with
-``make views-update`` once the next final database exists.
+``views/`` were then written again from run 10's final database (Run 10,
+at the end). The sections up to there describe run 09's views.
 
 Views
 -----
@@ -299,3 +299,33 @@ Not checked
   targets. The recipe of ``views-check`` as ``make -n`` prints it was run as
   a shell script on the copy at 4 threads and ended with exit 0 after about
   15 minutes, most of it in the 18 slack sessions.
+
+Run 10
+------
+
+In the clean clone of run 10, ``make views`` ran on the finished database
+(8 threads, about 5 minutes), and its LEF, Liberty files, pad list and chain
+order were copied into ``views/`` (commit ``b40a45e``). The LEF did not
+change. ``make signoff`` ran ``make views`` again and signoff's rebuilt
+group compared the committed files with the new ones: ``PASS rebuilt 6 of
+6 items passed``. ``make views-check`` then ran in the same clone, beside
+the sign-off run, and exited 0::
+
+    build/lilac_gc/views/lilac_gc.lef: outline 2404.0 x 2404.0 um, 64 pin shapes on 38 pins, 64 equal in the GDS, 0 failed
+    build/lilac_gc/views/lilac_gc_pads.tsv: 64 pads against the pin order, 0 faults
+    build/lilac_gc/views/check/model_slow.tsv: 68 port timings compared, 0 failed, 14 explained differences
+    build/lilac_gc/views/check/model_typ.tsv: 68 port timings compared, 0 failed, 14 explained differences
+    build/lilac_gc/views/check/model_fast.tsv: 68 port timings compared, 0 failed, 14 explained differences
+    FAIL max   register    vid_data[0] clk_core ^ full    7.9334 model    8.3301 ns (+0.3967)
+    build/lilac_gc/views/check/bad_slow.tsv: 68 port timings compared, 1 failed, 14 explained differences
+    func slow own: setup 0.0826 tns 0.0000 hold 0.1529 ths 0.0000
+    func slow written: setup 0.0826 tns 0.0000 hold 0.1529 ths 0.0000
+    func fast own: setup 5.6917 tns 0.0000 hold 0.0514 ths 0.0000
+    func fast written: setup 5.6917 tns 0.0000 hold 0.0514 ths 0.0000
+
+The bad Liberty (one arc 5% longer) fails the compare as it must. The
+written SDCs give the same slacks as each mode's own in all nine pairs of
+mode and corner (mbist equals func; shift slow setup 9.3137 ns, hold
+0.1530 ns at slow and 0.0514 ns at fast). These slacks are the flow's own
+extraction, not signoff's, which are in runs/10_clock_balance.rst.
+
