@@ -504,12 +504,20 @@ carries the number 109 because the new logic adds places to the draw.
 equivalent`` on the changed adapter, and fails with ``--bit 0`` as before.
 Mutant 93 of that record is now caught by ``workload``.
 
-Not checked with the fix:
+The bench needed no new case for a realistic blanking level: the video
+generator's blanking is code 300 by default, so every bench case, the
+``workload`` run with its ghosts and adapter updates among them, already
+compares the RTL with the model there, the offset included. The three
+mutants in the new logic fail ``workload``.
+
+Not checked with the fix, at the time of this run:
 
 * Synthesis in the flow, timing, gate simulation, equivalence and the
   layout were not run. The multiplexer that replaces the AND gate on the
   accumulator's carry input is on the recursive path and has no slack
-  figure yet.
+  figure yet. Run 10 (runs/10_clock_balance.rst) then built and signed off
+  the chip with the fix: slack 60 of 60, gatesim 14 of 14, equivalence and
+  the RTL match pass.
 * We did not check whether any bench case saturates ``K``. The
   saturation and the shift-and-add were compared with the model's formula
   only in a scratch Python replay over 20,000 random levels and tap sets,
