@@ -9,7 +9,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -exit -no_init -no_splash -threads 8
 
 .PHONY: synth floorplan macros scan pdn global_place spares repair detail_place place \
-        stitch clock_tree scan_hold global_route detail_route route_repair eco antennas finish \
+        stitch clock_tree scan_hold global_route detail_route route_repair clock_trim_1 clock_trim_2 eco antennas finish \
         report clock-report picture check-sdc check early ci-flow views \
         check-final scan-sim reset-x current-density antenna-deck antenna-strict antenna-probe signoff signoff-layout signoff-decks clean-flow
 
@@ -49,7 +49,7 @@ stitch: detail_place
 	$(STAGE) stitch detail_place flow/stitch.tcl $(SETTINGS) $(FUNC_SDC)
 
 clock_tree: stitch
-	$(STAGE) clock_tree stitch flow/clock_tree.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+	$(STAGE) clock_tree stitch flow/clock_tree.tcl flow/clock_branches.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
 
 scan_hold: clock_tree
 	$(STAGE) scan_hold clock_tree flow/scan_hold.tcl $(ROUTE_SETTINGS) $(SHIFT_SDC)
@@ -63,10 +63,19 @@ detail_route: global_route
 route_repair: detail_route
 	$(STAGE) route_repair detail_route flow/route_repair.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
 
-# A second round of the same repair on its own routed result, for the nets
-# whose new wires came out longer than their estimate.
-eco: route_repair
-	$(STAGE) eco route_repair flow/eco.tcl flow/route_repair.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+# Each clock branch's delay chain set again on the extracted chip, in two
+# rounds.
+clock_trim_1: route_repair
+	$(STAGE) clock_trim_1 route_repair flow/clock_trim.tcl flow/clock_branches.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+
+clock_trim_2: clock_trim_1
+	$(STAGE) clock_trim_2 clock_trim_1 flow/clock_trim.tcl flow/clock_branches.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+
+# A second round of the routed repair, on the trimmed tree, for the paths
+# whose clocks the trim moved and the nets whose new wires came out longer
+# than their estimate.
+eco: clock_trim_2
+	$(STAGE) eco clock_trim_2 flow/eco.tcl flow/route_repair.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
 
 antennas: eco
 	$(STAGE) antennas eco flow/antennas.tcl flow/antenna_margin.py $(ROUTE_SETTINGS)

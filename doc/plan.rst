@@ -180,6 +180,38 @@ that branch. The SRAM offset is therefore a designed figure of the stage
 (``clock_sram_offset`` in ``flow/settings_route.tcl``), and the clock report
 checks it in every run.
 
+The balance works on placement estimates, and the routed tree parts again.
+Run 10's, extracted with sign-off's corner factors, spreads its registers
+over 0.399 ns at slow (2.390 to 2.789 ns): each branch's estimate was off by
+up to 0.3 ns, and the ungated registers' tree hangs 47 registers one level
+up, on its level-7 buffers, about 0.12 ns early. Two clock trim stages
+(``clock_trim_1`` and ``clock_trim_2``, ``flow/clock_trim.tcl``) therefore
+follow the routed repair. Each measures every branch on the extracted slow
+corner and then:
+
+* gives registers that arrive more than 0.6 of a cell's delay before their
+  branch's mean the nearest whole number of cells, at their leaf buffer's
+  input where it drives only such registers, else at each clock pin;
+* takes the register target that gives the least spread once every branch
+  has the nearest whole number of cells to it, a branch losing at most the
+  cells it has, and with equal spread the fewest changes;
+* sets each SRAM pin's chain to lead the new register mean by 1.0 ns.
+
+The step is the median delay of a chain cell that drives another chain cell
+(about 0.115 ns for ``sg13g2_buf_2`` at slow). New cells are placed at the
+pin they drive and legalized with every other cell locked, and only the nets
+whose pins changed are routed again. The second stage corrects what the
+first one's new wires did. The eco stage then repairs timing on the trimmed
+tree.
+
+The arrivals quoted above for run 09, and run 10's first record, were read
+by the clock report in the same session that extracted the wires. Timed
+that way the clock nets had no wire delay, and run 10's adapter gate read
+0.924 ns against 1.485 ns with sign-off's own SPEF. The report now reads
+the SPEF of an extraction session of its own, as the flow's repair stages
+do. The comparisons between groups in the table stand, the absolute figures
+do not.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 

@@ -1,2 +1,2 @@
-# A second round of the routed repair, on the result of the first.
+# A second round of the routed repair, on the trimmed clock tree.
 source flow/route_repair.tcl

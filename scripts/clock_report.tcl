@@ -17,7 +17,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated.
+# A routed database is extracted, a placed one estimated. The extraction runs
+# in a session of its own (the flow's, with sign-off's corner factors) and
+# its SPEF is read back: timed in the session that extracted it, run 10's
+# tree read 0.56 ns early at an adapter gate (0.924 against 1.485 ns with
+# sign-off's own SPEF), with no wire delay on any clock net.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -26,8 +30,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  set ::env(FLOW_PREVIOUS) $stage
+  exec openroad -exit -no_init -no_splash -threads $threads flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef $build/${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
