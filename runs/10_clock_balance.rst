@@ -178,6 +178,36 @@ allows. The second attempt is to measure the branches on extracted
 parasitics after routing and trim or extend the chains there, as an ECO
 round before the ``eco`` stage.
 
+Read again from SPEF
+~~~~~~~~~~~~~~~~~~~~
+
+Every arrival above came from the clock report as it then was, which timed
+the wires in the session that had extracted them. Before the second attempt
+we compared that with sign-off's own SPEF of this run
+(``parasitics/slow_1p08V_125C.spef``) on the finished database: the
+adapter's gate clock pin reads 0.924 ns the first way and 1.485 ns the
+second, and along the path from the pad the first way shows no wire delay
+on any clock net, where sign-off's SPEF gives 7 to 18 ps a net and heavier
+slews. The flow's own extraction, written to SPEF in a session of its own
+and read back, gives 1.493 ns at the same pin on the route_repair database.
+The clock report now works that way. Run 10's finished database read with
+it, at slow::
+
+    clk_core registers             6110   2.390   2.608   2.789   0.399
+      behind a clock gate          3931   2.390   2.630   2.789   0.399
+      ungated                      2179   2.409   2.569   2.629   0.220
+    clk_core SRAM clock pins         16   1.491   1.563   1.719   0.228
+    SRAM clock pins lead the register mean by 0.889 to 1.117 ns
+    TARGET MISSED: register spread 0.399 ns over 0.250
+
+and at fast the SRAM pins lead by 0.394 to 0.483 ns. So the SRAM lead met
+its targets at both corners in this run; the register spread, 0.399 ns,
+missed. The per-chain figures above (0.099 ns a cell, the chained branches
+at 1.38 to 1.43 ns without their chains) are of the first reading and
+understate each delay; read from SPEF a chain cell inside a chain gives
+about 0.115 ns, and the chained branches differ by their estimate's error,
+not by a fixed amount a cell (runs/11_clock_trim.rst).
+
 Sign-off
 --------
 

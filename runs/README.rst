@@ -5,7 +5,11 @@ One row per run that decided something. Each record beside this file gives
 the tool's lines, the diagnosis and what followed. Setup and hold are at the
 slow corner unless a record says otherwise. The clock spread is that of the
 ``clk_core`` registers at slow from ``scripts/clock_report.tcl``, extracted
-on a routed database and estimated before routing.
+on a routed database and estimated before routing. Until run 10 the report
+timed the wires in the session that extracted them, which left out the
+clock nets' wire delay; it now reads the SPEF of an extraction session of
+its own. Run 10 read both ways is given both ways; the earlier figures were
+not read again (their databases are gone).
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +143,7 @@ on a routed database and estimated before routing.
      - 0
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.963 mm2 of cells
-     - 0.432 (target 0.25, missed)
+     - 0.432 as first read, 0.399 from SPEF (target 0.25, missed)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement
