@@ -66,10 +66,10 @@ route_repair: detail_route
 # Each clock branch's delay chain set again on the extracted chip, in two
 # rounds.
 clock_trim_1: route_repair
-	$(STAGE) clock_trim_1 route_repair flow/clock_trim.tcl flow/clock_branches.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+	$(STAGE) clock_trim_1 route_repair flow/clock_trim_1.tcl flow/clock_trim.tcl flow/clock_branches.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
 
 clock_trim_2: clock_trim_1
-	$(STAGE) clock_trim_2 clock_trim_1 flow/clock_trim.tcl flow/clock_branches.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
+	$(STAGE) clock_trim_2 clock_trim_1 flow/clock_trim_2.tcl flow/clock_trim.tcl flow/clock_branches.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(FUNC_SDC)
 
 # A second round of the routed repair, on the trimmed tree, for the paths
 # whose clocks the trim moved and the nets whose new wires came out longer
