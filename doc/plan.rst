@@ -886,7 +886,8 @@ input and failed there.
    * - register spread and SRAM clock lead (Clock tree)
      - ``make clock-report`` on a routed database
      - run 09's finished database, whose tree predates the balance (spread
-       0.564 ns, SRAM lead 0.808 ns)
+       0.564 ns, SRAM lead 0.808 ns, read in the extracting session), and,
+       reading SPEF, run 10's, balanced on estimates only (spread 0.399 ns)
    * - pad order against the interface's pin order
      - ``scripts/views_pads.py`` on the views' pad list, in ``make
        check-final`` and ``make signoff``
