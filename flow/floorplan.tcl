@@ -54,8 +54,10 @@ foreach side {north east south west} {
   foreach entry $pad_order($side) {
     if {[info exists supply_pad($entry)]} {
       set found {}
-      foreach inst [lsort -dictionary [get_cells -quiet u_pad_${side}_*]] {
-        set name [get_full_name $inst]
+      # By instance name: sorting the handles themselves followed their
+      # memory addresses, so two builds gave equal supply pads other slots.
+      foreach name [lsort -dictionary [lmap inst [get_cells -quiet u_pad_${side}_*] {get_full_name $inst}]] {
+        set inst [get_cells $name]
         if {[get_property $inst ref_name] eq $supply_pad($entry) && $name ni $placed && $name ni $pads} {
           set found $name
           break
