@@ -8,11 +8,11 @@ die of 2,404 x 2,404 um. It runs from one 108 MHz clock and sits between a
 and delay it keeps. The pins, registers and SPI protocol are in the Lilac-GC
 interface, and the function is in the Lilac-GC specification.
 
-We give the chip as built in run 10, which was built from an empty build
-directory at commit ``cc750b3`` and judged by ``make signoff
-SIGNOFF_FLAGS=--record`` at commit ``cc30050``. Every figure below is from that run unless its row says
-otherwise. The chip is not signed off, because the run ended in SIGNOFF OPEN
-(see Open items).
+We give the chip of release 1.0 as built in run 11: built from an empty
+build directory at commit ``1faa6e8`` and judged by ``make signoff
+SIGNOFF_FLAGS=--release`` at the release commit ``d0ec058``. Every figure
+below is from that run unless its row says otherwise. The chip is not
+signed off (see Open items).
 
 Supplies and pads
 -----------------
@@ -109,25 +109,25 @@ netlist without cell delays, which leaves glitch power out.
      - VDD current (estimate)
      - source
    * - typical, 1.20 V, 3.3 V, 25 C
-     - 74.03 mW
+     - 74.30 mW
      - 4.89 mW
-     - 57.6 mA
-     - signoff's power group, run 10
+     - 57.8 mA
+     - signoff's power group, run 11
    * - typical
-     - 74.02 mW
+     - 74.29 mW
      - 4.89 mW
-     - 57.6 mA
-     - ``scripts/power_corner.tcl`` on run 10
+     - 57.8 mA
+     - ``scripts/power_corner.tcl`` on run 11
    * - slow, 1.08 V, 3.0 V, 125 C
-     - 59.12 mW
+     - 59.33 mW
      - 4.02 mW
-     - 51.0 mA
-     - ``scripts/power_corner.tcl`` on run 10
+     - 51.2 mA
+     - ``scripts/power_corner.tcl`` on run 11
    * - fast, 1.32 V, 3.6 V, -40 C
-     - 91.95 mW
+     - 92.28 mW
      - 5.87 mW
-     - 65.2 mA
-     - ``scripts/power_corner.tcl`` on run 10
+     - 65.5 mA
+     - ``scripts/power_corner.tcl`` on run 11
 
 * Our script reads the final database, the SPEF that signoff extracted for
   the corner and the activity that signoff applied. Its typical total is
@@ -166,16 +166,16 @@ at fast.
    * - ``adc_data``, to the capture registers
      - valid 33 ns after the ``adc_clk`` rise at the pin, held until the next
        rise
-     - +4.637 ns (``adc_data[7]``)
+     - +4.556 ns (``adc_data[7]``)
      - not listed
    * - ``adc_data[3:0]``, to the first flop of each scan chain
      - the same
-     - +1.371 ns (``adc_data[1]``)
-     - +31.080 ns (``adc_data[3]``)
+     - +1.289 ns (``adc_data[1]``)
+     - +31.072 ns (``adc_data[3]``)
    * - ``vid_data``, ``vid_line``
      - 30 ns setup and 2 ns hold at the decoder against the ``vid_clk`` rise
        at the pin
-     - +4.988 ns (``vid_data[8]``)
+     - +4.989 ns (``vid_data[8]``)
      - +34.399 ns (``vid_data[4]``)
    * - ``spi_mosi``
      - valid at most 20 ns after the ``spi_sck`` fall, held until the next
@@ -196,7 +196,7 @@ Notes on the table:
 * The scan input paths from ``adc_data[3:0]`` are used in ``shift`` only,
   but ``func`` times them against the ADC budget too. They are the tightest
   ADC paths.
-* Signoff's slack table keeps one path per endpoint and, in run 10, lists no
+* Signoff's slack table keeps one path per endpoint and, in run 11, lists no
   hold path from ``adc_data`` into the capture registers or from
   ``spi_mosi``. Those two holds are therefore not reported here.
 * ``rst_n``, ``bist_start`` and ``spi_cs_n`` are synchronized or bounded
@@ -255,8 +255,10 @@ changed. The abstract LEF, the Liberty files, the pad list and the scan
 chain order are also committed in ``views/``, so that they can be read
 without a build. ``make views-check`` reads the built views back and
 compares the timing models with the full chip, and ``make views-update``
-copies the committed ones into ``views/``. The committed views are run
-10's, and ``make views-check`` passed on them (runs/views.rst).
+copies the committed ones into ``views/``. The committed views are those
+of the release build, which the release run's rebuilt group compared with
+the views it rebuilt (6 of 6 equal). ``make views-check`` last ran on run
+10's views (runs/views.rst), not on these.
 
 .. list-table::
    :header-rows: 1
@@ -361,26 +363,27 @@ Results
      - run
    * - ``make scan-sim``, all chains of the final netlist in Icarus Verilog
      - pass, 4 chains of 1,486, 0 misses
-     - run 10
+     - run 11
    * - bench run ``bist`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 10
+     - run 11
    * - bench run ``bist_fault`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 10
+     - run 11
    * - ``make reset-x``, four-state simulation of the final netlist
      - pass, no control output unknown after reset
-     - run 10
+     - run 11
 
 Open items
 ----------
 
-* The chip is not signed off. Run 10 ended in SIGNOFF OPEN with 29 groups
-  passed and the routing group open on its ``top_layer`` item, which is a
-  signoff tool issue. The check counts the 34 signal bond pads, which must
-  stand on TopMetal2, as nets above Metal5, and signoff 1.6d gave the same
-  result. ``make check-final`` stands in and finds no signal wire above
-  Metal5.
+* The chip is not signed off. The release run ended in SIGNOFF FAIL with
+  30 groups passed and the routing group failed on its ``top_layer`` item,
+  which is a signoff tool issue listed in ``tb/pending``; a release run
+  counts an open item as failed. The check counts the 34 signal bond pads,
+  which must stand on TopMetal2, as nets above Metal5, and signoff 1.6d
+  gave the same result again. ``make check-final`` stands in and finds no
+  signal wire above Metal5.
 * The corrected video follows the input's level: a constant input ``x``
   settles at ``level + F * (x - level)``, where ``F`` is the canceller's DC
   gain (Lilac-GC specification, Level offset). The decoder still sees the
@@ -390,8 +393,7 @@ Open items
   ``make mutant-proof``, which signoff's count does not take in.
 * Hold from ``adc_data`` into the capture registers and from ``spi_mosi`` is
   not reported (see Board timing).
-* The clock tree misses the implementation plan's register spread (0.432 ns
-  against 0.25 ns at slow) and one SRAM clock pin pair leads the registers
-  by 0.847 ns against 0.85 ns. Timing is met with them in every mode and
-  corner (runs/10_clock_balance.rst).
-* Release 1.0 has not been made.
+* The floorplan stage of the release commit chose among equal supply pads
+  by the order of their handles, so two builds of one commit could put the
+  south IOVSS pads in other slots; commit ``1fa84bd``, after the release,
+  sorts them by name. The committed views are the release build's own.

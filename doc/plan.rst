@@ -203,6 +203,9 @@ pin they drive and legalized with every other cell locked, and only the nets
 whose pins changed are routed again. The second stage corrects what the
 first one's new wires did. The eco stage then repairs timing on the trimmed
 tree.
+Run 11, the release build, meets both targets with it: registers spread
+0.147 ns at slow, and the SRAM pins lead them by 0.957 to 1.051 ns at slow
+and 0.403 to 0.463 ns at fast (runs/11_clock_trim.rst).
 
 The arrivals quoted above for run 09, and run 10's first record, were read
 by the clock report in the same session that extracted the wires. Timed

@@ -144,6 +144,16 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.963 mm2 of cells
      - 0.432 as first read, 0.399 from SPEF (target 0.25, missed)
+   * - 11_clock_trim
+     - 3 clusters, level offset
+     - clock trim on the extracted chip, rebuilt from an empty build directory, release run
+     - +0.085, every mode and corner
+     - 0
+     - +0.053
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.964 mm2 of cells
+     - 0.147 (target 0.25, met)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

@@ -3,17 +3,17 @@ lilac_gc,bench_cycles_per_sample,8
 lilac_gc,bench_latency_cycles,32
 lilac_gc,bench_peak_end_ns,7.54487e+06
 lilac_gc,bench_peak_start_ns,7.32795e+06
-lilac_gc,cell_area_um2,963307
+lilac_gc,cell_area_um2,964397
 lilac_gc,core_area_um2,2.86286e+06
 lilac_gc,die_area_um2,5.77922e+06
 lilac_gc,excepted_endpoints,13956
 lilac_gc,exceptions,24
-lilac_gc,hold_slack_ns,0.052843
+lilac_gc,hold_slack_ns,0.053
 lilac_gc,max_delays_ns,179.259
 lilac_gc,multicycles,16
 lilac_gc,period_ns,9.259
-lilac_gc,power_mw,74.0286
-lilac_gc,setup_slack_ns,0.082599
+lilac_gc,power_mw,74.2954
+lilac_gc,setup_slack_ns,0.08396
 lilac_gc,synth_cells,56133
 lilac_gc,timed_endpoints,55388
-lilac_gc,wire_length_um,2.88807e+06
+lilac_gc,wire_length_um,2.88914e+06
