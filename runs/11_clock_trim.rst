@@ -246,7 +246,7 @@ views``) in the release build's clone, committed them (``d0ec058``) and ran
 ended (signoff's lines)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone has no locked copy beside it, so nothing was compared)
     PASS  rebuilt      6 of 6 items passed, 0 s
     PASS  slack        60 of 60 items passed, 224 s
     PASS  gatesim      14 of 14 items passed, 634 s
