@@ -257,8 +257,8 @@ without a build. ``make views-check`` reads the built views back and
 compares the timing models with the full chip, and ``make views-update``
 copies the committed ones into ``views/``. The committed views are those
 of the release build, which the release run's rebuilt group compared with
-the views it rebuilt (6 of 6 equal). ``make views-check`` last ran on run
-10's views (runs/views.rst), not on these.
+the views it rebuilt (6 of 6 equal), and ``make views-check`` passed on
+them (runs/views.rst, Release 1.0).
 
 .. list-table::
    :header-rows: 1

@@ -329,3 +329,27 @@ mode and corner (mbist equals func; shift slow setup 9.3137 ns, hold
 0.1530 ns at slow and 0.0514 ns at fast). These slacks are the flow's own
 extraction, not signoff's, which are in runs/10_clock_balance.rst.
 
+
+Release 1.0 (run 11)
+--------------------
+
+The committed LEF, Liberty files, pad list and chain order are the release
+build's (commit ``d0ec058``), and the release run's rebuilt group found the
+views it rebuilt equal to them (6 of 6). ``make views-check`` then ran in
+the release build's clone, after the release run, and exited 0::
+
+    build/lilac_gc/views/lilac_gc.lef: outline 2404.0 x 2404.0 um, 64 pin shapes on 38 pins, 64 equal in the GDS, 0 failed
+    build/lilac_gc/views/lilac_gc_pads.tsv: 64 pads against the pin order, 0 faults
+    build/lilac_gc/views/check/model_slow.tsv: 68 port timings compared, 0 failed, 14 explained differences
+    build/lilac_gc/views/check/model_typ.tsv: 68 port timings compared, 0 failed, 14 explained differences
+    build/lilac_gc/views/check/model_fast.tsv: 68 port timings compared, 0 failed, 14 explained differences
+    FAIL max   register    vid_data[0] clk_core ^ full    8.0369 model    8.4387 ns (+0.4018)
+    build/lilac_gc/views/check/bad_slow.tsv: 68 port timings compared, 1 failed, 14 explained differences
+    func slow own: setup 0.0845 tns 0.0000 hold 0.2001 ths 0.0000
+    func slow written: setup 0.0845 tns 0.0000 hold 0.2001 ths 0.0000
+    func fast own: setup 5.6939 tns 0.0000 hold 0.0503 ths 0.0000
+    func fast written: setup 5.6939 tns 0.0000 hold 0.0503 ths 0.0000
+
+The bad Liberty fails as it must, and the written SDCs give the same slacks
+as each mode's own in all nine pairs (mbist equals func; shift slow setup
+9.3136 ns). These slacks are the flow's own extraction, not signoff's.
