@@ -85,15 +85,15 @@ trim round takes about 8 minutes, most of it the router's first passes.
 The chip
 --------
 
-The chip was built from an empty build directory in a clean clone, with 8
-threads. ``make finish`` started at commit ``685d504`` and stopped at the
+The chip was first built from an empty build directory in a clean clone,
+with 8 threads (the twin build below). ``make finish`` started at commit ``685d504`` and stopped at the
 first trim stage, because ``flow/stage.sh`` runs ``flow/STAGE.tcl`` and the
 stages ``clock_trim_1`` and ``clock_trim_2`` had no script of that name.
 Commit ``1faa6e8`` adds the two one-line scripts; it changes no input of an
 earlier stage, so ``make finish`` went on from ``route_repair``. The stages
 took 104 minutes in all (detailed routing 30, the two trims 18, the eco
-round 11, antenna repair 17). A second clean clone of ``1faa6e8`` built the
-chip again from an empty build directory for the release run (Sign-off
+round 11, antenna repair 17). A second clean clone of ``1faa6e8`` (the release
+build) built the chip again from an empty build directory for the release run (Sign-off
 below); its trim stages printed the same lines but one (the second round
 measured registers up to 2.769 ns, against 2.768 ns).
 
@@ -172,10 +172,11 @@ allows, and the ``clock_report`` row left ``tb/pending`` (commit
 Sign-off
 --------
 
-Four ``make signoff`` runs were started on the two builds.
+Four ``make signoff`` runs were started on the two builds, besides a
+duplicate described below.
 
-**Twin build, --release --record.** The clone that built the views'
-chip (``clean11``, moved to ``2eeba78``) first ran ``make signoff
+**Twin build, --release --record.** The twin build's clone, moved to
+``2eeba78``, first ran ``make signoff
 SIGNOFF_FLAGS="--release --record"``. Signoff refused the pair at once::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
