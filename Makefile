@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads 8
 .PHONY: synth floorplan macros scan pdn global_place spares repair detail_place place \
         stitch clock_tree scan_hold global_route detail_route route_repair clock_trim_1 clock_trim_2 eco antennas finish \
         report clock-report picture check-sdc check early ci-flow views \
-        check-final scan-sim reset-x current-density antenna-deck antenna-strict antenna-probe signoff signoff-layout signoff-decks clean-flow
+        check-final scan-sim input-timing reset-x current-density antenna-deck antenna-strict antenna-probe signoff signoff-layout signoff-decks clean-flow
 
 # STAGES
 # Each stage reads the database of the one before it and reruns only when the
@@ -183,6 +183,17 @@ CURRENT_DENSITY := python3 scripts/current_density.py $(SIGNOFF_OUT)
 CLOCK_FINAL := for corner in slow fast; do \
 	  CLOCK_STAGE=finish CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
 
+# The sign-off run's slack table keeps one path an endpoint, so adc_data and
+# spi_mosi are timed here on their own, from the final database with the
+# sign-off run's parasitics: hold at fast and setup at slow, in every mode.
+SPEF_slow := slow_1p08V_125C
+SPEF_fast := fast_1p32V_m40C
+INPUT_TIMING := for mode in func mbist shift; do for corner in slow fast; do \
+	  INPUT_MODE=$$mode INPUT_CORNER=$$corner CHECK_DB=$(FINAL)/lilac_gc.odb INPUT_OUT=build/input_timing \
+	  INPUT_SPEF=$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo $(SPEF_slow) || echo $(SPEF_fast) ).spef \
+	  $(OPENROAD) scripts/input_timing.tcl || exit 1; done; done; \
+	  cat build/input_timing/*_slow.txt build/input_timing/*_fast.txt
+
 # The pad list of the final database against the interface's pin order as
 # well.
 check-final: views
@@ -191,6 +202,9 @@ check-final: views
 
 scan-sim: finish
 	$(SCAN_SIM)
+
+input-timing:
+	$(INPUT_TIMING)
 
 reset-x: finish
 	$(RESET_X)
@@ -245,6 +259,7 @@ signoff: views antenna-deck
 	$(SCAN_SIM) || status=1; \
 	$(RESET_X) || status=1; \
 	( $(CLOCK_FINAL) ) || status=1; \
+	( $(INPUT_TIMING) ) || status=1; \
 	exit $$status
 
 # Timing and layout alone, or the decks alone, while working.
