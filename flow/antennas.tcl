@@ -51,7 +51,11 @@ detailed_placement
 dict for {name inst} $placed {
   $inst setPlacementStatus PLACED
 }
-foreach net [lsort -unique $margin_nets] {
+
+# By name, not by handle: the order in which wires are freed sets the
+# database ids of the new ones, and handles follow memory addresses.
+foreach name [lsort -unique [lmap net $margin_nets {$net getName}]] {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
