@@ -19,6 +19,8 @@ OPENROAD := openroad -exit -no_init -no_splash -threads 8
 synth:
 	$(STAGE) synth - $(RTL) design.json flow/config.mk flow/synth.tcl $(COMMON)
 
+include eco/eco1.mk
+
 floorplan: synth
 	$(STAGE) floorplan synth flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
 
@@ -272,6 +274,65 @@ signoff-decks: finish
 clean-flow:
 	rm -rf $(BUILD)
 
+# CHANGE 1
+# The clamp flag and revision ID, made on the released final database from
+# spare cells (level lilac_gc_eco1). Its RTL and bench are the patched copy
+# of eco1-src. Each step is redone when the content of its inputs changes.
+ECO1_FINAL := $(ECO1)/final
+ECO1_ORFS := $(CURDIR)/$(ECO1)/orfs
+ECO1_SYNTH_INPUTS = $(ECO1)/src.sha256 flow/config.mk flow/synth.tcl $(COMMON)
+ECO1_INPUTS = $(BUILD)/finish.sha256 flow/eco1.tcl flow/stream.py flow/layout_picture.py $(ROUTE_SETTINGS)
+ECO1_CHECK_FINAL := CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO1_FINAL)/spares_used.txt \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: eco1-synth eco1 eco1-timing eco1-check signoff-eco1
+
+eco1-synth: eco1-src
+	@hash=$$(cat $(ECO1_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO1)/synth/lilac_gc.v ] && [ "$$(cat $(ECO1)/synth.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco1-synth: inputs unchanged"; exit 0; fi; \
+	rm -rf $(ECO1_ORFS) $(ECO1)/synth $(ECO1)/synth.sha256; mkdir -p $(ECO1)/synth; \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_ORFS) \
+	  FLOW_VARIANT=eco1 NUM_CORES=8 VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_RTL))" \
+	  $(ECO1_ORFS)/results/ihp-sg13g2/lilac_gc/eco1/1_2_yosys.v > $(ECO1)/synth/yosys.log 2>&1 \
+	  || { tail -40 $(ECO1)/synth/yosys.log; exit 1; }; \
+	cp $(ECO1_ORFS)/results/ihp-sg13g2/lilac_gc/eco1/1_2_yosys.v $(ECO1)/synth/lilac_gc.v; \
+	echo $$hash > $(ECO1)/synth.sha256
+
+eco1: finish
+	@mkdir -p $(ECO1)
+	@hash=$$( (cat $(ECO1_INPUTS); openroad -version) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO1_FINAL)/lilac_gc.gds ] && [ "$$(cat $(ECO1)/eco1.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco1: inputs unchanged, keeping $(ECO1_FINAL)"; exit 0; fi; \
+	rm -rf $(ECO1_FINAL) $(ECO1)/eco1.sha256; \
+	ECO_START=$(FINAL)/lilac_gc.odb ECO_OUT=$(ECO1_FINAL) $(OPENROAD) flow/eco1.tcl > $(ECO1)/eco1.log 2>&1 \
+	  || { tail -40 $(ECO1)/eco1.log; exit 1; }; \
+	grep "^ECO" $(ECO1)/eco1.log; \
+	$(PYTHON_EXE) flow/stream.py $(ECO1_FINAL)/lilac_gc.def $(ECO1_FINAL)/lilac_gc.gds && \
+	$(PYTHON_EXE) flow/layout_picture.py $(ECO1_FINAL)/lilac_gc.gds $(ECO1_FINAL)/lilac_gc.png && \
+	echo $$hash > $(ECO1)/eco1.sha256
+
+# The new paths at each corner, on the flow's own extraction.
+eco1-timing: eco1
+	for corner in slow fast; do ECO_OUT=$(ECO1_FINAL) ECO_CORNER=$$corner $(OPENROAD) flow/eco1_timing.tcl || exit 1; done
+
+eco1-check: eco1
+	$(ECO1_CHECK_FINAL)
+
+signoff-eco1: eco1 eco1-synth antenna-deck
+	status=0; \
+	signoff run signoff/lilac_gc_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lilac_gc_eco1 || status=1; \
+	$(ECO1_CHECK_FINAL) || status=1; \
+	python3 scripts/scan_shift.py $(ECO1_FINAL)/lilac_gc.v $(ECO1_FINAL)/lilac_gc_scan_chains.tsv || status=1; \
+	python3 scripts/reset_x.py $(ECO1_FINAL)/lilac_gc.v || status=1; \
+	( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(ECO1_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
+	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/eco1.lyrdb > eco1.log 2>&1 ) && \
+	  python3 scripts/antenna_strict.py $(ANTENNA_OUT)/eco1.lyrdb || status=1; \
+	python3 scripts/current_density.py build/signoff/lilac_gc_eco1 || status=1; \
+	for corner in slow fast; do \
+	  CLOCK_STAGE=../eco1/final/lilac_gc CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench with mutants and coverage, and the flow
 # through placement with its own checks and signoff's early run.
@@ -280,8 +341,11 @@ clean-flow:
 model-test:
 	python3 scripts/model_tests.py
 
-bench:
-	signoff run signoff/lilac_gc.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench
+# The released RTL and bench are locked, so their mutants and coverage
+# cannot change. The ECO level's patched copy is judged in full.
+bench: eco1-src
+	signoff run signoff/lilac_gc.toml --only lock,design,bench -j 8 --out build/signoff_bench
+	signoff run signoff/lilac_gc_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench_eco1
 
 # The surviving mutant (107, numbered 109 since the level offset) is proved equivalent by a script of our own; with
 # another bit inverted (a bad input) the proof must fail.

@@ -216,3 +216,65 @@ Second review
      - model tests of a fractional ghost, two equal ghosts under noise, a
        stronger uncovered ghost and a peak that straddles two blocks; bench
        run ``workload`` (placement against the model)
+
+Review of change 1
+------------------
+
+Change 1 (the clamp flag and the new ``ID``, made as a metal-only ECO) was
+reviewed once, from the requirements, the changed plan and the released
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A new net of 100 to 200 um on Metal3 into a gate trips the stricter
+       antenna deck, as run 08 found on released nets. Antenna repair would
+       then place a diode, so one cell is added and the frozen base layers
+       fail.
+     - serious
+     - The ECO runs no antenna repair. New nets are kept short, on the
+       lower layers, and broken by spare repeaters, and they are judged by
+       ``check_antennas`` in the ECO script and by the stricter deck.
+     - ``flow/eco1.tcl`` (fails on any antenna violation or added cell);
+       signoff's antenna and frozen checks and the stricter deck in ``make
+       signoff-eco1``
+   * - C2
+     - The flag crosses from the adapter to the registers. At the 2.1 mm
+       that the plan assumed, its 0.36 pF of wire is over the 0.3 pF limit of
+       the small spare outputs.
+     - serious
+     - The flag goes through spare ``buf_4`` repeaters at most 500 um apart.
+       On the placed chip the crossing is about 0.55 mm, so one repeater
+       serves.
+     - signoff's electrical and slack checks of ``lilac_gc_eco1``;
+       ``make eco1-timing``
+   * - C3
+     - The spare check demands tied inputs on every spare cell, so the
+       reconnected flop fails it.
+     - serious
+     - The ECO writes the spares it used. ``scripts/check_floorplan.tcl``
+       leaves them out of the tied-input check, the area and the reach, and
+       still holds 1.5% and 150 um on the rest.
+     - ``make eco1-check``; its fault with an unlisted spare untied
+   * - C4
+     - Six reads in the ``spi_regs`` and ``resets`` cases expect
+       ``0x4C470001``, and BIST clears the flag without any case reading it.
+     - serious
+     - The bench patch changes those reads. The new ``clamp_flag`` case
+       reads ``STATUS`` after a clamping update, a clean one and each reset
+       alone (``rst_n``, ``CORE_RESET``, BIST) in mid-update, and ``ID``.
+     - bench run ``clamp_flag`` on the patched RTL and in gate simulation
+       of the ECO netlist
+   * - C5
+     - The ``top_layer`` tool row names ``lilac_gc`` only, so the new level
+       fails routing on the same TopMetal2 bond pads.
+     - minor
+     - The ECO level has its own ``tool:`` row in ``tb/pending``.
+     - the verdict of ``lilac_gc_eco1``

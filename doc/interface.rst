@@ -291,8 +291,8 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 0x4C470001
-     - chip identity
+     - 0x4C470002
+     - chip identity, 0x4C470001 in release 1.0
    * - 0x01
      - ``CTRL``
      - read, write
@@ -304,8 +304,9 @@ Registers
      - read
      - 0
      - bit 0 locked, bit 1 adapter busy, bit 2 correlator busy, bit 3 BIST
-       busy, bit 4 BIST done, bit 5 BIST fail, bits 10:8 sequence position
-       of the next window (0 to 7 for positions 1 to 8), bits 23:16 BIST fail map
+       busy, bit 4 BIST done, bit 5 BIST fail, bit 6 clamped (0 in release
+       1.0), bits 10:8 sequence position of the next window (0 to 7 for
+       positions 1 to 8), bits 23:16 BIST fail map
    * - 0x03
      - ``SYNC_LEVEL``
      - read, write
@@ -384,6 +385,14 @@ Registers
 falls on the edge at which ``SEQ_COUNT`` and ``MAIN_LAG`` change. The
 specification (Correlator, Run time) gives the edges at which it rises and
 falls.
+
+``STATUS`` bit 6 is 1 when the last update clamped a cluster tap at
+``+IIR_CLAMP`` or ``-IIR_CLAMP``. It is cleared as every update begins its
+level pass, set by the first clamped cluster tap of that update, and cleared
+by chip reset and by every datapath reset. Once ``UPDATE_COUNT`` has
+stepped, a read returns the result of the update just counted until the next
+update begins its level pass. The specification (Adapter, Clamp flag) gives
+the edges at which the bit is set and cleared.
 
 ``LOAD_TAPS`` and ``BIST_RUN`` read 0. Writing 1 to either starts that
 action once. A write of 1 to ``LOAD_TAPS`` while the adapter is busy or the

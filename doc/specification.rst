@@ -303,6 +303,44 @@ of BIST), the adapter writes ``u_taps`` before anything else: word 1 (the
 main tap) 2^22, every other tap word 0, and delay ``c`` to ``100 + 200 * c``.
 It then loads them into the canceller.
 
+Clamp flag
+~~~~~~~~~~
+
+The adapter keeps one flag, ``STATUS`` bit 6, that tells the host whether
+the last update clamped a cluster tap. When it did, the host can strengthen
+the leakage or lower ``STEP`` without reading the cluster taps. Note that a
+stronger leakage is a smaller ``LEAK_SHIFT`` (``T >>> LEAK_SHIFT`` grows as
+the shift falls), and that 0 turns the leakage off.
+
+A cluster tap is clamped when ``sat(T1 - step_term, 24)`` is greater than
+``IIR_CLAMP << 12`` or less than ``-(IIR_CLAMP << 12)``, that is, when the
+clamp of Tap update changes it. A value equal to a limit is not clamped,
+and FIR taps never are. Apart from chip reset, the flag changes only on
+``clk_core`` edges:
+
+* It is cleared by the edge that ends the first cycle of the level pass,
+  the pass that forms ``L_out`` at the start of every update. That is the
+  second edge after the one at which ``STATUS`` bit 1 rises for the update,
+  unless a cluster placement starts on that same edge (see Cluster
+  placement).
+* It is set by the edge that ends the clamp of a clamped cluster tap, two
+  edges before the edge that writes that tap back into ``u_taps``.
+* It keeps its value at every other edge. A load on its own (a write of 1
+  to ``LOAD_TAPS``, or the initial taps) has no level pass and never sets
+  or clears it.
+* Chip reset clears it at once. The datapath reset (``CORE_RESET`` or BIST)
+  clears it on the edge at which it is applied (see Sample timing). Both
+  hold it at 0 until they are released.
+
+``UPDATE_COUNT`` steps at the end of the update's load, on the edge at which
+``STATUS`` bit 1 falls, long after the last cluster tap is written back.
+From that edge until the next update's level pass, bit 6 therefore gives
+the result of the update that ``UPDATE_COUNT`` has just counted. An update
+that is stopped in its level or sign pass, because ``ADAPT_EN`` or
+``REF_VALID`` was cleared, leaves the flag at 0 and is not counted. After a
+datapath reset the flag stays 0 until an update clamps a tap, so a
+``STATUS`` read in the first cycle after the release returns bit 6 = 0.
+
 Correlator
 ----------
 
@@ -428,3 +466,14 @@ BIST starts on a rising edge of the ``bist_start`` pin (synchronized) or a
 write of 1 to ``BIST_RUN``. ``bist_done`` rises when it ends and stays high
 until the next start; ``bist_fail`` is the OR of the fail map and is valid
 while ``bist_done`` is high.
+
+Revisions
+---------
+
+This specification covers two releases of the chip. Release 1.0 is the
+chip built in run 11. Release 1.1 is the same layout with change 1, made as
+a metal-only ECO from spare cells that are already placed. It adds the
+clamp flag (Adapter, Clamp flag) and changes ``ID``. The two releases differ
+only in ``STATUS`` bit 6 and in ``ID``, whose values in each are given in the
+interface document (Lilac-GC interface, Registers), so software tells them
+apart by ``ID``.

@@ -18,7 +18,7 @@ DELAY_MAX = 1008
 SIGNS = (1, -1, 1, -1, -1, 1, -1, 1)          # positions 1 to 8
 LOAD_COUNT = NUM_CLUSTERS + FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS + 1
 LOAD_OFFSET = 255                              # load address of the level offset, not a u_taps word
-CHIP_ID = 0x4C470001
+CHIP_IDS = {"1.0": 0x4C470001, "1.1": 0x4C470002}  # ID of each release
 
 # REGISTERS
 REG_ID = 0x00
@@ -45,6 +45,8 @@ CTRL_REF_VALID = 1 << 2
 CTRL_CORE_RESET = 1 << 3
 CTRL_LOAD_TAPS = 1 << 4
 CTRL_BIST_RUN = 1 << 5
+
+STATUS_CLAMPED = 1 << 6                        # from release 1.1
 
 # Writable registers: reset value and the bits that are kept.
 WRITABLE = {
@@ -392,9 +394,14 @@ def sign_code(sign):
 
 def tap_update(taps, cap_in, cap_out, signs, level, output_level, adapt_first, step, leak_shift,
                iir_clamp, num_clusters=NUM_CLUSTERS):
-    """One sign-LMS update of every tap word. Returns the new u_taps contents and each tap's step term."""
+    """One sign-LMS update of every tap word.
+
+    Returns the new u_taps contents, each tap's step term and the cluster
+    taps that the clamp held at +-IIR_CLAMP, with +1 or -1 for the side.
+    """
     new = list(taps)
     terms = {}
+    clamped = {}
     xc = np.array([signed(word, 10) - level for word in cap_in], dtype=np.int64)
     yc = np.array([signed(word, 10) - output_level for word in cap_out], dtype=np.int64)
     pad = 1100
@@ -418,9 +425,13 @@ def tap_update(taps, cap_in, cap_out, signs, level, output_level, adapt_first, s
             value = tap_value(taps[address])
             leaked = value - (value >> leak_shift) if leak_shift else value
             updated = sat(leaked - term, 24)
+            if updated > limit:
+                clamped[address] = 1
+            elif updated < -limit:
+                clamped[address] = -1
             updated = min(max(updated, -limit), limit)
             new[address] = tap_word(updated)
-    return new, terms
+    return new, terms, clamped
 
 
 def updated_tap(address, word, term, leak_shift, iir_clamp):
@@ -544,6 +555,7 @@ class Update:
     after: list
     terms: dict
     cap_out: list                      # with the error signs in bits 15:14
+    clamped: dict = field(default_factory=dict)       # cluster tap address: +1 or -1
 
 
 @dataclass
@@ -571,11 +583,13 @@ class Chip:
 
     Register and memory writes are events at sample indices. Every read of a
     memory word or a register takes it as it is at the index of its event.
+    A later stream after reset() starts from that reset.
     """
 
-    def __init__(self, registers=None, memories=None, num_clusters=NUM_CLUSTERS, timing=None):
+    def __init__(self, registers=None, memories=None, num_clusters=NUM_CLUSTERS, timing=None, revision="1.0"):
         self.num_clusters = num_clusters
         self.timing = timing or Timing()
+        self.revision = revision
         self.regs = {address: reset for address, (reset, _) in WRITABLE.items()}
         if registers:
             self.regs.update(registers)
@@ -592,6 +606,7 @@ class Chip:
         self.locked = False
         self.position = None
         self.field_count = 0
+        self.clamped = False
         self.canceller = None
 
     def ctrl(self, bit):
@@ -703,14 +718,13 @@ class Chip:
         for w in range(first, first + ADAPT_LEN):
             self.mem[TARGET_CAP_OUT][w] = (self.mem[TARGET_CAP_OUT][w] & 0x3FFF) | (sign_code(signs[w]) << 14)
         before = list(self.mem[TARGET_TAPS])
-        self.mem[TARGET_TAPS], terms = tap_update(before, self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT],
-                                                  signs, self.level, output_level, first,
-                                                  self.regs[REG_STEP],
-                                                  self.regs[REG_LEAK_SHIFT], self.regs[REG_IIR_CLAMP],
-                                                  self.num_clusters)
+        self.mem[TARGET_TAPS], terms, clamped = tap_update(
+            before, self.mem[TARGET_CAP_IN], self.mem[TARGET_CAP_OUT], signs, self.level, output_level, first,
+            self.regs[REG_STEP], self.regs[REG_LEAK_SHIFT], self.regs[REG_IIR_CLAMP], self.num_clusters)
+        self.clamped = bool(clamped)              # cleared as the update starts, then set by any clamped tap
         self.update_count += 1
         record.updates.append(Update(index, before, list(self.mem[TARGET_TAPS]), terms,
-                                     list(self.mem[TARGET_CAP_OUT])))
+                                     list(self.mem[TARGET_CAP_OUT]), clamped))
         return self._schedule_loads(index + self.timing.update_loads_after, push, record)
 
     def _schedule_loads(self, first, push, record):
@@ -722,10 +736,14 @@ class Chip:
         return last
 
     def registers(self):
-        """Register words as an SPI read returns them, STATUS aside."""
+        """Register words as an SPI read returns them.
+
+        STATUS holds only the lock, the position and, from release 1.1, the
+        clamp flag.
+        """
         delays = self.canceller.delay if self.canceller else [100 + 200 * c for c in range(self.num_clusters)]
         values = {address: value for address, value in self.regs.items()}
-        values[REG_ID] = CHIP_ID
+        values[REG_ID] = CHIP_IDS[self.revision]
         values[REG_FIELD_COUNT] = self.field_count & 0xFFFF
         values[REG_UPDATE_COUNT] = self.update_count & 0xFFFF
         values[REG_SEQ_COUNT] = self.seq_count & 0xFFFF
@@ -734,4 +752,30 @@ class Chip:
         for c in range(5):
             values[REG_DELAY0 + c] = delays[c] if c < self.num_clusters else 0
         values[REG_STATUS] = int(self.locked) | (((self.position or 1) - 1) << 8)
+        if self.revision != "1.0" and self.clamped:
+            values[REG_STATUS] |= STATUS_CLAMPED
         return values
+
+    # RESETS
+    # Every reset restarts the datapath, whose adapter then writes the
+    # initial taps. A chip reset also restores the registers. BIST leaves
+    # every memory at zero and clears REF_VALID, and the other resets keep
+    # the memories as they are.
+    def reset(self, kind):
+        if kind not in ("chip", "core", "bist"):
+            raise ValueError(f"unknown reset {kind}")
+        if kind == "chip":
+            self.regs = {address: reset for address, (reset, _) in WRITABLE.items()}
+        if kind == "bist":
+            self.mem = {target: [0] * words for target, (words, _) in MEMORY_SHAPE.items()}
+            self.regs[REG_CTRL] &= ~CTRL_REF_VALID
+        self.mem[TARGET_TAPS] = initial_taps(self.mem[TARGET_TAPS], self.num_clusters)
+        self.update_count = 0
+        self.seq_count = 0
+        self.main_lag = 0
+        self.level = 0
+        self.locked = False
+        self.position = None
+        self.field_count = 0
+        self.clamped = False
+        self.canceller = None

@@ -7,13 +7,13 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lilac_gc_model import (  # noqa: E402
-    CLUSTER_TAPS, CTRL_ADAPT_EN, CTRL_BIST_RUN, CTRL_CORE_RESET, CTRL_CORR_EN, CTRL_LOAD_TAPS, CTRL_REF_VALID,
+    CHIP_IDS, CLUSTER_TAPS, CTRL_ADAPT_EN, CTRL_BIST_RUN, CTRL_CORE_RESET, CTRL_CORR_EN, CTRL_LOAD_TAPS, CTRL_REF_VALID,
     FIR_TAPS, LOAD_COUNT, LOAD_TAPS_LATEST, MAIN_TAP, NUM_CLUSTERS, REG_ADAPT_FIRST, REG_CTRL, REG_DELAY0,
     REG_FIELD_COUNT, REG_GCR_LINE, REG_GCR_OFFSET, REG_GHOST_MIN, REG_ID, REG_IIR_CLAMP, REG_LEVEL, REG_MAIN_LAG,
     REG_SEQ_COUNT, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, TAPS_DELAY_BASE, TAPS_IIR_BASE,
     TARGET_ACC_A, TARGET_CAP_IN, TARGET_CAP_OUT, TARGET_EST, TARGET_HIST, TARGET_REF, TARGET_REGS, TARGET_TAPS,
-    PLACEMENT_LATEST, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, WINDOW, Chip, Event, front_end, initial_taps,
-    timing_variants, updated_tap, working_tap,
+    PLACEMENT_LATEST, STATUS_CLAMPED, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, WINDOW, Chip, Event, front_end,
+    initial_taps, timing_variants, updated_tap, working_tap,
 )
 from video import COMPACT_KEEP, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
 
@@ -630,8 +630,9 @@ def case_move():
 
 
 # REGISTERS AND MEMORIES OVER SPI
+# Reset words of every register but ID, which changes with the release
 RESET_WORDS = {
-    0x00: 0x4C470001, 0x01: 0, 0x02: 0, 0x03: 128, 0x04: 19, 0x05: 130, 0x06: 16, 0x07: 4, 0x08: 12,
+    0x01: 0, 0x02: 0, 0x03: 128, 0x04: 19, 0x05: 130, 0x06: 16, 0x07: 4, 0x08: 12,
     0x09: 768, 0x0A: 0x4000, 0x0B: 0, 0x0C: 0, 0x0D: 0, 0x0E: 0, 0x0F: 0,
     **{0x10 + c: (100 + 200 * c if c < NUM_CLUSTERS else 0) for c in range(5)},
 }
@@ -640,26 +641,27 @@ WRITE_MASKS = {0x03: 0x3FF, 0x04: 0x3FF, 0x05: 0x3FF, 0x06: 0x3FF, 0x07: 0x3F, 0
                0x0A: 0xFFFFFFFF}
 
 
-def case_spi_regs():
+def case_spi_regs(revision):
+    reset_words = {REG_ID: CHIP_IDS[revision], **RESET_WORDS}
     case = Case("spi_regs", 4000)
     case.add("idle", 512, 1)
     for address in range(32):
-        case.read(TARGET_REGS, address, RESET_WORDS.get(address, 0))
+        case.read(TARGET_REGS, address, reset_words.get(address, 0))
     # Command bits 6:4 are ignored, so the second pattern sets them all.
     for pattern, command in ((0xFFFFFFFF, TARGET_REGS), (0x5A5A5A5A, TARGET_REGS | IGNORED_COMMAND_BITS)):
         for address in range(32):
             if address in (REG_CTRL,):
                 continue
             case.add("wr", command, address, pattern)
-            expected = pattern & WRITE_MASKS[address] if address in WRITE_MASKS else RESET_WORDS.get(address, 0)
+            expected = pattern & WRITE_MASKS[address] if address in WRITE_MASKS else reset_words.get(address, 0)
             case.read(TARGET_REGS, address, expected)
-    for address, value in RESET_WORDS.items():
+    for address, value in reset_words.items():
         if address in WRITE_MASKS:
             case.write_reg(address, value)
 
     # a write to one register leaves every other one alone
     for address in range(32):
-        case.add("rd", TARGET_REGS | 0x30, address, RESET_WORDS.get(address, 0), ALL)
+        case.add("rd", TARGET_REGS | 0x30, address, reset_words.get(address, 0), ALL)
 
     # CTRL: the enables read back, LOAD_TAPS and BIST_RUN read 0
     for value, expected in ((0x07, 0x07), (0x05, 0x05), (0x02, 0x02), (0x10, 0x00), (0x00, 0x00)):
@@ -709,7 +711,7 @@ def active_index(line, offset=500):
     return line * LINE + offset
 
 
-def case_resets():
+def case_resets(revision):
     spec = VideoSpec(fields=2, lines=[20, 14], start_position=1, gcr_line=5)
     adc = make_stream(spec).adc
     case = Case("resets", 6000)
@@ -733,7 +735,7 @@ def case_resets():
     script.at(enter)
     entered = script.write(TARGET_REGS, REG_CTRL, CTRL_REF_VALID | CTRL_CORE_RESET)
     script.read(TARGET_REGS, REG_GCR_LINE, 7)
-    script.read(TARGET_REGS, REG_ID, 0x4C470001)
+    script.read(TARGET_REGS, REG_ID, CHIP_IDS[revision])
     leave = active_index(9) - WRITE_SLOTS
     script.at(leave)
     left = script.write(TARGET_REGS, REG_CTRL, CTRL_REF_VALID)
@@ -763,7 +765,7 @@ def case_resets():
     case.add("slots", 8)
     case.add("reset_edges", 0, 3)
     case.add("reset_edges", 1, 1)
-    case.read(TARGET_REGS, REG_ID, 0x4C470001)
+    case.read(TARGET_REGS, REG_ID, CHIP_IDS[revision])
 
     expect = passthrough(adc, segments)
     expect[entered - 12:entered + 12] |= MAY_ENTER_RESET
@@ -865,6 +867,238 @@ def case_bist_fault():
     return case
 
 
+# CLAMP FLAG
+# A ghost on cluster 1's span drives its taps past a small clamp in the
+# first update. The later updates run at STEP 0, so that only a tap written
+# beyond the clamp over SPI is clamped, on the side that the case chooses.
+CLAMP_GHOST = (300, 0.3)
+CLAMP_LIMIT = 4
+CLAMP_STEP = 63
+CLAMP_SETTINGS = {REG_GCR_LINE: 1, REG_IIR_CLAMP: CLAMP_LIMIT, REG_STEP: CLAMP_STEP}
+ADAPTING = CTRL_ADAPT_EN | CTRL_REF_VALID
+FAR_TAP = 0x200000                     # 0.5, far beyond the clamp
+FIRST_CLUSTER_TAP = TAPS_IIR_BASE
+LAST_CLUSTER_TAP = TAPS_IIR_BASE + CLUSTER_TAPS * NUM_CLUSTERS - 1
+LOCK_WINDOWS = 15                      # windows up to the lock, after a datapath reset
+LOAD_LINES = 20                        # the first update and a plain load, each spread over the field
+UPDATE_LINES = 14
+STOP_LINES = 7                         # the last field of a segment, whose update a reset stops
+COUNT_POLLS = 96                       # reads that cover the latest end of an update
+LOAD_POLLS = 4
+FLAG_POLLS = 40
+CORE_RESET_SLOTS = 200
+RESET_NS = 1000
+
+# STATUS bits
+STATUS_LOCKED = 1 << 0
+STATUS_BUSY = 1 << 1                   # the adapter
+STATUS_BIST_DONE = 1 << 4
+STATUS_BIST = 0x38                     # busy, done and fail
+STATUS_LOCK = 0x701                    # locked and the position of the next window
+STATUS_IDLE = STATUS_LOCK | 0x6        # and both units idle
+STATUS_RESET = STATUS_LOCKED | STATUS_CLAMPED
+
+
+# The fields carry no picture, whose ghost would lift the broad pulses above
+# the slicer level. Each field is made alone and padded with blanking to
+# whole lines, so that the hex files can share their lines.
+def clamp_segment(update_lines, position):
+    """ADC codes from a datapath reset on: short fields up to the lock, then one field for each update."""
+    parts = []
+    for index, lines in enumerate([SHORT_LINES] * LOCK_WINDOWS + update_lines):
+        spec = VideoSpec(fields=1, lines=lines, start_position=position, gcr_line=1, ghosts=[CLAMP_GHOST],
+                         picture=False, compact=int(index < LOCK_WINDOWS))
+        adc = make_stream(spec).adc
+        parts += [adc, np.full(-len(adc) % LINE, spec.blank)]
+        position = position % 8 + 1
+    return spec, np.concatenate(parts), position
+
+
+def write_reference(case, ref):
+    for address, word in enumerate(ref):
+        if word:
+            case.add("wr", TARGET_REF, address, word)
+
+
+def flag_status(window, update=None):
+    """STATUS after a window, with the flag that the update of that window left."""
+    return status_word(window) | (STATUS_CLAMPED if update and update.clamped else 0)
+
+
+def case_clamp_flag(revision):
+    spec, adc_a, position = clamp_segment([LOAD_LINES, UPDATE_LINES, STOP_LINES], 1)
+    _, adc_b, position = clamp_segment([STOP_LINES], position)
+    _, adc_c, _ = clamp_segment([STOP_LINES], position)
+    start_b = len(adc_a)
+    start_c = start_b + len(adc_b)
+    ref = reference_words(spec)
+    taps = initial_taps()
+    taps[LAST_CLUSTER_TAP] = FAR_TAP
+    low = -FAR_TAP & ALL
+
+    # PLAN
+    # Writes in the stream wait for fixed samples after the latest end of the
+    # update before them, so that the model takes them where the chip does.
+    ends = [window.start + WINDOW - 1 for window in front_end(adc_a, gcr_line=1).windows]
+    first, second, third = ends[LOCK_WINDOWS:]
+    first_counted = first + 17 + COUNT_POLLS * READ_SLOTS
+    load_at = first_counted + 4 * READ_SLOTS
+    step_at = load_at + WRITE_SLOTS + LOAD_POLLS * READ_SLOTS
+    second_counted = second + 9 + READ_SLOTS + COUNT_POLLS * READ_SLOTS
+    low_at = second_counted + READ_SLOTS
+    events = [Event(load_at + 1 + WRITE_EFFECT, "reg", (REG_CTRL, ADAPTING | CTRL_LOAD_TAPS)),
+              Event(step_at + 1 + WRITE_EFFECT, "reg", (REG_STEP, 0)),
+              Event(low_at + 1 + WRITE_EFFECT, "mem", (TARGET_TAPS, FIRST_CLUSTER_TAP, low))]
+
+    # MODEL
+    # Each timing variant runs the three segments with their resets between them.
+    def run_case(timing):
+        chip = Chip(registers={**CLAMP_SETTINGS, REG_CTRL: ADAPTING}, memories={TARGET_REF: ref, TARGET_TAPS: taps},
+                    timing=timing, revision=revision)
+        records = [chip.run(adc_a, events)]
+        chip.reset("core")
+        after = [chip.registers()]
+        chip.mem[TARGET_TAPS][FIRST_CLUSTER_TAP] = FAR_TAP
+        records.append(chip.run(adc_b))
+        chip.reset("bist")
+        after.append(chip.registers())
+        chip.mem[TARGET_REF] = list(ref)
+        chip.mem[TARGET_TAPS][FIRST_CLUSTER_TAP] = low
+        chip.regs[REG_CTRL] = ADAPTING
+        records.append(chip.run(adc_c))
+        chip.reset("chip")
+        after.append(chip.registers())
+        return records, after
+
+    runs = [run_case(timing) for timing in timing_variants()]
+    records, (after_core, after_bist, after_chip) = runs[0]
+    for other, other_after in runs[1:]:
+        assert [[(u.index, u.after, u.clamped) for u in r.updates] for r in other] == \
+            [[(u.index, u.after, u.clamped) for u in r.updates] for r in records], "updates depend on timing"
+        assert other_after == runs[0][1]
+    windows = [record.windows for record in records]
+    updates = records[0].updates
+    end_b = records[1].updates[0].index
+    end_c = records[2].updates[0].index
+    assert [u.index for u in updates] == [first, second, third], "updates in unexpected fields"
+    assert [len(r.updates) for r in records[1:]] == [1, 1]
+
+    # Each side of the clamp alone sets the flag, the first update ends on a
+    # clamped tap, and each stopped update clamps its first cluster tap.
+    stopped = [updates[2], records[1].updates[0], records[2].updates[0]]
+    sides = [set(update.clamped.values()) for update in updates[:2] + stopped]
+    assert sides == [{1}, set(), {-1}, {1}, {-1}], sides
+    assert updates[0].clamped.get(LAST_CLUSTER_TAP) == 1
+    assert all(list(update.clamped) == [FIRST_CLUSTER_TAP] for update in stopped)
+
+    # SET-UP
+    # BIST leaves every memory at zero, so only the bar of the reference is
+    # written. Cluster 2's last tap is set beyond the clamp, so that the
+    # first update ends on a clamped tap.
+    case = Case("clamp_flag", 12000)
+    case.add("idle", 512, 1)
+    case.read(TARGET_REGS, REG_ID, CHIP_IDS[revision])
+    case.write_reg(REG_CTRL, CTRL_BIST_RUN)
+    case.add("bist_wait", 200, 0)
+    case.read(TARGET_REGS, REG_STATUS, STATUS_BIST_DONE, STATUS_BIST | STATUS_RESET)
+    write_reference(case, ref)
+    case.add("wr", TARGET_TAPS, LAST_CLUSTER_TAP, FAR_TAP)
+    for address, value in CLAMP_SETTINGS.items():
+        case.write_reg(address, value)
+    case.write_reg(REG_CTRL, ADAPTING)
+    case.add("idle", 512, 0)
+    case.add("stream", 0)
+    script = Script(case)
+
+    # SEGMENT A: three updates, the last one stopped by CORE_RESET
+    script.at(ends[LOCK_WINDOWS - 1] + 100)
+    script.read(TARGET_REGS, REG_STATUS, flag_status(windows[0][LOCK_WINDOWS - 1]), STATUS_LOCK | STATUS_CLAMPED)
+
+    # The first update clamps, and a plain load after it leaves the flag set.
+    script.at(first + 16)
+    script.poll(TARGET_REGS, REG_UPDATE_COUNT, 1, 0xFFFF, COUNT_POLLS)
+    script.time = first_counted
+    script.read(TARGET_REGS, REG_STATUS, flag_status(windows[0][LOCK_WINDOWS], updates[0]),
+                STATUS_IDLE | STATUS_CLAMPED)
+    for address in (FIRST_CLUSTER_TAP, FIRST_CLUSTER_TAP + CLUSTER_TAPS, LAST_CLUSTER_TAP):
+        script.read(TARGET_TAPS, address, updates[0].after[address])
+    script.at(load_at)
+    assert script.write(TARGET_REGS, REG_CTRL, ADAPTING | CTRL_LOAD_TAPS) == events[0].index
+    script.poll(TARGET_REGS, REG_STATUS, STATUS_CLAMPED, STATUS_BUSY | STATUS_CLAMPED, LOAD_POLLS)
+    script.at(step_at)
+    assert script.write(TARGET_REGS, REG_STEP, 0) == events[1].index
+
+    # The flag clears as the second update starts, while it still runs its
+    # level pass, and stays clear because the update clamps nothing.
+    script.at(second + 8)
+    script.read(TARGET_REGS, REG_STATUS, flag_status(windows[0][LOCK_WINDOWS + 1]) | STATUS_BUSY,
+                STATUS_LOCK | STATUS_BUSY | STATUS_CLAMPED)
+    script.poll(TARGET_REGS, REG_UPDATE_COUNT, 2, 0xFFFF, COUNT_POLLS)
+    script.time = second_counted
+    script.read(TARGET_REGS, REG_STATUS, flag_status(windows[0][LOCK_WINDOWS + 1], updates[1]),
+                STATUS_IDLE | STATUS_CLAMPED)
+    script.at(low_at)
+    assert script.write(TARGET_TAPS, FIRST_CLUSTER_TAP, low) == events[2].index
+    assert script.time < third - 100, "the tap for the third update is written too late"
+
+    # CORE_RESET in the third update, once the flag shows
+    script.at(third + 8)
+    script.poll(TARGET_REGS, REG_STATUS, STATUS_BUSY | STATUS_CLAMPED, STATUS_BUSY | STATUS_CLAMPED, FLAG_POLLS)
+    assert third + 8 + FLAG_POLLS * READ_SLOTS + WRITE_SLOTS < start_b, "the stream runs out before CORE_RESET"
+    case.write_reg(REG_CTRL, ADAPTING | CTRL_CORE_RESET)
+    case.add("idle", 512, 0)
+    case.read(TARGET_REGS, REG_STATUS, after_core[REG_STATUS], STATUS_RESET)
+    case.add("slots", CORE_RESET_SLOTS)
+    case.write_reg(REG_CTRL, ADAPTING)
+    case.read(TARGET_REGS, REG_STATUS, after_core[REG_STATUS], STATUS_RESET)
+    case.read(TARGET_REGS, REG_UPDATE_COUNT, after_core[REG_UPDATE_COUNT])
+    case.add("wr", TARGET_TAPS, FIRST_CLUSTER_TAP, FAR_TAP)
+    case.add("stream", start_b)
+
+    # SEGMENT B: BIST in an update
+    script.time = start_b
+    script.at(start_b + windows[1][LOCK_WINDOWS - 1].end + 100)
+    script.read(TARGET_REGS, REG_STATUS, flag_status(windows[1][LOCK_WINDOWS - 1]), STATUS_LOCK | STATUS_CLAMPED)
+    script.at(start_b + end_b + 8)
+    script.poll(TARGET_REGS, REG_STATUS, STATUS_BUSY | STATUS_CLAMPED, STATUS_BUSY | STATUS_CLAMPED, FLAG_POLLS)
+    assert end_b + 8 + FLAG_POLLS * READ_SLOTS + WRITE_SLOTS < len(adc_b), "the stream runs out before BIST"
+    case.write_reg(REG_CTRL, ADAPTING | CTRL_BIST_RUN)
+    case.add("idle", 512, 0)
+    case.add("bist_wait", 200, 0)
+    case.read(TARGET_REGS, REG_STATUS, STATUS_BIST_DONE | after_bist[REG_STATUS], STATUS_BIST | STATUS_RESET)
+    case.read(TARGET_REGS, REG_CTRL, after_bist[REG_CTRL])
+    write_reference(case, ref)
+    case.add("wr", TARGET_TAPS, FIRST_CLUSTER_TAP, low)
+    case.write_reg(REG_CTRL, ADAPTING)
+    case.add("stream", start_c)
+
+    # SEGMENT C: rst_n in an update
+    script.time = start_c
+    script.at(start_c + windows[2][LOCK_WINDOWS - 1].end + 100)
+    script.read(TARGET_REGS, REG_STATUS, flag_status(windows[2][LOCK_WINDOWS - 1]), STATUS_LOCK | STATUS_CLAMPED)
+    script.at(start_c + end_c + 8)
+    script.poll(TARGET_REGS, REG_STATUS, STATUS_BUSY | STATUS_CLAMPED, STATUS_BUSY | STATUS_CLAMPED, FLAG_POLLS)
+    assert end_c + 8 + FLAG_POLLS * READ_SLOTS < len(adc_c), "the stream runs out before rst_n"
+    case.add("rst_pulse", RESET_NS, 0)
+    case.read(TARGET_REGS, REG_STATUS, after_chip[REG_STATUS], ~STATUS_BUSY)
+    case.read(TARGET_REGS, REG_ID, after_chip[REG_ID])
+    case.read(TARGET_REGS, REG_IIR_CLAMP, after_chip[REG_IIR_CLAMP])
+
+    # EXPECTED OUTPUT
+    # The output is open while an update may load, and from an update that a
+    # reset stops to the end of its segment.
+    case.adc = np.concatenate([adc_a, adc_b, adc_c])
+    parts = []
+    for index, (adc, last) in enumerate(((adc_a, third), (adc_b, end_b), (adc_c, end_c))):
+        merged = merge_variants([run[0][index] for run in runs], len(adc))
+        for update in records[index].updates:
+            merged[update.index + UPDATE_LOADS_EARLIEST:update.index + UPDATE_LOADS_LATEST + LOAD_COUNT] |= NOT_CHECKED
+        merged[last + 1:] = NOT_CHECKED
+        parts.append(merged)
+    case.expect = np.concatenate(parts)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "canceller": case_canceller,
@@ -873,17 +1107,35 @@ CASES = {
     "resets": case_resets,
     "bist": case_bist,
     "bist_fault": case_bist_fault,
+    "clamp_flag": case_clamp_flag,
 }
+
+# Cases that read the ID or the clamp flag take the release, and a case
+# exists from its first release on.
+BY_RELEASE = {"spi_regs", "resets", "clamp_flag"}
+FIRST_RELEASE = {"clamp_flag": "1.1"}
+
+
+def make_case(name, revision):
+    if revision < FIRST_RELEASE.get(name, "1.0"):
+        raise SystemExit(f"{name} has no case before release {FIRST_RELEASE[name]}")
+    return CASES[name](revision) if name in BY_RELEASE else CASES[name]()
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's vectors and commands from the model.")
-    parser.add_argument("names", nargs="*", help="cases to write, all when none")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write, all of the release when none")
+    parser.add_argument("--out", help="folder of the cases, tests/cases for release 1.0")
+    parser.add_argument("--revision", choices=sorted(CHIP_IDS), default="1.0", help="release of the chip")
     args = parser.parse_args()
-    names = args.names or list(CASES)
+
+    # tests/cases is locked at release 1.0, so a later release goes elsewhere.
+    if args.out is None and args.revision != "1.0":
+        raise SystemExit("the cases of a later release need --out; model/make_eco_patch.py makes its bench patch")
+    args.out = args.out or os.path.join(ROOT, "tests", "cases")
+    names = args.names or [name for name in CASES if FIRST_RELEASE.get(name, "1.0") <= args.revision]
     for name in names:
-        case = CASES[name]()
+        case = make_case(name, args.revision)
         case.write(args.out)
         print(f"{name}: {len(case.adc)} samples, {len(case.commands)} commands")
 

@@ -6,8 +6,10 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lilac_gc_model import (  # noqa: E402
-    CTRL_ADAPT_EN, CTRL_REF_VALID, NUM_CLUSTERS, REG_CTRL, REG_DELAY0, REG_GCR_LINE, REG_STEP,
-    REG_SYNC_LEVEL, SIGNS, TAPS_DELAY_BASE, TARGET_REF, TARGET_TAPS, Chip, correlate, place, sat, signed,
+    CHIP_IDS, CLUSTER_TAPS, CTRL_ADAPT_EN, CTRL_REF_VALID, FIR_TAPS, NUM_CLUSTERS, REG_CTRL,
+    REG_DELAY0, REG_GCR_LINE, REG_ID, REG_IIR_CLAMP, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, SIGNS,
+    STATUS_CLAMPED, TAPS_DELAY_BASE, TAPS_IIR_BASE, TARGET_REF, TARGET_TAPS, WINDOW, WRITABLE, Chip, Event, correlate,
+    front_end, initial_taps, place, sat, signed, tap_update, tap_value,
 )
 from video import HALF_LINE, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
 
@@ -270,6 +272,109 @@ def test_estimate_saturates_its_terms():
     acc[0] = 70000
     ref = [511] + [0] * 1023
     assert correlate(acc, ref)[0] == (sat(70000, 16) * 511) >> 2
+
+
+
+# CLAMP FLAG
+# A ghost on cluster 1's span and a small clamp, as in the bench's clamp case
+CLAMP = 4
+CLAMP_REGISTERS = {REG_GCR_LINE: 1, REG_IIR_CLAMP: CLAMP, REG_STEP: 63, REG_CTRL: CTRL_ADAPT_EN | CTRL_REF_VALID}
+
+
+def clamp_run(revision, update_fields, events_after_first=()):
+    """The chip after a lock and one update per long field; events are given after the first update."""
+    lines = [5] * 15 + [20] * update_fields
+    spec = VideoSpec(fields=len(lines), lines=lines, start_position=1, gcr_line=1, ghosts=[(300, 0.3)],
+                     picture=False, compact=15)
+    adc = make_stream(spec).adc
+    first = front_end(adc, gcr_line=1).windows[15].start + WINDOW - 1
+    events = [Event(first + 100, kind, args) for kind, args in events_after_first]
+    chip = Chip(registers=CLAMP_REGISTERS, memories={TARGET_REF: reference_words(spec)}, revision=revision)
+    return chip, chip.run(adc, events)
+
+
+def clamped_flag(chip):
+    return bool(chip.registers()[REG_STATUS] & STATUS_CLAMPED)
+
+
+def test_clamp_flag_is_set_by_an_update_that_clamps():
+    chip, record = clamp_run("1.1", 1)
+    assert len(record.updates) == 1
+    update = record.updates[0]
+    assert update.clamped and clamped_flag(chip)
+    cluster_taps = range(TAPS_IIR_BASE, TAPS_IIR_BASE + CLUSTER_TAPS * NUM_CLUSTERS)
+    for address in cluster_taps:
+        value = tap_value(update.after[address])
+        if address in update.clamped:
+            assert value == update.clamped[address] * (CLAMP << 12), (address, value)
+        else:
+            assert abs(value) <= CLAMP << 12, (address, value)
+
+
+def test_clamp_flag_is_cleared_when_the_next_update_starts():
+    chip, record = clamp_run("1.1", 2, [("reg", (REG_STEP, 0))])
+    assert len(record.updates) == 2
+    assert record.updates[0].clamped and not record.updates[1].clamped
+    assert not clamped_flag(chip)
+
+    # with the step kept, the second update clamps again
+    chip, record = clamp_run("1.1", 2)
+    assert record.updates[1].clamped and clamped_flag(chip)
+
+
+def test_clamp_flag_is_cleared_by_every_reset():
+    for kind in ("chip", "core", "bist"):
+        chip, _ = clamp_run("1.1", 1)
+        assert clamped_flag(chip)
+        chip.reset(kind)
+        registers = chip.registers()
+        assert not registers[REG_STATUS] & STATUS_CLAMPED, kind
+        assert registers[REG_UPDATE_COUNT] == 0
+        assert chip.mem[TARGET_TAPS][:TAPS_IIR_BASE + CLUSTER_TAPS * NUM_CLUSTERS] == \
+            initial_taps()[:TAPS_IIR_BASE + CLUSTER_TAPS * NUM_CLUSTERS]
+        if kind == "chip":
+            assert registers[REG_IIR_CLAMP] == WRITABLE[REG_IIR_CLAMP][0]
+        else:
+            assert registers[REG_IIR_CLAMP] == CLAMP
+        assert bool(registers[REG_CTRL] & CTRL_REF_VALID) == (kind == "core")
+        if kind == "bist":
+            assert not any(chip.mem[TARGET_REF])
+
+
+def test_core_reset_leaves_the_flag_to_the_next_update():
+    chip, _ = clamp_run("1.1", 1)
+    chip.reset("core")
+    lines = [5] * 15 + [20]
+    spec = VideoSpec(fields=len(lines), lines=lines, start_position=3, gcr_line=1, ghosts=[(300, 0.3)],
+                     picture=False, compact=15)
+    assert not clamped_flag(chip)
+    record = chip.run(make_stream(spec).adc)
+    assert len(record.updates) == 1 and record.updates[0].clamped and clamped_flag(chip)
+
+
+def test_release_1_0_has_no_clamp_flag():
+    chip, record = clamp_run("1.0", 1)
+    assert record.updates[0].clamped
+    assert not clamped_flag(chip)
+    assert chip.registers()[REG_ID] == CHIP_IDS["1.0"] == 0x4C470001
+    chip, _ = clamp_run("1.1", 1)
+    assert chip.registers()[REG_ID] == 0x4C470002
+
+
+# A tap that ends exactly at the limit is not clamped.
+def test_clamp_counts_only_taps_beyond_the_limit():
+    limit = CLAMP << 12
+    taps = initial_taps()
+    first = TAPS_IIR_BASE
+    for offset, value in enumerate((limit, limit + 1, -limit, -limit - 1, sat(1 << 23, 24))):
+        taps[first + offset] = value & 0xFFFFFFFF
+    captures = [0] * WINDOW
+    new, terms, clamped = tap_update(taps, captures, captures, np.zeros(WINDOW, dtype=np.int64), 0, 0, 16, 4, 0,
+                                     CLAMP)
+    assert not any(terms.values())
+    assert clamped == {first + 1: 1, first + 3: -1, first + 4: 1}
+    assert [tap_value(new[first + offset]) for offset in range(5)] == [limit, limit, -limit, -limit, limit]
+    assert new[:FIR_TAPS] == taps[:FIR_TAPS]
 
 
 if __name__ == "__main__":

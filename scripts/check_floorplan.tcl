@@ -316,19 +316,44 @@ result decap_area [expr {$decap_area >= $target_decap_fraction * $logic_area}] \
 lassign [reach $logic $decaps $target_decap_reach] worst where
 result decap_reach [expr {$worst <= $target_decap_reach}] [format "farthest logic cell %.1f um from decap (%s)" $worst $where]
 
-set spare_cells [lmap inst $spares {expr {[string match *_tie [$inst getName]] ? [continue] : $inst}}]
+# Spare cells that an ECO has put to use are listed one a line in the file
+# named by CHECK_SPARES_USED (empty for the released chip). They are wired
+# into the logic, so they count neither for area nor for reach, and their
+# inputs are no longer tied. dont_touch still applies to them.
+set used_spares [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set file [open $::env(CHECK_SPARES_USED)]
+  set unknown {}
+  foreach line [split [read $file] \n] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst ni $spares || [string match *_tie $name]} {
+      lappend unknown $name
+    } else {
+      dict set used_spares $name $inst
+    }
+  }
+  close $file
+  result spare_list [expr {![llength $unknown] && [dict size $used_spares]}] \
+    "[dict size $used_spares] spare cells in use from $::env(CHECK_SPARES_USED), [llength $unknown] names that are no spare cell [lrange $unknown 0 2]"
+}
+set all_spare_cells [lmap inst $spares {expr {[string match *_tie [$inst getName]] ? [continue] : $inst}}]
+set spare_cells [lmap inst $all_spare_cells {expr {[dict exists $used_spares [$inst getName]] ? [continue] : $inst}}]
+set spare_targets [lmap inst $spares {expr {[dict exists $used_spares [$inst getName]] ? [continue] : $inst}}]
 set spare_area [area_of $spare_cells]
 result spare_area [expr {$spare_area >= $target_spare_fraction * $logic_area}] \
   [format "%.0f um2, %.2f%% of the logic area" $spare_area [expr {100 * $spare_area / $logic_area}]]
-lassign [reach $logic $spares $target_spare_reach] worst where
+lassign [reach $logic $spare_targets $target_spare_reach] worst where
 result spare_reach [expr {$worst <= $target_spare_reach && $spare_pitch_um <= $target_spare_pitch}] \
   [format "farthest logic cell %.1f um from a spare group (%s), grid %.0f um" $worst $where $spare_pitch_um]
 set loose {}
-foreach inst $spare_cells {
+foreach inst $all_spare_cells {
   set flop [string match sg13g2_*df* [[$inst getMaster] getName]]
   if {!$flop && ![$inst isDoNotTouch]} {
     lappend loose "[$inst getName] not dont_touch"
   }
+  if {[dict exists $used_spares [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]

@@ -9,6 +9,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
+    # An ECO's spares are wired into the logic, so only a tied input is cut.
+    if {![string match spare_*_tie_lo [$net getName]]} continue
     $inst setDoNotTouch 0
     $net setDoNotTouch 0
     $iterm disconnect
