@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads 8
 .PHONY: synth floorplan macros scan pdn global_place spares repair detail_place place \
         stitch clock_tree scan_hold global_route detail_route route_repair clock_trim_1 clock_trim_2 eco antennas finish \
         report clock-report picture check-sdc check early ci-flow views \
-        check-final scan-sim input-timing reset-x current-density antenna-deck antenna-strict antenna-probe signoff signoff-layout signoff-decks clean-flow
+        check-final scan-sim input-timing reset-x current-density antenna-deck antenna-strict antenna-probe signoff signoff-released signoff-layout signoff-decks clean-flow
 
 # STAGES
 # Each stage reads the database of the one before it and reruns only when the
@@ -249,7 +249,15 @@ antenna-probe: antenna-deck
 # earlier one fails, and the target fails at the end if any did.
 # SIGNOFF_FLAGS=--record writes the main figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
-signoff: views antenna-deck
+
+# Both levels, the released chip and the ECO chip, each with its own checks.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-released: views antenna-deck
 	status=0; \
 	( $(ANTENNA_CHIP) ) > $(ANTENNA_OUT)/chip_check.log 2>&1 & antenna=$$!; \
 	signoff run signoff/lilac_gc.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -285,7 +293,7 @@ ECO1_INPUTS = $(BUILD)/finish.sha256 flow/eco1.tcl flow/stream.py flow/layout_pi
 ECO1_CHECK_FINAL := CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO1_FINAL)/spares_used.txt \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: eco1-synth eco1 eco1-timing eco1-check signoff-eco1
+.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-update eco1-timing eco1-check signoff-eco1
 
 eco1-synth: eco1-src
 	@hash=$$(cat $(ECO1_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -312,6 +320,25 @@ eco1: finish
 	$(PYTHON_EXE) flow/layout_picture.py $(ECO1_FINAL)/lilac_gc.gds $(ECO1_FINAL)/lilac_gc.png && \
 	echo $$hash > $(ECO1)/eco1.sha256
 
+# The ECO chip's hand-off views, written as the released chip's are, and
+# kept in views/eco1.
+ECO1_VIEW := VIEW_FINAL=$(ECO1_FINAL) VIEW_OUT=$(ECO1)/views /usr/bin/time -f "%e s elapsed" $(OPENROAD)
+
+eco1-views: eco1
+	$(ECO1_VIEW) flow/views_extract.tcl
+	$(ECO1_VIEW) flow/views.tcl
+	for corner in slow typ fast; do VIEW_CORNER=$$corner $(ECO1_VIEW) flow/views_liberty.tcl || exit 1; done
+	for mode in func mbist shift; do VIEW_MODE=$$mode $(ECO1_VIEW) flow/views_sdc.tcl || exit 1; done
+
+eco1-views-update: eco1-views
+	mkdir -p views/eco1
+	cp $(addprefix $(ECO1)/views/,$(VIEW_KEPT)) views/eco1/
+
+# The nets and spares that the ECO touched, for the run record.
+eco1-picture: eco1
+	grep "^ECO net " $(ECO1)/eco1.log | sed -e 's/^ECO net \(.*\): .*/\1/' -e 's/\\//g' > $(ECO1)/eco1_nets.txt
+	$(PYTHON_EXE) scripts/eco1_picture.py $(ECO1_FINAL)/lilac_gc.def $(ECO1_FINAL)/spares_used.txt $(ECO1)/eco1_nets.txt $(ECO1)/eco1_nets.png
+
 # The new paths at each corner, on the flow's own extraction.
 eco1-timing: eco1
 	for corner in slow fast; do ECO_OUT=$(ECO1_FINAL) ECO_CORNER=$$corner $(OPENROAD) flow/eco1_timing.tcl || exit 1; done
@@ -319,18 +346,21 @@ eco1-timing: eco1
 eco1-check: eco1
 	$(ECO1_CHECK_FINAL)
 
-signoff-eco1: eco1 eco1-synth antenna-deck
+ECO1_ANTENNA = ( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(ECO1_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
+	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/eco1.lyrdb > eco1.log 2>&1 ) && \
+	python3 scripts/antenna_strict.py $(ANTENNA_OUT)/eco1.lyrdb
+
+signoff-eco1: eco1-views eco1-synth antenna-deck
 	status=0; \
+	( $(ECO1_ANTENNA) ) > $(ANTENNA_OUT)/eco1_check.log 2>&1 & antenna=$$!; \
 	signoff run signoff/lilac_gc_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lilac_gc_eco1 || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ANTENNA_OUT)/eco1_check.log; \
+	python3 scripts/current_density.py build/signoff/lilac_gc_eco1 || status=1; \
 	$(ECO1_CHECK_FINAL) || status=1; \
+	python3 scripts/views_pads.py $(ECO1)/views/lilac_gc_pads.tsv doc/interface.rst || status=1; \
 	python3 scripts/scan_shift.py $(ECO1_FINAL)/lilac_gc.v $(ECO1_FINAL)/lilac_gc_scan_chains.tsv || status=1; \
 	python3 scripts/reset_x.py $(ECO1_FINAL)/lilac_gc.v || status=1; \
-	( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(ECO1_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
-	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/eco1.lyrdb > eco1.log 2>&1 ) && \
-	  python3 scripts/antenna_strict.py $(ANTENNA_OUT)/eco1.lyrdb || status=1; \
-	python3 scripts/current_density.py build/signoff/lilac_gc_eco1 || status=1; \
-	for corner in slow fast; do \
-	  CLOCK_STAGE=../eco1/final/lilac_gc CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || status=1; done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -393,6 +393,16 @@ Open items
   ``make mutant-proof``, which signoff's count does not take in.
 * Hold from ``adc_data`` into the capture registers and from ``spi_mosi`` is
   not reported (see Board timing).
+* A reading of the RTL (not a simulation) finds a possible deadlock
+  between the adapter and the correlator. The adapter leaves ``ST_IDLE`` for
+  ``ST_START`` while the correlator is not placing, and the correlator can
+  begin placing on that same edge. The adapter then waits in ``ST_START``
+  with ``STATUS`` bit 1 high, and the correlator's next acquisition waits for
+  the adapter to be idle, so neither moves until a datapath reset. It needs
+  an update or load request in exactly the cycle in which a cluster placement
+  starts. No bench case or model test has shown it, and the locked RTL is
+  unchanged. A host that sees bit 1 high for longer than a field (about
+  137,000 core cycles) can clear it with ``CTRL.CORE_RESET``.
 * The floorplan stage of the release commit chose among equal supply pads
   by the order of their handles, so two builds of one commit could put the
   south IOVSS pads in other slots; commit ``1fa84bd``, after the release,

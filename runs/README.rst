@@ -154,6 +154,26 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.964 mm2 of cells
      - 0.147 (target 0.25, met)
+   * - 12_rebuild
+     - 3 clusters, level offset
+     - two builds and the release build of one commit, equal; release run of 1.0.1
+     - +0.084, every mode and corner
+     - 0
+     - +0.053
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.964 mm2 of cells
+     - 0.146 (target 0.25, met)
+   * - 13_eco1
+     - change 1 (metal-only ECO)
+     - ECO on run 12's database, sign-off of the new level
+     - +0.084
+     - 0
+     - +0.053
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.964 mm2 of cells, 10 spares used
+     - not run
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

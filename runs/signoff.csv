@@ -17,3 +17,21 @@ lilac_gc,setup_slack_ns,0.08396
 lilac_gc,synth_cells,56133
 lilac_gc,timed_endpoints,55388
 lilac_gc,wire_length_um,2.88914e+06
+lilac_gc_eco1,bench_cycles_per_sample,8
+lilac_gc_eco1,bench_latency_cycles,32
+lilac_gc_eco1,bench_peak_end_ns,7.54487e+06
+lilac_gc_eco1,bench_peak_start_ns,7.32795e+06
+lilac_gc_eco1,cell_area_um2,964397
+lilac_gc_eco1,core_area_um2,2.86286e+06
+lilac_gc_eco1,die_area_um2,5.77922e+06
+lilac_gc_eco1,excepted_endpoints,13958
+lilac_gc_eco1,exceptions,24
+lilac_gc_eco1,hold_slack_ns,0.053046
+lilac_gc_eco1,max_delays_ns,179.259
+lilac_gc_eco1,multicycles,16
+lilac_gc_eco1,period_ns,9.259
+lilac_gc_eco1,power_mw,74.2969
+lilac_gc_eco1,setup_slack_ns,0.084468
+lilac_gc_eco1,synth_cells,56066
+lilac_gc_eco1,timed_endpoints,55394
+lilac_gc_eco1,wire_length_um,2.89091e+06

@@ -164,6 +164,33 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by location after placement, with scan_en and test_mode held low in functional mode"
 
+# HAND-OFF VIEWS
+# make eco1-views writes them from the ECO's final database and make
+# eco1-views-update copies them into views/eco1.
+[[rebuilt]]
+committed = "views/eco1/lilac_gc.lef"
+built = "build/eco1/views/lilac_gc.lef"
+
+[[rebuilt]]
+committed = "views/eco1/lilac_gc_slow.lib"
+built = "build/eco1/views/lilac_gc_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco1/lilac_gc_typ.lib"
+built = "build/eco1/views/lilac_gc_typ.lib"
+
+[[rebuilt]]
+committed = "views/eco1/lilac_gc_fast.lib"
+built = "build/eco1/views/lilac_gc_fast.lib"
+
+[[rebuilt]]
+committed = "views/eco1/lilac_gc_pads.tsv"
+built = "build/eco1/views/lilac_gc_pads.tsv"
+
+[[rebuilt]]
+committed = "views/eco1/lilac_gc_scan_chains.tsv"
+built = "build/eco1/views/lilac_gc_scan_chains.tsv"
+
 # METAL-ONLY CHANGE
 # Every cell of the released chip, fill included, stays where it was; only
 # spare cells are reconnected and their nets routed.
