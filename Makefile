@@ -292,8 +292,12 @@ ECO1_SYNTH_INPUTS = $(ECO1)/src.sha256 flow/config.mk flow/synth.tcl $(COMMON)
 ECO1_INPUTS = $(BUILD)/finish.sha256 flow/eco1.tcl flow/stream.py flow/layout_picture.py $(ROUTE_SETTINGS)
 ECO1_CHECK_FINAL := CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO1_FINAL)/spares_used.txt \
 	$(OPENROAD) scripts/check_floorplan.tcl
+# The clock report reads databases under build/lilac_gc, so the ECO chip is
+# named from there; its reports are eco1_clock_slow.rpt and _fast.rpt.
+ECO1_CLOCK := for corner in slow fast; do \
+	  CLOCK_STAGE=../eco1/final/lilac_gc CLOCK_NAME=eco1 CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
 
-.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-update eco1-timing eco1-check signoff-eco1
+.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-update eco1-timing eco1-check eco1-clock signoff-eco1
 
 eco1-synth: eco1-src
 	@hash=$$(cat $(ECO1_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -346,6 +350,16 @@ eco1-timing: eco1
 eco1-check: eco1
 	$(ECO1_CHECK_FINAL)
 
+eco1-clock: eco1
+	$(ECO1_CLOCK)
+
+# Input timing at the pins of the ECO chip, with its sign-off run's SPEF.
+ECO1_INPUT_TIMING := for mode in func mbist shift; do for corner in slow fast; do \
+	  INPUT_MODE=$$mode INPUT_CORNER=$$corner CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb INPUT_OUT=build/input_timing_eco1 \
+	  INPUT_SPEF=build/signoff/lilac_gc_eco1/parasitics/$$( [ $$corner = slow ] && echo $(SPEF_slow) || echo $(SPEF_fast) ).spef \
+	  $(OPENROAD) scripts/input_timing.tcl || exit 1; done; done; \
+	  cat build/input_timing_eco1/*_slow.txt build/input_timing_eco1/*_fast.txt
+
 ECO1_ANTENNA = ( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(ECO1_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
 	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/eco1.lyrdb > eco1.log 2>&1 ) && \
 	python3 scripts/antenna_strict.py $(ANTENNA_OUT)/eco1.lyrdb
@@ -361,6 +375,8 @@ signoff-eco1: eco1-views eco1-synth antenna-deck
 	python3 scripts/views_pads.py $(ECO1)/views/lilac_gc_pads.tsv doc/interface.rst || status=1; \
 	python3 scripts/scan_shift.py $(ECO1_FINAL)/lilac_gc.v $(ECO1_FINAL)/lilac_gc_scan_chains.tsv || status=1; \
 	python3 scripts/reset_x.py $(ECO1_FINAL)/lilac_gc.v || status=1; \
+	( $(ECO1_CLOCK) ) || status=1; \
+	( $(ECO1_INPUT_TIMING) ) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

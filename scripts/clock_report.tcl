@@ -2,8 +2,13 @@ source flow/common.tcl
 source flow/settings.tcl
 source flow/settings_route.tcl
 
+# CLOCK_STAGE names the database under the build folder, without .odb: a
+# stage, or ../eco1/final/lilac_gc for the ECO chip, whose SPEF the
+# extraction then writes beside it. CLOCK_NAME, default the stage, names the
+# report.
 set stage $::env(CLOCK_STAGE)
 set corner $::env(CLOCK_CORNER)
+set name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : $stage}]
 set reports $build/reports
 file mkdir $reports
 
@@ -64,7 +69,7 @@ proc spread {pins} {
   return [list $count [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
 }
 
-set report [open $reports/${stage}_clock_$corner.rpt w]
+set report [open $reports/${name}_clock_$corner.rpt w]
 proc line {text} {
   puts $::report $text
   puts "CLOCK $text"
