@@ -382,7 +382,7 @@ signoff-eco1: eco1-views eco1-synth antenna-deck
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench with mutants and coverage, and the flow
 # through placement with its own checks and signoff's early run.
-.PHONY: ci model-test bench mutant-proof
+.PHONY: ci model-test bench mutant-proof eco1-mutants
 
 model-test:
 	python3 scripts/model_tests.py
@@ -393,10 +393,20 @@ bench: eco1-src
 	signoff run signoff/lilac_gc.toml --only lock,design,bench -j 8 --out build/signoff_bench
 	signoff run signoff/lilac_gc_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench_eco1
 
+# Mutants of change 1's new logic against the bench case clamp_flag; a
+# mutant that changes nothing visible must survive, so that run must fail.
+# The one survivor is proved equivalent, and the proof must fail when the
+# tap unit may also start in ST_LEVEL.
+eco1-mutants: eco1-src
+	python3 scripts/eco1_mutant_proof.py
+	! python3 scripts/eco1_mutant_proof.py --bad > /dev/null
+	python3 scripts/eco1_mutants.py --jobs 4
+	! python3 scripts/eco1_mutants.py --only equivalent_or_swapped > /dev/null
+
 # The surviving mutant (107, numbered 109 since the level offset) is proved equivalent by a script of our own; with
 # another bit inverted (a bad input) the proof must fail.
 mutant-proof:
 	python3 scripts/mutant_107_proof.py
 	! python3 scripts/mutant_107_proof.py --bit 0 > /dev/null
 
-ci: model-test mutant-proof bench ci-flow
+ci: model-test mutant-proof bench eco1-mutants ci-flow
