@@ -278,3 +278,23 @@ design.
      - minor
      - The ECO level has its own ``tool:`` row in ``tb/pending``.
      - the verdict of ``lilac_gc_eco1``
+
+Results of the release run of 1.1 (run 14, runs/14_release_1_1.rst) for
+each case:
+
+* C1: the ECO script found 0 antenna violations and ran no repair;
+  signoff's antenna group passed, the stricter deck found 0 gates over a
+  limit, and the frozen group counted 0 cells added, removed, moved or
+  resized.
+* C2: one ``buf_4`` repeater over the 538 um crossing; electrical 28 of 28
+  and slack 60 of 60 passed, and the new paths have at least +3.489 ns of
+  setup and +0.140 ns of hold (``make eco1-timing``).
+* C3: ``make eco1-check`` left the 10 used spares out and found 2.01% and
+  111.4 um on the other 1,043; its fault with an unlisted spare untied
+  failed as it must (faults 4 of 4).
+* C4: the bench passed 12 of 12 on the patched RTL, ``clamp_flag`` among
+  them, and gate simulation 16 of 16 on the synthesized and the ECO netlist.
+  Our 29 mutants of the new lines were caught by ``clamp_flag`` but one,
+  which ``scripts/eco1_mutant_proof.py`` proves equivalent.
+* C5: the level's ``top_layer`` item failed as the row says and was its only
+  failure.

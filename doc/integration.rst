@@ -8,11 +8,32 @@ die of 2,404 x 2,404 um. It runs from one 108 MHz clock and sits between a
 and delay it keeps. The pins, registers and SPI protocol are in the Lilac-GC
 interface, and the function is in the Lilac-GC specification.
 
-We give the chip of release 1.0 as built in run 11: built from an empty
-build directory at commit ``1faa6e8`` and judged by ``make signoff
-SIGNOFF_FLAGS=--release`` at the release commit ``d0ec058``. Every figure
-below is from that run unless its row says otherwise. The chip is not
-signed off (see Open items).
+We give the chip of release 1.1: the chip of release 1.0.1 with change 1,
+the clamp flag and the new ``ID``, made as a metal-only ECO on its final
+database (see Release 1.1 below). Both were built from an empty build
+directory and judged by ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of commit ``2f07170`` (run 14, runs/14_release_1_1.rst). Every figure
+below is from that run, for the ECO chip, unless its row says otherwise. The
+chip is not signed off (see Open items).
+
+Release 1.1
+-----------
+
+Release 1.1 reads ``ID`` as 0x4C470002 (release 1.0 and 1.0.1 read
+0x4C470001), so that software can tell the layouts apart. Its ``STATUS``
+bit 6 CLAMPED is set when the adapter clamps a cluster tap at
++``IIR_CLAMP`` or -``IIR_CLAMP`` during an update and cleared when the next
+update starts, by ``rst_n``, by ``CTRL.CORE_RESET`` and by BIST. After
+``UPDATE_COUNT`` steps the host reads it to learn whether that update
+clamped (Lilac-GC specification, Clamp flag). A flag that stays set from
+update to update means that the recursive taps want more than the clamp
+allows: the host strengthens the leakage, which is a smaller nonzero
+``LEAK_SHIFT``, or lowers ``STEP``. Everything else, pins, pads, timing
+budgets, registers and their reset values, is that of release 1.0.1.
+
+The change is made from ten spare cells that were already placed, with no
+cell added, moved or resized and only 24 nets routed again, so the masks
+below Metal2 are those of release 1.0.1.
 
 Supplies and pads
 -----------------
@@ -68,7 +89,7 @@ pad.
 
 Every core supply pad must be bonded, because the grid is fed from all
 twelve. With all of them bonded the static IR drop at the peak workload is
-0.54% on VDD (6.48 mV).
+0.54% on VDD (6.50 mV).
 
 .. list-table::
    :header-rows: 1
@@ -112,25 +133,28 @@ netlist without cell delays, which leaves glitch power out.
      - 74.30 mW
      - 4.89 mW
      - 57.8 mA
-     - signoff's power group, run 11
+     - signoff's power group, run 14 (the ECO chip)
    * - typical
      - 74.29 mW
      - 4.89 mW
      - 57.8 mA
-     - ``scripts/power_corner.tcl`` on run 11
+     - ``scripts/power_corner.tcl`` on run 11 (release 1.0)
    * - slow, 1.08 V, 3.0 V, 125 C
      - 59.33 mW
      - 4.02 mW
      - 51.2 mA
-     - ``scripts/power_corner.tcl`` on run 11
+     - ``scripts/power_corner.tcl`` on run 11 (release 1.0)
    * - fast, 1.32 V, 3.6 V, -40 C
      - 92.28 mW
      - 5.87 mW
      - 65.5 mA
-     - ``scripts/power_corner.tcl`` on run 11
+     - ``scripts/power_corner.tcl`` on run 11 (release 1.0)
 
 * Our script reads the final database, the SPEF that signoff extracted for
-  the corner and the activity that signoff applied. Its typical total is
+  the corner and the activity that signoff applied. It reads the released
+  chip's build only and was not run on the ECO chip, whose typical power is
+  within 0.01 mW of release 1.0's; the ten spare cells that it uses were
+  powered before. Its typical total is
   0.01% under signoff's because the timer leaves the SRAM read-data nets
   without activity (run record Peak power at three corners).
 * The pad cells' power is mostly the charging of the board loads, which
@@ -153,8 +177,10 @@ but ``spi_miso``, which takes 8 pF because the tristate pad's tables end at
 takes from the output setup slack below.
 
 The table gives the budgets of the Lilac-GC interface (Port timing) and the
-slack that signoff measured at the pins in ``func``, setup at slow and hold
-at fast.
+slack at the pins in ``func``, setup at slow and hold at fast, on the ECO
+chip in run 14: for the outputs from signoff's reports, for the inputs from
+our input timing (``make signoff-eco1``), which times every input path from
+the final database with signoff's SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -167,10 +193,10 @@ at fast.
      - valid 33 ns after the ``adc_clk`` rise at the pin, held until the next
        rise
      - +4.556 ns (``adc_data[7]``)
-     - not listed
+     - +29.943 ns (``adc_data[2]``)
    * - ``adc_data[3:0]``, to the first flop of each scan chain
      - the same
-     - +1.289 ns (``adc_data[1]``)
+     - +1.288 ns (``adc_data[1]``)
      - +31.072 ns (``adc_data[3]``)
    * - ``vid_data``, ``vid_line``
      - 30 ns setup and 2 ns hold at the decoder against the ``vid_clk`` rise
@@ -180,15 +206,15 @@ at fast.
    * - ``spi_mosi``
      - valid at most 20 ns after the ``spi_sck`` fall, held until the next
        fall
-     - +27.540 ns
-     - not listed
+     - +27.538 ns
+     - +49.796 ns
    * - ``spi_miso``
      - valid at the host 20 ns before the next ``spi_sck`` rise
      - +17.700 ns
-     - +55.196 ns
+     - +55.196 ns (run 11; not among the paths of signoff's hold report in run 14)
    * - ``bist_done``, ``bist_fail``
      - read within 20 ns by a tester that polls them
-     - +9.314 ns
+     - +9.314 ns (in ``shift``)
      - no hold check
 
 Notes on the table:
@@ -196,9 +222,8 @@ Notes on the table:
 * The scan input paths from ``adc_data[3:0]`` are used in ``shift`` only,
   but ``func`` times them against the ADC budget too. They are the tightest
   ADC paths.
-* Signoff's slack table keeps one path per endpoint and, in run 11, lists no
-  hold path from ``adc_data`` into the capture registers or from
-  ``spi_mosi``. Those two holds are therefore not reported here.
+* In ``shift`` the scan inputs have the least hold, +0.083 ns from
+  ``adc_data[3]``; in ``func`` and ``mbist`` they have over 31 ns.
 * ``rst_n``, ``bist_start`` and ``spi_cs_n`` are synchronized or bounded
   inside the chip and have no board budget.
 
@@ -251,14 +276,19 @@ Hand-off views
 
 ``make views`` builds the hand-off views from the final database into
 ``build/lilac_gc/views``, and runs the flow first where its inputs have
-changed. The abstract LEF, the Liberty files, the pad list and the scan
-chain order are also committed in ``views/``, so that they can be read
-without a build. ``make views-check`` reads the built views back and
-compares the timing models with the full chip, and ``make views-update``
-copies the committed ones into ``views/``. The committed views are those
-of the release build, which the release run's rebuilt group compared with
-the views it rebuilt (6 of 6 equal), and ``make views-check`` passed on
-them (runs/views.rst, Release 1.0).
+changed; ``make eco1-views`` builds those of the ECO chip, release 1.1, into
+``build/eco1/views`` in the same way. The abstract LEF, the Liberty files,
+the pad list and the scan chain order are also committed, in ``views/`` for
+release 1.0.1 and in ``views/eco1`` for release 1.1, so that they can be
+read without a build. ``make views-check`` reads the built views back and
+compares the timing models with the full chip, and ``make views-update`` and
+``make eco1-views-update`` copy them into the repository. The release run's
+rebuilt groups compared the committed views of both chips with the views
+that it rebuilt, 6 of 6 equal each (run 14). The two chips' LEF, pad list
+and chain order are the same. Their Liberty files differ in 92 to 96 lines
+of timing tables, by at most 1.67 ps at slow, 0.89 ps at typical and 0.40 ps
+at fast, where the router moved clock wires near the ECO's nets (compared
+by a one-off script, not part of the project).
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +366,18 @@ The macros are not tested through scan. The flops left off the chains are
 listed in the Lilac-GC implementation plan (Scan), and the order of each
 chain is in the scan chain order file.
 
+In release 1.1 the clamp flag is a spare ``sg13g2_dfrbp_1``
+(``spare_2_4_2``), which is not a scan flop and stays off the chains, so
+the chains are those of release 1.0.1. Scan can neither set nor observe the
+flag: the stuck-at faults of the flop, of its set and clear gates
+(``spare_2_4_10``, ``spare_2_4_11``), of its repeater (``spare_3_3_13``)
+and of the flag input of the ``STATUS`` bit 6 mux (``spare_3_2_9``) are
+untested by scan. The bench case ``clamp_flag`` exercises them in gate
+simulation of the ECO netlist, and a host can check them by the flag's
+function. The other new gates (the ``ID`` bits) lie between scan flops; the
+project runs no pattern generator, so no scan fault coverage is given for
+them or for the rest of the chip.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -363,27 +405,31 @@ Results
      - run
    * - ``make scan-sim``, all chains of the final netlist in Icarus Verilog
      - pass, 4 chains of 1,486, 0 misses
-     - run 11
+     - run 14, ECO chip
    * - bench run ``bist`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 11
+     - run 14, ECO chip
    * - bench run ``bist_fault`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 11
+     - run 14, ECO chip
+   * - bench run ``clamp_flag`` in signoff's ``gatesim`` on the final netlist
+     - pass from three random starts and from all ones
+     - run 14, ECO chip
    * - ``make reset-x``, four-state simulation of the final netlist
      - pass, no control output unknown after reset
-     - run 11
+     - run 14, ECO chip
 
 Open items
 ----------
 
-* The chip is not signed off. The release run ended in SIGNOFF FAIL with
-  30 groups passed and the routing group failed on its ``top_layer`` item,
+* The chip is not signed off. The release run of 1.1 ended in SIGNOFF FAIL
+  on both levels, with 30 groups passed on the released chip and 31 on the
+  ECO chip, and on each the routing group failed on its ``top_layer`` item,
   which is a signoff tool issue listed in ``tb/pending``; a release run
   counts an open item as failed. The check counts the 34 signal bond pads,
   which must stand on TopMetal2, as nets above Metal5, and signoff 1.6d
-  gave the same result again. ``make check-final`` stands in and finds no
-  signal wire above Metal5.
+  gave the same result again in run 14. ``make check-final`` and ``make
+  eco1-check`` stand in and find no signal wire above Metal5.
 * The corrected video follows the input's level: a constant input ``x``
   settles at ``level + F * (x - level)``, where ``F`` is the canceller's DC
   gain (Lilac-GC specification, Level offset). The decoder still sees the
@@ -391,8 +437,8 @@ Open items
 * One mutant survives the bench, the adapter's sample count (numbered 109
   since the level offset was added). It is proved equivalent by
   ``make mutant-proof``, which signoff's count does not take in.
-* Hold from ``adc_data`` into the capture registers and from ``spi_mosi`` is
-  not reported (see Board timing).
+* The clamp flag of release 1.1 is off the scan chains, so scan tests none
+  of its faults (see Scan).
 * A reading of the RTL (not a simulation) finds a possible deadlock
   between the adapter and the correlator. The adapter leaves ``ST_IDLE`` for
   ``ST_START`` while the correlator is not placing, and the correlator can

@@ -174,6 +174,16 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.964 mm2 of cells, 10 spares used
      - not run
+   * - 14_release_1_1
+     - change 1 (metal-only ECO), release 1.1
+     - release run of both levels from an empty build directory, with a second build beside it
+     - +0.084, every mode and corner; new paths +3.489
+     - 0
+     - +0.053
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.964 mm2 of cells, 10 spares used, 0 cells added, removed, moved or resized
+     - 0.146 (target 0.25, met)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

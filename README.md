@@ -12,9 +12,49 @@ and a 64-pad ring, laid out flat.
 <img src="doc/images/lilac_gc_routed.png" width="360" alt="Routed layout">
 
 The picture shows the finished chip with its pad ring, bond pads and seal
-ring, drawn from the GDS of release 1.0.1 (runs/12_rebuild.rst) by
+ring, drawn from the GDS of release 1.1 (runs/14_release_1_1.rst) by
 `flow/layout_picture.py`: the SRAM rows on the north and south core edges
 and the logic in the band between them.
+
+## Release 1.1
+
+Release 1.1 is commit `2f07170`: the chip of release 1.0.1 with change 1,
+made as a metal-only ECO on its final database (doc/release_1_1.rst). `ID`
+reads 0x4C470002, and `STATUS` bit 6 CLAMPED tells the host whether the
+last update clamped a cluster tap (Lilac-GC specification, Clamp flag and
+Revisions). It is **not signed off**; only a `signoff` run that ends in
+SIGNOFF PASS signs it off.
+
+The locked RTL and bench stay as they were released; `eco/` holds the RTL
+and bench patches that `make eco1-src` applies to a copy (level
+`lilac_gc_eco1`), and `flow/eco1.tcl` finds its logic in the final
+database by query and builds the flag, its set and clear gates, `STATUS`
+bit 6 and the `ID` bits from ten spare cells that were already placed. It
+adds, removes, moves and resizes no cell and routes 24 nets again.
+
+In a clean clone of `2f07170` with an empty build directory, `make signoff
+SIGNOFF_FLAGS=--release` (signoff 1.6d, 8 threads, 195 minutes beside a
+second build and a CI run) built the released chip, applied the ECO and
+ended:
+
+    SIGNOFF FAIL lilac_gc (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
+    SIGNOFF FAIL lilac_gc_eco1 (not signed off): 31 passed; failed: routing; not applicable: lock, levels
+
+Each level failed only its routing group's `top_layer` item, a `tool:` row
+in `tb/pending` (see Release 1.0.1 below), tried again in this run with the
+same result. On the ECO chip the frozen group passed 7 of 7 with 0 cells
+added, removed, moved or resized; equivalence with the patched RTL, the
+bench with the new case `clamp_flag`, gate simulation of the ECO netlist
+(16 of 16), DRC, LVS and the rebuilt views (6 of 6) passed, and every own
+check of both chips passed, the clock report and the input timing of the
+ECO chip among them. A second build of the same commit equals the release
+run's in all 49 results of the released chip and in the ECO chip's
+database, netlists and GDS (runs/14_release_1_1.rst). Our 29 mutants of
+the new logic are caught by `clamp_flag` but one, which a proof shows
+equivalent (`make eco1-mutants`).
+
+The clamp flag is a spare flop that is not a scan flop, so it stays off the
+chains and scan tests none of its faults (doc/integration.rst, Scan).
 
 ## Release 1.0.1
 
@@ -69,52 +109,42 @@ plan, Die and core). The level offset's cells fill it to 53.3% at the start.
 Release 1.0 (commit `d0ec058`, doc/release_1_0.rst) is the same design
 with the other pad order; its views were those of its own build.
 
-## Change 1 (release 1.1, in progress)
-
-The first change after release adds `STATUS` bit 6 CLAMPED and the `ID`
-0x4C470002 (Lilac-GC specification, Clamp flag and Revisions) as a
-metal-only ECO on the released database, level `lilac_gc_eco1`. The locked
-RTL and bench stay as they are; `eco/` holds the RTL and bench patches that
-`make eco1-src` applies to a copy, and `flow/eco1.tcl` makes the change from
-ten spare cells already placed. On the database of release 1.0.1, `make
-signoff-eco1` gave SIGNOFF FAIL with 30 groups passed: frozen 7 of 7 (no
-cell added, removed, moved or resized), equivalence with the patched RTL,
-the patched bench on RTL and in gate simulation, DRC and LVS clean, slack in
-every mode. Only the record, which had no figures for the new level yet,
-failed, and routing was open on the level's own `top_layer` tool row
-(runs/13_eco1.rst). Release 1.1 has not been made.
-
 ## Targets and results
 
-Each figure names its run. Run 12 is the release run of 1.0.1 above
-(runs/12_rebuild.rst); our own checks ran in the same `make signoff`. The
-clock tree's trim is described in runs/11_clock_trim.rst.
+Each figure names its run and is for release 1.1, the ECO chip, unless its
+row says otherwise. Run 14 is the release run of 1.1 above
+(runs/14_release_1_1.rst); our own checks ran in the same `make signoff`.
+Run 12 is the release run of 1.0.1 (runs/12_rebuild.rst), whose figures
+the released chip gave again in run 14. The clock tree's trim is described
+in runs/11_clock_trim.rst.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | 8 core cycles per sample | 8 | bench `workload`, run 12 |
+| throughput | 8 core cycles per sample | 8 | bench `workload`, run 14 |
 | latency at the pins | at most 32 cycles, fixed | 32, never varies | same run |
-| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.084 ns, hold +0.053 ns | run 12, runs/worst_paths.rst (run 11, same slacks) |
-| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack; tightest setup +1.288 ns (ADC scan input), +4.989 ns (video); hold into the ADC capture registers +29.943 ns, from `spi_mosi` +49.796 ns, ADC scan input in `shift` +0.083 ns | doc/integration.rst, `make input-timing`, run 12 |
-| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.50 mV) | run 12 |
-| current density | under 70% of the DC limit at 1.25 times the peak workload | 44.1% (Metal1 rails) | `make current-density`, run 12 |
-| decap | at least 5% of cell area, 100 um reach | 73.2%, 30.8 um | `make check-final`, run 12 |
-| spare cells | at least 1.5%, 150 um reach | 2.03%, 111.4 um | same |
-| antenna | clean | signoff's antenna group and check_antennas clean; stricter deck: 0 gates over a limit | run 12 |
-| fill density, DRC | clean on the final GDS | clean (kit decks and density) | run 12 |
-| LVS | clean | 27 of 27 items | run 12 |
-| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | run 12 |
-| scan shift, every chain | pass on the final netlist | 4 chains of 1,486, 0 misses | `make scan-sim`, run 12 |
-| no unknown control output after reset | pass, four-state | pass, 0 of 6,176 flops unknown | `make reset-x`, run 12 |
-| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim (14 of 14 items) | run 12 |
-| bench on RTL | pass | 11 of 11 items | run 12 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, the survivor proved equivalent by `make mutant-proof` | run 12, runs/bench_mutants.rst |
-| coverage | 90% lines and branches | 98.7% lines, 97.2% branches | run 12 |
+| clamp flag and `ID` (change 1) | set by a clamping update, cleared by the next and by each reset; `ID` 0x4C470002 | bench `clamp_flag` passes on RTL and in gate simulation of the ECO netlist | run 14 |
+| metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, pins and outline kept | 0, 0, 0, 0; 7 of 7 frozen items; 24 nets routed again | signoff's frozen group, run 14 |
+| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.084 ns, hold +0.053 ns; the ECO's new paths +3.489 ns setup, +0.140 ns hold | run 14, `make eco1-timing`, runs/worst_paths.rst (run 11, same slacks) |
+| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack; tightest setup +1.288 ns (ADC scan input), +4.989 ns (video); hold into the ADC capture registers +29.943 ns, from `spi_mosi` +49.796 ns, ADC scan input in `shift` +0.083 ns | doc/integration.rst, input timing in `make signoff-eco1`, run 14 |
+| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.50 mV) | run 14 |
+| current density | under 70% of the DC limit at 1.25 times the peak workload | 44.1% (Metal1 rails) | run 14 |
+| decap | at least 5% of cell area, 100 um reach | 73.2%, 30.8 um | `make eco1-check`, run 14 |
+| spare cells | at least 1.5%, 150 um reach, on the spares left unused | 2.01%, 111.4 um on 1,043 (released chip: 2.03%) | same |
+| antenna | clean | signoff's antenna group and check_antennas clean; stricter deck: 0 gates over a limit | run 14 |
+| fill density, DRC | clean on the final GDS | clean (kit decks and density) | run 14 |
+| LVS | clean | 27 of 27 items | run 14 |
+| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | run 14 |
+| scan shift, every chain | pass on the final netlist | 4 chains of 1,486, 0 misses | run 14 |
+| no unknown control output after reset | pass, four-state | pass, 0 of 6,176 flops unknown | run 14 |
+| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim (16 of 16 items with the other runs) | run 14 |
+| bench on RTL | pass | 12 of 12 items | run 14 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, the survivor proved equivalent by `make mutant-proof`; of the new logic 28 of 29, the survivor proved equivalent | run 14, runs/bench_mutants.rst, `make eco1-mutants` |
+| coverage | 90% lines and branches | 98.7% lines, 97.3% branches | run 14 |
 | output level | follows the input's (specification, Level offset) | blanking error 0.0 to 0.3 codes after 41 updates, ghost energy to 14 to 27% | `make model-test`, runs/model_blanking.rst |
-| power at the peak workload | figure only | 74.3 mW at typical, 59.3 mW at slow, 92.3 mW at fast | run 12 (`scripts/power_corner.tcl` for slow and fast) |
-| clock tree (implementation plan) | register spread at most 0.25 ns, SRAM lead 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns; 0.957 to 1.051 ns; 0.403 to 0.463 ns: met | `make clock-report`, run 12 |
-| hand-off views | rebuilt views equal the committed ones | 6 of 6 | run 12 |
-| repeatable build | two builds of one commit equal | 49 of 49 results equal, synthesis to views | `scripts/build_compare.py`, run 12 |
+| power at the peak workload | figure only | 74.3 mW at typical; released chip 59.3 mW at slow, 92.3 mW at fast | run 14; run 12 (`scripts/power_corner.tcl`) |
+| clock tree (implementation plan) | register spread at most 0.25 ns, SRAM lead 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns; 0.957 to 1.050 ns; 0.403 to 0.463 ns: met | `make eco1-clock`, run 14 |
+| hand-off views | rebuilt views equal the committed ones | 6 of 6 for each chip | run 14 |
+| repeatable build | two builds of one commit equal | 49 of 49 results of the released chip, and the ECO chip's database, netlists and GDS | `scripts/build_compare.py`, run 14 |
 
 The hand-off views (GDS, abstract LEF, Liberty at three corners, netlists,
 SPEF, SDC per mode, pad list and scan chain order) are built by `make views`
@@ -126,7 +156,8 @@ runs/worst_paths.rst. Open items are listed in `tb/pending`.
 
 Tools that must be installed: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-KLayout and Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+SymbiYosys with Yices, KLayout and Python 3 with NumPy, and the IHP SG13G2
+kit in `$PDK_ROOT`.
 
 The test command, which CI runs:
 
@@ -134,7 +165,8 @@ The test command, which CI runs:
 
 It runs the model's tests, our proof for the surviving mutant, the bench
 under `signoff` on the released level and, with mutants and coverage, on the
-ECO level's patched copy, and the flow through scan stitching with the
+ECO level's patched copy, our mutants of change 1's new logic with the proof
+for their one survivor, and the flow through scan stitching with the
 floorplan check and signoff's early run. Other targets:
 
 | target | what it does |
@@ -145,6 +177,7 @@ floorplan check and signoff's early run. Other targets:
 | `make finish` | the whole flow to the GDS in `build/lilac_gc/final` |
 | `make signoff` | both levels: `make signoff-released` (the flow to the GDS, the full `signoff run` and our own checks) and `make signoff-eco1` (the ECO on the final database, its views, its `signoff run` and our checks of the ECO chip) |
 | `make eco1-src`, `make eco1-lint`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-timing`, `make eco1-check` | change 1: the patched copy of RTL, bench and cases; its lint against the released RTL's; its synthesis; the ECO and its GDS in `build/eco1/final`; its views (kept in `views/eco1`); the new paths' timing; the spare check with the used spares left out |
+| `make eco1-mutants`, `make eco1-clock` | change 1: 29 mutants of the new logic against the bench case `clamp_flag`, with the proof that the one survivor is equivalent; the clock report on the ECO chip |
 | `make input-timing` | hold at fast and setup at slow from `adc_data` and `spi_mosi`, every mode, on the final database with signoff's SPEF |
 | `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make antenna-strict`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time (the clock report on any routed stage, such as `clock_trim_2`) |
 | `python3 scripts/build_compare.py A B` | two build folders compared stage by stage; names the first stage that differs |
