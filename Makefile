@@ -134,7 +134,7 @@ VIEW_KEPT := lilac_gc.lef lilac_gc_slow.lib lilac_gc_typ.lib lilac_gc_fast.lib l
 VIEW := VIEW_OUT=$(VIEW_OUT) /usr/bin/time -f "%e s elapsed" $(OPENROAD)
 VIEW_PORTS := $(VIEW) flow/views_ports.tcl
 
-.PHONY: views-check views-update
+.PHONY: views-check views-check-only views-update
 
 views: finish
 	$(VIEW) flow/views_extract.tcl
@@ -147,6 +147,11 @@ views: finish
 # must fail that compare. Each written SDC must give the same slacks as the
 # mode's own.
 views-check: views
+	$(MAKE) --no-print-directory views-check-only
+
+# The same check on the views in VIEW_OUT as they stand; make eco1-views-check
+# runs it on the ECO chip's.
+views-check-only:
 	mkdir -p $(VIEW_OUT)/check
 	$(PYTHON_EXE) scripts/views_lef_gds.py $(VIEW_OUT)/lilac_gc.lef $(VIEW_OUT)/lilac_gc.gds
 	python3 scripts/views_pads.py $(VIEW_OUT)/lilac_gc_pads.tsv doc/interface.rst
@@ -297,7 +302,7 @@ ECO1_CHECK_FINAL := CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO1
 ECO1_CLOCK := for corner in slow fast; do \
 	  CLOCK_STAGE=../eco1/final/lilac_gc CLOCK_NAME=eco1 CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
 
-.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-update eco1-timing eco1-check eco1-clock signoff-eco1
+.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-check eco1-views-update eco1-timing eco1-check eco1-clock signoff-eco1
 
 eco1-synth: eco1-src
 	@hash=$$(cat $(ECO1_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -333,6 +338,9 @@ eco1-views: eco1
 	$(ECO1_VIEW) flow/views.tcl
 	for corner in slow typ fast; do VIEW_CORNER=$$corner $(ECO1_VIEW) flow/views_liberty.tcl || exit 1; done
 	for mode in func mbist shift; do VIEW_MODE=$$mode $(ECO1_VIEW) flow/views_sdc.tcl || exit 1; done
+
+eco1-views-check: eco1-views
+	VIEW_FINAL=$(ECO1_FINAL) $(MAKE) --no-print-directory views-check-only VIEW_OUT=$(ECO1)/views
 
 eco1-views-update: eco1-views
 	mkdir -p views/eco1

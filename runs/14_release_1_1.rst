@@ -132,6 +132,19 @@ equal byte for byte, and its GDS apart from dates. The views that both
 builds wrote for each level equal the committed ones, as the rebuilt groups
 found.
 
+Views of the ECO chip
+---------------------
+
+``make eco1-views-check`` (new after the release commit; the check of ``make
+views-check`` on the ECO chip's views) ran on the second build: the LEF's
+64 pin shapes equal the GDS, the pad list has 0 faults against the pin
+order, the timing models match the full chip at slow, typical and fast
+(68 port timings each, 0 failed, 14 explained differences), a model with
+one arc 5% longer fails the compare as it must, and the written SDC of each
+mode gives the same slacks as the mode's own at every corner (worst setup
++0.0845 ns at slow, hold +0.0499 ns at fast, in the views' own timing). The
+views it wrote again equal the committed ones.
+
 Mutants of the new logic
 ------------------------
 
