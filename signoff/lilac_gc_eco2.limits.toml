@@ -1,0 +1,1 @@
+include = "signoff/lilac_gc.limits.toml"
