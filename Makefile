@@ -20,6 +20,7 @@ synth:
 	$(STAGE) synth - $(RTL) design.json flow/config.mk flow/synth.tcl $(COMMON)
 
 include eco/eco1.mk
+include eco/eco2.mk
 
 floorplan: synth
 	$(STAGE) floorplan synth flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
@@ -255,11 +256,12 @@ antenna-probe: antenna-deck
 # SIGNOFF_FLAGS=--record writes the main figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
 
-# Both levels, the released chip and the ECO chip, each with its own checks.
+# Every level, the released chip and the two ECO chips, each with its own checks.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-released: views antenna-deck
@@ -294,7 +296,7 @@ clean-flow:
 ECO1_FINAL := $(ECO1)/final
 ECO1_ORFS := $(CURDIR)/$(ECO1)/orfs
 ECO1_SYNTH_INPUTS = $(ECO1)/src.sha256 flow/config.mk flow/synth.tcl $(COMMON)
-ECO1_INPUTS = $(BUILD)/finish.sha256 flow/eco1.tcl flow/stream.py flow/layout_picture.py $(ROUTE_SETTINGS)
+ECO1_INPUTS = $(BUILD)/finish.sha256 flow/eco1.tcl flow/eco_netlist.tcl flow/stream.py flow/layout_picture.py $(ROUTE_SETTINGS)
 ECO1_CHECK_FINAL := CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO1_FINAL)/spares_used.txt \
 	$(OPENROAD) scripts/check_floorplan.tcl
 # The clock report reads databases under build/lilac_gc, so the ECO chip is
@@ -353,7 +355,7 @@ eco1-picture: eco1
 
 # The new paths at each corner, on the flow's own extraction.
 eco1-timing: eco1
-	for corner in slow fast; do ECO_OUT=$(ECO1_FINAL) ECO_CORNER=$$corner $(OPENROAD) flow/eco1_timing.tcl || exit 1; done
+	for corner in slow fast; do ECO_OUT=$(ECO1_FINAL) ECO_CORNER=$$corner $(OPENROAD) flow/eco_timing.tcl || exit 1; done
 
 eco1-check: eco1
 	$(ECO1_CHECK_FINAL)
@@ -387,6 +389,119 @@ signoff-eco1: eco1-views eco1-synth antenna-deck
 	( $(ECO1_INPUT_TIMING) ) || status=1; \
 	exit $$status
 
+# CHANGE 2
+# The handshake fix and revision ID, made on change 1's final database from
+# spare cells (level lilac_gc_eco2). Its RTL and bench are the patched copy
+# of eco2-src. Its synthesis is redone when the RTL changes, not the bench.
+ECO2_FINAL := $(ECO2)/final
+ECO2_ORFS := $(CURDIR)/$(ECO2)/orfs
+ECO2_SYNTH_INPUTS = $(ECO2_RTL) flow/config.mk flow/synth.tcl $(COMMON)
+ECO2_INPUTS = $(ECO1)/eco1.sha256 flow/eco2.tcl flow/eco_netlist.tcl flow/stream.py flow/layout_picture.py $(ROUTE_SETTINGS)
+ECO2_CHECK_FINAL := CHECK_DB=$(ECO2_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO2_FINAL)/spares_used.txt \
+	$(OPENROAD) scripts/check_floorplan.tcl
+ECO2_CLOCK := for corner in slow fast; do \
+	  CLOCK_STAGE=../eco2/final/lilac_gc CLOCK_NAME=eco2 CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
+ECO2_SIGNOFF_OUT := build/signoff/lilac_gc_eco2
+
+.PHONY: eco2-synth eco2 eco2-picture eco2-views eco2-views-check eco2-views-update eco2-timing eco2-check eco2-clock \
+        eco2-power eco2-input-timing eco2-proof eco2-released-case eco2-mutants signoff-eco2
+
+eco2-synth: eco2-src
+	@hash=$$(cat $(ECO2_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO2)/synth/lilac_gc.v ] && [ "$$(cat $(ECO2)/synth.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco2-synth: inputs unchanged"; exit 0; fi; \
+	rm -rf $(ECO2_ORFS) $(ECO2)/synth $(ECO2)/synth.sha256; mkdir -p $(ECO2)/synth; \
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO2_ORFS) \
+	  FLOW_VARIANT=eco2 NUM_CORES=8 VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO2_RTL))" \
+	  $(ECO2_ORFS)/results/ihp-sg13g2/lilac_gc/eco2/1_2_yosys.v > $(ECO2)/synth/yosys.log 2>&1 \
+	  || { tail -40 $(ECO2)/synth/yosys.log; exit 1; }; \
+	cp $(ECO2_ORFS)/results/ihp-sg13g2/lilac_gc/eco2/1_2_yosys.v $(ECO2)/synth/lilac_gc.v; \
+	echo $$hash > $(ECO2)/synth.sha256
+
+eco2: eco1
+	@mkdir -p $(ECO2)
+	@hash=$$( (cat $(ECO2_INPUTS); openroad -version) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO2_FINAL)/lilac_gc.gds ] && [ "$$(cat $(ECO2)/eco2.sha256 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco2: inputs unchanged, keeping $(ECO2_FINAL)"; exit 0; fi; \
+	rm -rf $(ECO2_FINAL) $(ECO2)/eco2.sha256; \
+	ECO_START=$(ECO1_FINAL)/lilac_gc.odb ECO_OUT=$(ECO2_FINAL) $(OPENROAD) flow/eco2.tcl > $(ECO2)/eco2.log 2>&1 \
+	  || { tail -40 $(ECO2)/eco2.log; exit 1; }; \
+	grep "^ECO" $(ECO2)/eco2.log; \
+	$(PYTHON_EXE) flow/stream.py $(ECO2_FINAL)/lilac_gc.def $(ECO2_FINAL)/lilac_gc.gds && \
+	$(PYTHON_EXE) flow/layout_picture.py $(ECO2_FINAL)/lilac_gc.gds $(ECO2_FINAL)/lilac_gc.png && \
+	echo $$hash > $(ECO2)/eco2.sha256
+
+ECO2_VIEW := VIEW_FINAL=$(ECO2_FINAL) VIEW_OUT=$(ECO2)/views /usr/bin/time -f "%e s elapsed" $(OPENROAD)
+
+eco2-views: eco2
+	$(ECO2_VIEW) flow/views_extract.tcl
+	$(ECO2_VIEW) flow/views.tcl
+	for corner in slow typ fast; do VIEW_CORNER=$$corner $(ECO2_VIEW) flow/views_liberty.tcl || exit 1; done
+	for mode in func mbist shift; do VIEW_MODE=$$mode $(ECO2_VIEW) flow/views_sdc.tcl || exit 1; done
+
+eco2-views-check: eco2-views
+	VIEW_FINAL=$(ECO2_FINAL) $(MAKE) --no-print-directory views-check-only VIEW_OUT=$(ECO2)/views
+
+eco2-views-update: eco2-views
+	mkdir -p views/eco2
+	cp $(addprefix $(ECO2)/views/,$(VIEW_KEPT)) views/eco2/
+
+eco2-picture: eco2
+	grep "^ECO net " $(ECO2)/eco2.log | sed -e 's/^ECO net \(.*\): .*/\1/' -e 's/\\//g' > $(ECO2)/eco2_nets.txt
+	$(PYTHON_EXE) scripts/eco1_picture.py $(ECO2_FINAL)/lilac_gc.def $(ECO2_FINAL)/eco2_spares.txt $(ECO2)/eco2_nets.txt $(ECO2)/eco2_nets.png
+
+eco2-timing: eco2
+	for corner in slow fast; do ECO_OUT=$(ECO2_FINAL) ECO_CHANGE=eco2 ECO_CORNER=$$corner $(OPENROAD) flow/eco_timing.tcl || exit 1; done
+
+eco2-check: eco2
+	$(ECO2_CHECK_FINAL)
+
+eco2-clock: eco2
+	$(ECO2_CLOCK)
+
+ECO2_INPUT_TIMING := for mode in func mbist shift; do for corner in slow fast; do \
+	  INPUT_MODE=$$mode INPUT_CORNER=$$corner CHECK_DB=$(ECO2_FINAL)/lilac_gc.odb INPUT_OUT=build/input_timing_eco2 \
+	  INPUT_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo $(SPEF_slow) || echo $(SPEF_fast) ).spef \
+	  $(OPENROAD) scripts/input_timing.tcl || exit 1; done; done; \
+	  cat build/input_timing_eco2/*_slow.txt build/input_timing_eco2/*_fast.txt
+
+# Peak power at the three sign-off corners, from the sign-off run's SPEF
+# and activity.
+ECO2_POWER := for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  POWER_CORNER=$$corner POWER_FINAL=$(ECO2_FINAL) POWER_SIGNOFF=$(ECO2_SIGNOFF_OUT) POWER_OUT=build/power_corner_eco2 \
+	  $(OPENROAD) scripts/power_corner.tcl > build/power_corner_eco2_$$corner.log 2>&1 \
+	  || { tail -20 build/power_corner_eco2_$$corner.log; exit 1; }; \
+	  grep -E "^(PARASITICS|ACTIVITY|Total)" build/power_corner_eco2_$$corner.log; done
+
+eco2-input-timing:
+	$(ECO2_INPUT_TIMING)
+
+eco2-power:
+	mkdir -p build/power_corner_eco2
+	$(ECO2_POWER)
+
+ECO2_ANTENNA = ( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(ECO2_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
+	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/eco2.lyrdb > eco2.log 2>&1 ) && \
+	python3 scripts/antenna_strict.py $(ANTENNA_OUT)/eco2.lyrdb
+
+signoff-eco2: eco2-views eco2-synth antenna-deck
+	status=0; \
+	( $(ECO2_ANTENNA) ) > $(ANTENNA_OUT)/eco2_check.log 2>&1 & antenna=$$!; \
+	signoff run signoff/lilac_gc_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	wait $$antenna || status=1; \
+	cat $(ANTENNA_OUT)/eco2_check.log; \
+	python3 scripts/current_density.py $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(ECO2_CHECK_FINAL) || status=1; \
+	python3 scripts/views_pads.py $(ECO2)/views/lilac_gc_pads.tsv doc/interface.rst || status=1; \
+	python3 scripts/scan_shift.py $(ECO2_FINAL)/lilac_gc.v $(ECO2_FINAL)/lilac_gc_scan_chains.tsv || status=1; \
+	python3 scripts/reset_x.py $(ECO2_FINAL)/lilac_gc.v || status=1; \
+	( $(ECO2_CLOCK) ) || status=1; \
+	( $(ECO2_INPUT_TIMING) ) || status=1; \
+	mkdir -p build/power_corner_eco2; ( $(ECO2_POWER) ) || status=1; \
+	( for corner in slow fast; do ECO_OUT=$(ECO2_FINAL) ECO_CHANGE=eco2 ECO_CORNER=$$corner $(OPENROAD) flow/eco_timing.tcl \
+	    | grep "^ECO_TIMING" || exit 1; done ) || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench with mutants and coverage, and the flow
 # through placement with its own checks and signoff's early run.
@@ -395,11 +510,12 @@ signoff-eco1: eco1-views eco1-synth antenna-deck
 model-test:
 	python3 scripts/model_tests.py
 
-# The released RTL and bench are locked, so their mutants and coverage
-# cannot change. The ECO level's patched copy is judged in full.
-bench: eco1-src
+# The RTL and bench of releases 1.0 and 1.1 are locked, so their mutants
+# and coverage cannot change. Change 2's patched copy is judged in full.
+bench: eco2-src
 	signoff run signoff/lilac_gc.toml --only lock,design,bench -j 8 --out build/signoff_bench
-	signoff run signoff/lilac_gc_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench_eco1
+	signoff run signoff/lilac_gc_eco1.toml --only lock,design,bench -j 8 --out build/signoff_bench_eco1
+	signoff run signoff/lilac_gc_eco2.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench_eco2
 
 # Mutants of change 1's new logic against the bench case clamp_flag; a
 # mutant that changes nothing visible must survive, so that run must fail.

@@ -7,6 +7,7 @@ if {[info exists ::env(ECO_THREADS)]} {
 set out $::env(ECO_OUT)
 set corner $::env(ECO_CORNER)
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set change [expr {[info exists ::env(ECO_CHANGE)] ? $::env(ECO_CHANGE) : "eco1"}]
 
 # One corner a session, so that the forwarded clocks take their latency
 # from it.
@@ -29,10 +30,12 @@ read_sdc $sdc($mode)
 set_propagated_clock [all_clocks]
 
 # PATHS THROUGH THE SPARE CELLS
-set file [open $out/spares_used.txt]
+# Change 2 lists its own spares apart from the list of both changes.
+set spares [expr {$change eq "eco1" ? "spares_used.txt" : "${change}_spares.txt"}]
+set file [open $out/$spares]
 set used [split [string trim [read $file]] \n]
 close $file
-set report $out/eco1_timing_${mode}_$corner.rpt
+set report $out/${change}_timing_${mode}_$corner.rpt
 close [open $report w]
 foreach name $used {
   set inst [$block findInst $name]

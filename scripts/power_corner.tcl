@@ -1,7 +1,14 @@
+# The released chip unless POWER_FINAL, POWER_SIGNOFF and POWER_OUT name
+# an ECO chip's final folder, sign-off run and report folder.
 set design lilac_gc
-set build build/lilac_gc
+set final build/lilac_gc/final
 set signoff_out build/signoff/$design
 set out build/power_corner
+if {[info exists ::env(POWER_FINAL)]} {
+  set final $::env(POWER_FINAL)
+  set signoff_out $::env(POWER_SIGNOFF)
+  set out $::env(POWER_OUT)
+}
 file mkdir $out
 set_thread_count 4
 
@@ -24,7 +31,7 @@ foreach sram {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist 
 }
 
 # FINISHED CHIP
-read_db $build/final/$design.odb
+read_db $final/$design.odb
 
 # The tree builder escapes the slashes in the names of the buffers under a
 # gated clock, and the sign-off SPEF spells them plain. They are renamed in
