@@ -502,6 +502,23 @@ signoff-eco2: eco2-views eco2-synth antenna-deck
 	    | grep "^ECO_TIMING" || exit 1; done ) || status=1; \
 	exit $$status
 
+# THE HANG ON RELEASE 1.1
+# The case handshake aims a LOAD_TAPS write at DECIDE's last cycle. On the
+# RTL of release 1.1 it must hang (STATUS still 0x17 after its polls), and
+# on release 1.2 pass.
+eco2-released-case: eco2-src eco1-src
+	mkdir -p $(ECO2)
+	python3 scripts/eco2_released_case.py handshake --rtl 1.1 > $(ECO2)/released_case_1.1.log 2>&1; \
+	  status=$$?; grep -E "^BENCH" $(ECO2)/released_case_1.1.log | head -4; \
+	  [ $$status -eq 1 ] && grep -q "address 0x2 still 0x00000017" $(ECO2)/released_case_1.1.log
+	python3 scripts/eco2_released_case.py handshake --rtl 1.2
+
+# Mutants of change 2's new logic against the handshake cases and spi_regs;
+# a mutant that changes nothing visible must survive, so that run must fail.
+eco2-mutants: eco2-src
+	python3 scripts/eco2_mutants.py --jobs 4
+	! python3 scripts/eco2_mutants.py --only equivalent_or_swapped > /dev/null
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench with mutants and coverage, and the flow
 # through placement with its own checks and signoff's early run.
@@ -533,4 +550,4 @@ mutant-proof:
 	python3 scripts/mutant_107_proof.py
 	! python3 scripts/mutant_107_proof.py --bit 0 > /dev/null
 
-ci: model-test mutant-proof bench eco1-mutants ci-flow
+ci: model-test mutant-proof bench eco1-mutants eco2-released-case eco2-mutants ci-flow

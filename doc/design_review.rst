@@ -298,3 +298,86 @@ each case:
   which ``scripts/eco1_mutant_proof.py`` proves equivalent.
 * C5: the level's ``top_layer`` item failed as the row says and was its only
   failure.
+
+Review of change 2
+------------------
+
+Change 2 (the fix of the handshake between the adapter and the correlator,
+made as a second metal-only ECO on release 1.1) was reviewed once, from the
+requirements, the changed plan, the released adapter, correlator and core,
+and the make rules of change 1. The hang was worked through cycle by cycle
+and is real. The adapter enters ``ST_START`` and the correlator ``ACQUIRE``
+on one edge, and from the second cycle after it ``settled`` and
+``adapter_busy`` are high and ``acquired`` stays low. The new term releases
+it in that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``field_ok`` and ``seq_done`` rise on one edge, and DECIDE ends at
+       most about 136,200 cycles later, before the next field can be
+       accepted (137,280 cycles), so no update meets it. A ``LOAD_TAPS``
+       pulse sets ``pending_load`` one cycle later, and only a
+       ``pending_load`` in DECIDE's last cycle collides. A bench case aimed
+       at the first cycle with ``placing`` high waits in ``ST_IDLE`` and
+       passes on the RTL of 1.1.
+     - moderate
+     - The host is named as the only trigger, with the exact cycle, and the
+       workaround for 1.0 and 1.1 is to write ``LOAD_TAPS`` and the delay
+       words only while ``STATUS`` bit 2 reads 0 (Lilac-GC interface,
+       Errata of releases 1.0 and 1.1).
+     - bench run ``handshake``, a ``LOAD_TAPS`` write aimed at DECIDE's
+       last cycle. It counts only if it hangs on the RTL of 1.1
+       (``scripts/eco2_released_case.py``), and it must pass on 1.2.
+   * - D2
+     - A delay word is written during the scan and a load starts on the edge
+       that ends DECIDE. The fixed correlator acquires, finds the changed
+       delay under the lock, drops ``placing`` and rescans, so the load runs
+       on the old positions before the repeated placement, against the
+       stated order.
+     - moderate
+     - The specification states the exception (Lilac-GC specification,
+       Correlator, Handshake with the adapter).
+     - bench run ``handshake_rescan``, a delay write during the scan and a
+       load that meets the end of DECIDE
+   * - D3
+     - On the released units a bounded check can't reach ``ACQUIRE``,
+       because the correlation alone takes about 134,000 cycles, and
+       induction from an arbitrary state gives no trace. On the patched
+       units the first property was 1-inductive and proved only the edited
+       line. "No wait longer than one placement" is liveness, which free
+       memory grants make unprovable.
+     - moderate
+     - The correlator is cut at DECIDE (``select_done`` free, its datapath
+       left out, ``placing`` high from ``ACQUIRE`` through ``FINISH``), and
+       every memory grant is assumed within a fixed number of cycles of its
+       request. Bounded waits are proved as safety properties. The adapter
+       spends at most one placement's length in ``ST_START`` with
+       ``placing`` high, and the correlator at most one update's length in
+       ``ACQUIRE`` with ``settled`` high and ``acquired`` low.
+     - ``scripts/eco2_handshake_proof.py``, k-induction on the patched
+       units and a trace on the units of 1.1
+   * - D4
+     - Change 1's make rules apply every ``eco/*.patch`` to the copy of
+       1.1, so a change 2 patch there would change the RTL and cases of
+       1.1. Equivalence of the 1.1 database and its gate simulation (the
+       ``ID`` reads) would then fail at a level that is released and locked.
+     - serious
+     - Change 2 keeps its patches and make rules in ``eco/change2`` and
+       ``eco/eco2.mk``, apart from change 1's, and the lock holds the two
+       patches of 1.1.
+     - the two-build comparison of the 1.1 chip and its sign-off in the
+       release run of 1.2
+
+The review could not show the timing of the new term at 9.259 ns with OCV,
+because that needs the placed database. The sign-off of ``lilac_gc_eco2``
+judges it. The other fix, an adapter that returns to ``ST_IDLE``, was not
+taken because it loses the update, since ``pending_update`` is cleared on
+the edge into ``ST_START``.

@@ -439,16 +439,22 @@ Open items
   ``make mutant-proof``, which signoff's count does not take in.
 * The clamp flag of release 1.1 is off the scan chains, so scan tests none
   of its faults (see Scan).
-* A reading of the RTL (not a simulation) finds a possible deadlock
-  between the adapter and the correlator. The adapter leaves ``ST_IDLE`` for
-  ``ST_START`` while the correlator is not placing, and the correlator can
-  begin placing on that same edge. The adapter then waits in ``ST_START``
-  with ``STATUS`` bit 1 high, and the correlator's next acquisition waits for
-  the adapter to be idle, so neither moves until a datapath reset. It needs
-  an update or load request in exactly the cycle in which a cluster placement
-  starts. No bench case or model test has shown it, and the locked RTL is
-  unchanged. A host that sees bit 1 high for longer than a field (about
-  137,000 core cycles) can clear it with ``CTRL.CORE_RESET``.
+* Releases 1.0 and 1.1 can hang between the adapter and the correlator.
+  A tap load or update that starts on the edge on which a cluster placement
+  begins waits for the placement, and the placement waits for the adapter
+  to be idle. ``STATUS`` bits 1 and 2 then stay high and the taps and
+  cluster positions stop adapting, while the canceller streams on with the
+  taps that it has, until a datapath reset (Lilac-GC specification,
+  Handshake with the adapter).
+  Only a host write can bring it about in accepted operation. The host
+  avoids it by writing ``LOAD_TAPS`` and the delay words only while
+  ``STATUS`` bit 2 reads 0, and recovers from it with ``CTRL.CORE_RESET``
+  (Lilac-GC interface, Errata of releases 1.0 and 1.1). The hang was found
+  by reading the RTL, and the bench case ``handshake`` is written to show it
+  on the RTL of release 1.1 (Lilac-GC design review, Review of change 2).
+  Release 1.2 fixes it with change 2, a second metal-only ECO that lets the
+  correlator take an adapter that waits to start, and reads ``ID`` as
+  0x4C470003.
 * The floorplan stage of the release commit chose among equal supply pads
   by the order of their handles, so two builds of one commit could put the
   south IOVSS pads in other slots; commit ``1fa84bd``, after the release,

@@ -291,8 +291,8 @@ Registers
    * - 0x00
      - ``ID``
      - read
-     - 0x4C470002
-     - chip identity, 0x4C470001 in release 1.0
+     - 0x4C470003
+     - chip identity of release 1.2, other releases in Releases
    * - 0x01
      - ``CTRL``
      - read, write
@@ -457,10 +457,50 @@ lost, except that a register access lets a waiting memory write finish.
    * - ``u_taps``
      - adapter, SPI, correlator
      - The adapter holds the memory from a tap's read to its write-back, and
-       the correlator from its first delay read to its last write. An SPI
-       write to a tap under update therefore lands after the write-back, and
-       the adapter's next update starts from the SPI value. Adapter update
-       and correlator placement never overlap.
+       the correlator from its delay read under the lock to its last write.
+       An SPI write to a tap under update therefore lands after the
+       write-back, and the adapter's next update starts from the SPI value.
+       Adapter jobs and correlator placement never overlap (see Tap loads
+       and placement).
+
+Tap loads and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A load or update of the adapter and a cluster placement take turns in the
+order of the specification (Lilac-GC specification, Correlator, Handshake
+with the adapter). A placement begins on the edge that ends the
+correlator's choice of the clusters, late in a correlation while
+``STATUS`` bit 2 reads 1, and its cycle can't be seen over SPI. The scan
+before it reads the delay words, and the placement reads them again when it
+holds ``u_taps``. The host sees these outcomes in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - outcome
+   * - write of 1 to ``LOAD_TAPS`` while ``STATUS`` bit 2 reads 0
+     - The load runs and ends before any placement.
+   * - write of 1 to ``LOAD_TAPS`` while ``STATUS`` bit 2 reads 1
+     - The order is free, because the host can't see which case holds. A
+       load that starts before the placement begins runs first, and the
+       canceller keeps the old positions until the next load or update. A
+       load that starts on the edge on which the placement begins, or is
+       requested during the placement, runs after it on the new positions.
+   * - write of a delay word (``u_taps`` 128 + c) before the scan reads it
+     - The placement starts from the written delay.
+   * - write of a changed delay word after the scan has read it and before
+       the placement holds ``u_taps``
+     - The correlator finds the change under the lock, ends the placement
+       without writing and repeats the scan from the written delay, with
+       ``STATUS`` bit 2 still 1. A load or update that waits runs first, and
+       the repeated placement follows it.
+   * - write of a delay word while the placement holds ``u_taps``
+     - The write lands after the placement's last write, over any delay
+       that the placement wrote there.
+
+A written delay reaches the canceller and ``DELAY0`` to ``DELAY4`` only
+with the adapter's next load.
 
 Resets
 ------
@@ -496,3 +536,51 @@ edge and starts one BIST run. While BIST runs, ``STATUS`` bit 5 and
 The first SPI frame may start 100 ns after ``rst_n`` rises. After a datapath
 reset, slot 0 is the first slot that begins after the release, and the
 adapter writes and loads the initial taps (see the specification).
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - ``STATUS`` bit 6
+     - adapter and correlator handshake
+   * - 1.0, 1.0.1
+     - 0x4C470001
+     - reads 0
+     - erratum below
+   * - 1.1
+     - 0x4C470002
+     - clamp flag
+     - erratum below
+   * - 1.2
+     - 0x4C470003
+     - clamp flag
+     - fixed
+
+Errata of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0, 1.0.1 and 1.1 a load or update that starts on the edge on
+which the correlator begins a placement hangs the adapter and the
+correlator (Lilac-GC specification, Correlator, Handshake with the
+adapter). ``STATUS`` bits 1 and 2 then stay high, ``UPDATE_COUNT`` and
+``SEQ_COUNT`` stop, and the canceller streams on with the taps that it has
+until ``CORE_RESET``, BIST or ``rst_n``.
+
+Updates alone can't cause it, because a placement begins at most about
+136,200 core cycles after the GCR window that completes a sequence, and the
+next window, whose update could meet it, ends at least 137,280 cycles after
+that one. A host request can. A write of 1 to ``LOAD_TAPS`` can start the
+load on that edge, and a delay write during the scan repeats the scan, so
+the placement begins later, where the next update can meet it.
+
+The host avoids it by writing ``LOAD_TAPS`` and the delay words only while
+``STATUS`` bit 2 reads 0. A correlation that starts just after that read
+begins its placement no sooner than 1.2 ms later (Lilac-GC specification,
+Run time), so a write that follows the read within 1 ms is safe. A host
+that finds ``STATUS`` bit 1 high for longer than a field recovers by
+writing 1 and then 0 to ``CORE_RESET``, which restarts the datapath with
+the initial taps.

@@ -321,8 +321,8 @@ and FIR taps never are. Apart from chip reset, the flag changes only on
 * It is cleared by the edge that ends the first cycle of the level pass,
   the pass that forms ``L_out`` at the start of every update. That is the
   second edge after the one at which ``STATUS`` bit 1 rises for the update,
-  unless a cluster placement starts on that same edge (see Cluster
-  placement).
+  unless a cluster placement starts on that same edge (see Handshake with
+  the adapter).
 * It is set by the edge that ends the clamp of a clamped cluster tap, two
   edges before the edge that writes that tap back into ``u_taps``.
 * It keeps its value at every other edge. A load on its own (a write of 1
@@ -386,8 +386,52 @@ strength ``P[c]`` is the largest ``|E|`` over the lags ``L0 + D[c]`` to
 So a ghost that stays inside a cluster's span never moves it, and a cluster
 moves only for a clearly stronger ghost that no cluster covers. For each
 moved cluster the correlator writes the new delay to ``u_taps`` 128 + c and
-zero to its 16 tap words. Placement waits while the adapter is busy, and the
-adapter does not start while placement runs.
+zero to its 16 tap words. The canceller takes them at the adapter's next
+load.
+
+Handshake with the adapter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement and the adapter take turns on ``u_taps``. The correlator
+raises ``placing`` on the edge that ends the choice of the clusters (DECIDE)
+and lowers it on the edge at which ``STATUS`` bit 2 falls. The adapter is
+busy (``STATUS`` bit 1) from the edge on which an update or a load starts
+until the edge on which it ends. In normal operation:
+
+* The adapter starts an update or a load only on an edge before which
+  ``placing`` is low. A request that comes while ``placing`` is high waits
+  with ``STATUS`` bit 1 low, and the job starts on the edge after the one at
+  which ``placing`` falls. A write of 1 to ``LOAD_TAPS`` that the registers
+  take on one edge sets the request on the next, so the load can start two
+  edges after the write at the earliest.
+* After the choice the correlator waits one cycle, then acquires ``u_taps``
+  in the first cycle in which the adapter is idle or, from release 1.2,
+  waits to start (``ST_START``). An update or a load that is already running
+  holds the placement until it ends.
+
+In release 1.2 the two meet in this order:
+
+* A placement whose choice ends on the edge on which an update or a load
+  starts goes first. The adapter waits in ``ST_START``, which touches
+  neither the taps nor ``u_taps``, with ``STATUS`` bit 1 high. It goes on at
+  the edge after the one at which ``placing`` falls, so the update or load
+  runs on the new cluster positions.
+* A placement whose choice ends later waits for the update or load, as
+  before.
+* If the delays read again under the lock differ from those of the scan
+  (a delay word written over SPI during the scan), the correlator lowers
+  ``placing`` at once and repeats the scan from the new delays. The waiting
+  update or load then runs first, and the repeated placement waits for it.
+
+Releases 1.0 and 1.1 acquire only an idle adapter. When the choice ends on
+the edge on which an update or a load starts, the adapter waits in
+``ST_START`` for ``placing`` to fall and the correlator waits for the
+adapter to be idle, so neither moves again. ``STATUS`` bits 1 and 2 stay
+high, ``UPDATE_COUNT`` and ``SEQ_COUNT`` stop, and the taps and cluster
+positions no longer adapt while the canceller streams on with the taps that
+it has. Only a datapath reset or the chip reset ends it. The interface
+document gives the host's workaround (Lilac-GC interface, Errata of releases
+1.0 and 1.1).
 
 Run time
 ~~~~~~~~
@@ -470,10 +514,14 @@ while ``bist_done`` is high.
 Revisions
 ---------
 
-This specification covers two releases of the chip. Release 1.0 is the
+This specification covers three releases of the chip. Release 1.0 is the
 chip built in run 11. Release 1.1 is the same layout with change 1, made as
 a metal-only ECO from spare cells that are already placed. It adds the
-clamp flag (Adapter, Clamp flag) and changes ``ID``. The two releases differ
-only in ``STATUS`` bit 6 and in ``ID``, whose values in each are given in the
-interface document (Lilac-GC interface, Registers), so software tells them
+clamp flag (Adapter, Clamp flag) and changes ``ID``. Release 1.2 is the
+layout of 1.1 with change 2, a second metal-only ECO of the same kind. It
+lets the correlator acquire an adapter that waits in ``ST_START``, which
+removes the hang of releases 1.0 and 1.1 (Correlator, Handshake with the
+adapter), and changes ``ID`` again. The releases differ only in ``STATUS``
+bit 6, in that handshake and in ``ID``, whose values are given in the
+interface document (Lilac-GC interface, Releases), so software tells them
 apart by ``ID``.

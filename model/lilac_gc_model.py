@@ -18,7 +18,7 @@ DELAY_MAX = 1008
 SIGNS = (1, -1, 1, -1, -1, 1, -1, 1)          # positions 1 to 8
 LOAD_COUNT = NUM_CLUSTERS + FIR_TAPS + CLUSTER_TAPS * NUM_CLUSTERS + 1
 LOAD_OFFSET = 255                              # load address of the level offset, not a u_taps word
-CHIP_IDS = {"1.0": 0x4C470001, "1.1": 0x4C470002}  # ID of each release
+CHIP_IDS = {"1.0": 0x4C470001, "1.1": 0x4C470002, "1.2": 0x4C470003}  # ID of each release
 
 # REGISTERS
 REG_ID = 0x00
@@ -46,6 +46,8 @@ CTRL_CORE_RESET = 1 << 3
 CTRL_LOAD_TAPS = 1 << 4
 CTRL_BIST_RUN = 1 << 5
 
+STATUS_ADAPTER_BUSY = 1 << 1
+STATUS_CORRELATOR_BUSY = 1 << 2
 STATUS_CLAMPED = 1 << 6                        # from release 1.1
 
 # Writable registers: reset value and the bits that are kept.
@@ -117,8 +119,9 @@ class Timing:
     """
     update_loads_after: int = 1        # window end to the first load of an update
     load_spacing: int = 1              # between consecutive loads
-    load_taps_after: int = 1           # LOAD_TAPS write to the first load
+    load_taps_after: int = 1           # LOAD_TAPS write, or a start after a placement, to the first load
     placement_after: int = 16384       # seq_done to placement
+    exact_placement: bool = False      # placement at the run time of a correlation alone, in cycles
 
 
 # Bounds that the bench assumes where the specification gives none.
@@ -139,6 +142,44 @@ def timing_variants():
         Timing(UPDATE_LOADS_LATEST // 3, 7, LOAD_TAPS_LATEST // 2, PLACEMENT_LATEST),
     ]
     return variants
+
+
+# CORRELATION RUN TIME
+# Cycles of a correlation alone on its memories with the adapter idle
+# (Lilac-GC specification, Correlator, Run time). Edge 8n starts the slot
+# of sample n.
+CORRELATION_START = 19                 # edge that starts phase 3 of slot n + 2
+LANES = 4
+PASSES = WINDOW // LANES
+FIRST_READS = 6
+PASS_PIPELINE = 9                      # multiply-accumulate stages and four u_est writes
+SEARCH_FLUSH = 3
+SCAN_FLUSH = 5
+ACQUIRE = 2
+WORDS_PER_MOVE = CLUSTER_TAPS + 1      # zeroed taps and the delay
+
+
+def scan_read_cycles(clusters=NUM_CLUSTERS):
+    """From the start edge to the edge that ends the scan's delay reads."""
+    estimate = FIRST_READS + sum(WINDOW - LANES * p + PASS_PIPELINE for p in range(PASSES))
+    return estimate + SEARCH_FLUSH + clusters + 2
+
+
+def decide_cycles(lag0, delays, clusters=NUM_CLUSTERS):
+    """From the start edge to the edge that ends DECIDE, on which placing rises."""
+    first = lag0 + 47
+    last = min(lag0 + 1012, WINDOW - 1)
+    candidates = last - first + 1 if first < WINDOW else 0
+    spans = sum(min(CLUSTER_TAPS, WINDOW - lag0 - d) if lag0 + d < WINDOW else 0 for d in delays)
+    choice = clusters * clusters + clusters * (clusters + 1) + 1
+    scan = 1 + candidates + clusters + spans + SCAN_FLUSH
+    return scan_read_cycles(clusters) + scan + choice
+
+
+def correlation_cycles(lag0, delays, moved, clusters=NUM_CLUSTERS):
+    """From the edge that sets STATUS bit 2 to the edge that clears it."""
+    writes = sum(WORDS_PER_MOVE if c in moved else 1 for c in range(clusters)) + 1 if moved else 0
+    return decide_cycles(lag0, delays, clusters) + ACQUIRE + clusters + 2 + writes + 1
 
 
 # FRONT END
@@ -563,6 +604,7 @@ class Event:
     index: int
     kind: str
     args: tuple = ()
+    cycle: int | None = None           # of a LOAD_TAPS write: the edge on which it can start the adapter
 
 
 @dataclass
@@ -576,6 +618,7 @@ class Record:
     correlations: list = field(default_factory=list)  # (placement index, estimate, lag0, delays, moved)
     loads: list = field(default_factory=list)         # (first index, last index)
     ignored: list = field(default_factory=list)       # (index, request) refused while busy or in reset
+    hung: int | None = None                           # index at which the adapter and the correlator hung
 
 
 class Chip:
@@ -607,6 +650,7 @@ class Chip:
         self.position = None
         self.field_count = 0
         self.clamped = False
+        self.hung = False
         self.canceller = None
 
     def ctrl(self, bit):
@@ -632,11 +676,14 @@ class Chip:
             heapq.heappush(queue, (event.index, event.kind != "load", sequence[0], event))
 
         for event in events:
+            if event.cycle is not None and event.index != event.cycle // 8:
+                raise ValueError(f"event at {event.index} has its edge {event.cycle} in another slot")
             push(event)
         for window in fe.windows:
             push(Event(window.start + WINDOW - 1, "window", (window,)))
         correlator_busy = False
         adapter_busy_until = -1
+        placing = None                 # exact placement from its scan on
 
         while queue:
             index, _, _, event = heapq.heappop(queue)
@@ -664,31 +711,55 @@ class Chip:
                         and not correlator_busy):
                     estimate = correlate(self.mem[TARGET_ACC_A + result.seq_buffer], self.mem[TARGET_REF])
                     correlator_busy = True
-                    push(Event(index + self.timing.placement_after, "place", (estimate,)))
+                    if self.timing.exact_placement:
+                        start = 8 * index + CORRELATION_START
+                        end = start + scan_read_cycles(self.num_clusters)
+                        push(Event(end // 8, "scan", (estimate, start)))
+                    else:
+                        push(Event(index + self.timing.placement_after, "place", (estimate,)))
+            elif event.kind == "scan":
+                estimate, start = event.args
+                scanned = self._delays()
+                decide = start + decide_cycles(main_lag(estimate), scanned, self.num_clusters)
+                placing = {"decide": decide, "scanned": scanned, "estimate": estimate, "done": False}
+                push(Event(decide // 8, "place", (estimate, placing)))
             elif event.kind == "place":
+                if self.hung or (len(event.args) > 1 and event.args[1]["done"]):
+                    continue
                 if index <= adapter_busy_until:
                     push(Event(adapter_busy_until + 1, "place", event.args))
                     continue
-                estimate = event.args[0]
-                delays = [self.mem[TARGET_TAPS][TAPS_DELAY_BASE + c] & 0x3FF for c in range(self.num_clusters)]
-                lag0, new_delays, moved = place(estimate, delays, self.regs[REG_GHOST_MIN], self.num_clusters)
-                self.mem[TARGET_EST] = [value & 0xFFFFFFFF for value in estimate]
-                for c in moved:
-                    self.mem[TARGET_TAPS][TAPS_DELAY_BASE + c] = new_delays[c]
-                    for j in range(CLUSTER_TAPS):
-                        self.mem[TARGET_TAPS][TAPS_IIR_BASE + CLUSTER_TAPS * c + j] = 0
-                self.main_lag = lag0
-                self.seq_count += 1
+                self._place(index, event.args[0], record)
+                placing = None
                 correlator_busy = False
-                record.correlations.append((index, estimate, lag0, new_delays, moved))
             elif event.kind == "reg":
                 address, value = event.args
                 if address == REG_CTRL and value & CTRL_LOAD_TAPS:
+                    first = index + self.timing.load_taps_after
                     if index <= adapter_busy_until or (self.regs[REG_CTRL] | value) & CTRL_CORE_RESET:
                         record.ignored.append((index, "load_taps"))
-                    else:
-                        adapter_busy_until = self._schedule_loads(index + self.timing.load_taps_after, push,
-                                                                  record)
+                        first = None
+                    elif placing and event.cycle is not None and event.cycle >= placing["decide"]:
+                        # A start on the edge that ends DECIDE, or while placing, meets the placement.
+                        # Release 1.2 lets the placement go first, unless the delays read again
+                        # under the lock differ from the scan's: the correlator then rescans and
+                        # its repeated placement waits for this load.
+                        decide = placing["decide"]
+                        if event.cycle == decide and self.revision < "1.2":
+                            self.hung = True
+                            record.hung = index
+                            adapter_busy_until = float("inf")
+                            first = None
+                        elif self._delays() == placing["scanned"]:
+                            moved = self._place(index, placing["estimate"], record)
+                            writes = sum(WORDS_PER_MOVE if c in moved else 1 for c in range(self.num_clusters))
+                            end = decide + ACQUIRE + self.num_clusters + 2 + (writes + 1 if moved else 0) + 1
+                            first = max(first, end // 8 + self.timing.load_taps_after)
+                            placing["done"] = True
+                            placing = None
+                            correlator_busy = False
+                    if first is not None:
+                        adapter_busy_until = self._schedule_loads(first, push, record)
                 if address in WRITABLE:
                     self.regs[address] = value & WRITABLE[address][1]
             elif event.kind == "mem":
@@ -699,6 +770,21 @@ class Chip:
         self.field_count = int(fe.field_count[-1]) if len(adc) else 0
         record.y = canceller.outputs().copy()
         return record
+
+    def _delays(self):
+        return [self.mem[TARGET_TAPS][TAPS_DELAY_BASE + c] & 0x3FF for c in range(self.num_clusters)]
+
+    def _place(self, index, estimate, record):
+        lag0, new_delays, moved = place(estimate, self._delays(), self.regs[REG_GHOST_MIN], self.num_clusters)
+        self.mem[TARGET_EST] = [value & 0xFFFFFFFF for value in estimate]
+        for c in moved:
+            self.mem[TARGET_TAPS][TAPS_DELAY_BASE + c] = new_delays[c]
+            for j in range(CLUSTER_TAPS):
+                self.mem[TARGET_TAPS][TAPS_IIR_BASE + CLUSTER_TAPS * c + j] = 0
+        self.main_lag = lag0
+        self.seq_count += 1
+        record.correlations.append((index, estimate, lag0, new_delays, moved))
+        return moved
 
     # The canceller's word keeps bits 15:14 zero for the signs, so y is taken
     # as sign-extended through bit 13.
@@ -738,8 +824,8 @@ class Chip:
     def registers(self):
         """Register words as an SPI read returns them.
 
-        STATUS holds only the lock, the position and, from release 1.1, the
-        clamp flag.
+        STATUS holds only the lock, the position, both busy bits after a hang
+        and, from release 1.1, the clamp flag.
         """
         delays = self.canceller.delay if self.canceller else [100 + 200 * c for c in range(self.num_clusters)]
         values = {address: value for address, value in self.regs.items()}
@@ -752,6 +838,8 @@ class Chip:
         for c in range(5):
             values[REG_DELAY0 + c] = delays[c] if c < self.num_clusters else 0
         values[REG_STATUS] = int(self.locked) | (((self.position or 1) - 1) << 8)
+        if self.hung:
+            values[REG_STATUS] |= STATUS_ADAPTER_BUSY | STATUS_CORRELATOR_BUSY
         if self.revision != "1.0" and self.clamped:
             values[REG_STATUS] |= STATUS_CLAMPED
         return values
@@ -778,4 +866,5 @@ class Chip:
         self.position = None
         self.field_count = 0
         self.clamped = False
+        self.hung = False
         self.canceller = None

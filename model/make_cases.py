@@ -1,19 +1,21 @@
 import argparse
 import os
 import sys
+from dataclasses import replace
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lilac_gc_model import (  # noqa: E402
-    CHIP_IDS, CLUSTER_TAPS, CTRL_ADAPT_EN, CTRL_BIST_RUN, CTRL_CORE_RESET, CTRL_CORR_EN, CTRL_LOAD_TAPS, CTRL_REF_VALID,
-    FIR_TAPS, LOAD_COUNT, LOAD_TAPS_LATEST, MAIN_TAP, NUM_CLUSTERS, REG_ADAPT_FIRST, REG_CTRL, REG_DELAY0,
-    REG_FIELD_COUNT, REG_GCR_LINE, REG_GCR_OFFSET, REG_GHOST_MIN, REG_ID, REG_IIR_CLAMP, REG_LEVEL, REG_MAIN_LAG,
-    REG_SEQ_COUNT, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, TAPS_DELAY_BASE, TAPS_IIR_BASE,
-    TARGET_ACC_A, TARGET_CAP_IN, TARGET_CAP_OUT, TARGET_EST, TARGET_HIST, TARGET_REF, TARGET_REGS, TARGET_TAPS,
-    PLACEMENT_LATEST, STATUS_CLAMPED, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, WINDOW, Chip, Event, front_end,
-    initial_taps, timing_variants, updated_tap, working_tap,
+    CHIP_IDS, CLUSTER_TAPS, CORRELATION_START, CTRL_ADAPT_EN, CTRL_BIST_RUN, CTRL_CORE_RESET, CTRL_CORR_EN,
+    CTRL_LOAD_TAPS, CTRL_REF_VALID, FIR_TAPS, LOAD_COUNT, LOAD_TAPS_LATEST, MAIN_TAP, NUM_CLUSTERS, REG_ADAPT_FIRST,
+    REG_CTRL, REG_DELAY0, REG_FIELD_COUNT, REG_GCR_LINE, REG_GCR_OFFSET, REG_GHOST_MIN, REG_ID, REG_IIR_CLAMP,
+    REG_LEVEL, REG_MAIN_LAG, REG_SEQ_COUNT, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, TAPS_DELAY_BASE,
+    TAPS_IIR_BASE, TARGET_ACC_A, TARGET_CAP_IN, TARGET_CAP_OUT, TARGET_EST, TARGET_HIST, TARGET_REF, TARGET_REGS,
+    TARGET_TAPS, PLACEMENT_LATEST, STATUS_CLAMPED, UPDATE_LOADS_EARLIEST, UPDATE_LOADS_LATEST, WINDOW, Chip, Event,
+    front_end, correlation_cycles, decide_cycles, initial_taps, scan_read_cycles, timing_variants, updated_tap,
+    working_tap,
 )
 from video import COMPACT_KEEP, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
 
@@ -263,7 +265,7 @@ def run_variants(make_chip, adc, events, variants):
     records = []
     for timing in variants:
         chip = make_chip(timing)
-        records.append((chip, chip.run(adc, [Event(e.index, e.kind, e.args) for e in events])))
+        records.append((chip, chip.run(adc, [Event(e.index, e.kind, e.args, e.cycle) for e in events])))
     return records
 
 
@@ -274,34 +276,6 @@ def status_mask(locked):
 def status_word(window):
     position = (window.next_position or 1) - 1
     return int(window.locked_after) | (position << 8)
-
-
-# CORRELATION TIME
-# Cycles of a correlation alone on its memories with the adapter idle
-# (Lilac-GC specification, Correlator, Run time).
-CORRELATION_START = 19                 # edge that starts phase 3 of slot n + 2
-LANES = 4
-PASSES = WINDOW // LANES
-FIRST_READS = 6
-PASS_PIPELINE = 9                      # multiply-accumulate stages and four u_est writes
-SEARCH_FLUSH = 3
-SCAN_FLUSH = 5
-ACQUIRE = 2
-WORDS_PER_MOVE = CLUSTER_TAPS + 1      # zeroed taps and the delay
-
-
-def correlation_cycles(lag0, delays, moved, clusters=NUM_CLUSTERS):
-    """From the edge that sets STATUS bit 2 to the edge that clears it."""
-    estimate = FIRST_READS + sum(WINDOW - LANES * p + PASS_PIPELINE for p in range(PASSES))
-    first = lag0 + 47
-    last = min(lag0 + 1012, WINDOW - 1)
-    candidates = last - first + 1 if first < WINDOW else 0
-    spans = sum(min(CLUSTER_TAPS, WINDOW - lag0 - d) if lag0 + d < WINDOW else 0 for d in delays)
-    delay_reads = clusters + 2
-    choice = clusters * clusters + clusters * (clusters + 1) + 1
-    writes = sum(WORDS_PER_MOVE if c in moved else 1 for c in range(clusters)) + 1 if moved else 0
-    scan = 1 + candidates + clusters + spans + SCAN_FLUSH
-    return estimate + SEARCH_FLUSH + delay_reads + scan + choice + ACQUIRE + delay_reads + writes + 1
 
 
 # WORKLOAD
@@ -1099,6 +1073,212 @@ def case_clamp_flag(revision):
     return case
 
 
+# HANDSHAKE
+# Each correlation runs alone on its memories, so DECIDE ends on an edge that
+# the run time gives exactly, and LOAD_TAPS is written so that the adapter
+# can start a given number of edges before it. The adapter is off through
+# the window that completes each sequence, so no update runs while the
+# correlator does, and it is enabled once the correlation has started. The
+# field after that window outlasts the correlation, the load and the checks.
+# Cluster 0, which each placement moves, carries a tap in u_taps that the
+# placement clears, so the output shows whether the load went first.
+HANDSHAKE_GHOST = (174.5, 0.3)
+CORRELATING = CTRL_CORR_EN | CTRL_REF_VALID
+HANDSHAKE_CTRL = CTRL_ADAPT_EN | CORRELATING
+HANDSHAKE_TAPS = {3: -40, TAPS_IIR_BASE: 60, TAPS_IIR_BASE + 2 * CLUSTER_TAPS + 4: -50}
+SEQUENCE_FIELDS = 7                    # compact fields of a sequence before the long one that completes it
+LAST_FIELD_LINES = 30
+HANDSHAKE_POLLS = 6                    # end before the first output checked after the load
+RESCAN_DELAY = 700                     # cluster 2's delay, written during the scan
+RESCAN_LEAD = 800                      # the delay write's edge 56, before DECIDE ends
+CHECK_SLOTS = 2400                     # from DECIDE's end to the next write after the checks
+CHECK_READS = 3 + 2 * NUM_CLUSTERS
+
+# The registers take a write on the third clk_core edge after SPI edge 56,
+# two synchronizer stages as for a read and then the register. LOAD_TAPS
+# sets the request on the next edge, and the load can start on the one after
+# (Lilac-GC specification, Correlator, Handshake with the adapter). So edge
+# 56 planned WRITE_START edges before DECIDE ends sets pending_load in
+# DECIDE's last cycle.
+WRITE_START = 5
+
+# Where the adapter's start falls, in edges after DECIDE's end: one edge
+# early the load goes first and the placement waits for it, on the edge the
+# placement goes first, and a delay written during the scan makes the
+# correlator rescan after the load.
+SEGMENTS = {"handshake": [("early", -1), ("collision", 0)], "handshake_rescan": [("rescan", 0)]}
+
+
+def handshake_stream(sequences):
+    """Compact fields up to the lock, then for each sequence compact fields and a long one that completes it."""
+    lines = [SHORT_LINES] * LOCK_WINDOWS + ([SHORT_LINES] * SEQUENCE_FIELDS + [LAST_FIELD_LINES]) * sequences
+    parts = []
+    position = 2                       # the first field after the lock is at position 1
+    for index, count in enumerate(lines):
+        spec = VideoSpec(fields=1, lines=count, start_position=position, gcr_line=1, ghosts=[HANDSHAKE_GHOST],
+                         picture=False, compact=int(count == SHORT_LINES))
+        adc = make_stream(spec).adc
+        parts += [adc, np.full(-len(adc) % LINE, spec.blank)]
+        position = position % 8 + 1
+    return spec, np.concatenate(parts)
+
+
+def case_handshake(revision, name="handshake"):
+    segments = SEGMENTS[name]
+    spec, adc = handshake_stream(len(segments))
+    ref = reference_words(spec)
+    taps = initial_taps()
+    for address, value in HANDSHAKE_TAPS.items():
+        taps[address] = (value << 12) & ALL
+    restored = {TAPS_DELAY_BASE: taps[TAPS_DELAY_BASE], TAPS_IIR_BASE: taps[TAPS_IIR_BASE]}
+    registers = {REG_GCR_LINE: 1, REG_CTRL: CORRELATING}
+
+    def make_chip(timing, release=revision):
+        return Chip(registers=registers, memories={TARGET_REF: ref, TARGET_TAPS: taps}, timing=timing,
+                    revision=release)
+
+    # PLAN
+    # A first pass gives each sequence's last window and main lag, from
+    # which DECIDE's end follows. Every placement starts from the delays
+    # set before the stream.
+    windows = Chip(registers=registers).run(adc).windows
+    ends = [w.end for w in windows if w.seq_done]
+    assert len(ends) == len(segments) and windows[-1].seq_done
+    scanned = [taps[TAPS_DELAY_BASE + c] for c in range(NUM_CLUSTERS)]
+    probe = run_variants(make_chip, adc, [], [replace(timing_variants()[0], exact_placement=True)])[0][1]
+    decides = [CORRELATION_START + decide_cycles(correlation[2], scanned) for correlation in probe.correlations]
+    assert RESCAN_LEAD > CHECK_SLOTS // 8 and RESCAN_LEAD < min(decides) - CORRELATION_START - scan_read_cycles() - 100
+
+    case = Case(name, 12000)
+    script = Script(case)
+    case.add("idle", 512, 1)
+    case.write_reg(REG_CTRL, CTRL_BIST_RUN)
+    case.add("bist_wait", 200, 0)
+    write_reference(case, ref)
+    for address in HANDSHAKE_TAPS:
+        case.add("wr", TARGET_TAPS, address, taps[address])
+    for address, value in registers.items():
+        case.write_reg(address, value)
+    case.add("idle", 512, 0)
+    case.add("stream", 0)
+
+    events = []
+    collisions = []
+    for (kind, offset), end, decide in zip(segments, ends, decides):
+        # The adapter is enabled while the correlator runs.
+        script.at(end + 100)
+        window = next(w for w in windows if w.end == end)
+        events.append(Event(script.write(TARGET_REGS, REG_CTRL, HANDSHAKE_CTRL), "reg", (REG_CTRL, HANDSHAKE_CTRL)))
+        script.read(TARGET_REGS, REG_STATUS, status_word(window) | 0x4, STATUS_LOCK | 0x6)
+
+        # The delay word lands during the scan, after the scan's delay reads.
+        if kind == "rescan":
+            written = (8 * end + decide - RESCAN_LEAD + WRITE_START) // 8
+            case.add("wr_at", end, decide - RESCAN_LEAD, TARGET_TAPS, TAPS_DELAY_BASE + 2, RESCAN_DELAY)
+            events.append(Event(written, "mem", (TARGET_TAPS, TAPS_DELAY_BASE + 2, RESCAN_DELAY)))
+
+        # LOAD_TAPS, its adapter start planned at an edge
+        start = 8 * end + decide + offset
+        case.add("wr_at", end, decide + offset - WRITE_START, TARGET_REGS, REG_CTRL, HANDSHAKE_CTRL | CTRL_LOAD_TAPS)
+        events.append(Event(start // 8, "reg", (REG_CTRL, HANDSHAKE_CTRL | CTRL_LOAD_TAPS), start))
+        if offset == 0:
+            collisions.append(start)
+
+        # Both finish within the polls. The reads that the model's result
+        # gives are marked here and written below.
+        script.time = start // 8 + WRITE_EFFECT
+        script.poll(TARGET_REGS, REG_STATUS, 0, 0x6, HANDSHAKE_POLLS)
+        script.time += (HANDSHAKE_POLLS - 1) * READ_SLOTS
+        case.commands.append(("placement", kind))
+        script.time += CHECK_READS * READ_SLOTS
+
+        # The delays of the repeated placement reach the canceller with the next load.
+        if kind == "rescan":
+            script.at(start // 8 + CHECK_SLOTS)
+            reload = script.write(TARGET_REGS, REG_CTRL, HANDSHAKE_CTRL | CTRL_LOAD_TAPS)
+            events.append(Event(reload, "reg", (REG_CTRL, HANDSHAKE_CTRL | CTRL_LOAD_TAPS)))
+            script.poll(TARGET_REGS, REG_STATUS, 0, 0x6, HANDSHAKE_POLLS)
+            script.time += (HANDSHAKE_POLLS - 1) * READ_SLOTS
+            case.commands.append(("reloaded", kind))
+            script.time += NUM_CLUSTERS * READ_SLOTS
+
+        # Before the next sequence the adapter is off again, and cluster 0
+        # is sent back with its tap.
+        if end != ends[-1]:
+            script.at(start // 8 + CHECK_SLOTS)
+            events.append(Event(script.write(TARGET_REGS, REG_CTRL, CORRELATING), "reg", (REG_CTRL, CORRELATING)))
+            for address, value in restored.items():
+                events.append(Event(script.write(TARGET_TAPS, address, value), "mem", (TARGET_TAPS, address, value)))
+            following = next(w for w in windows if w.end > end)
+            assert script.time < following.end - 100, "the adapter is switched off too late"
+
+    # MODEL
+    # A load that outlasts the polls fails them, so the variant that spreads
+    # its loads over a field is left out.
+    polled = HANDSHAKE_POLLS * READ_SLOTS
+    variants = [replace(timing, exact_placement=True) for timing in timing_variants()
+                if timing.load_taps_after + (LOAD_COUNT - 1) * timing.load_spacing < polled]
+    assert len(variants) == 2
+    records = run_variants(make_chip, adc, events, variants)
+    record = records[0][1]
+    for _, other in records[1:]:
+        assert [c[2:] for c in other.correlations] == [c[2:] for c in record.correlations], "placement varies"
+    assert record.hung is None and len(record.correlations) == len(segments) and not record.updates
+
+    # Release 1.1 hangs on the planned edge, and with a load one cycle later it does not.
+    for later, hangs in ((0, True), (1, False)):
+        moved = [Event((e.cycle + later) // 8, e.kind, e.args, e.cycle + later) if e.cycle in collisions else e
+                 for e in events]
+        older = run_variants(lambda timing: make_chip(timing, "1.1"), adc, moved, variants[:1])[0][1]
+        assert (older.hung is not None) == hangs, f"release 1.1 with the load {later} later"
+
+    # CHECKS
+    # The placement shows in SEQ_COUNT and u_taps, and the delays that the
+    # load took in DELAY0 to DELAY2.
+    assert script.time < len(adc) - 1000, "the checks outlast the stream"
+    commands = case.commands
+    case.commands = []
+    placed = 0
+    loads = iter(record.loads)
+    for command in commands:
+        if command[0] == "placement":
+            placed_at, _, lag0, delays, moved = record.correlations[placed]
+            placed += 1
+            first_load = next(loads)[0]
+            assert 0 in moved and delays[0] != scanned[0]
+            if command[1] == "collision":
+                assert placed_at < first_load, "the placement does not go first"
+                loaded = delays
+            else:
+                assert first_load <= placed_at, "the load does not go first"
+                loaded = scanned[:2] + [RESCAN_DELAY] if command[1] == "rescan" else scanned
+            case.read(TARGET_REGS, REG_SEQ_COUNT, placed)
+            case.read(TARGET_REGS, REG_MAIN_LAG, lag0)
+            for c in range(NUM_CLUSTERS):
+                case.read(TARGET_REGS, REG_DELAY0 + c, loaded[c])
+                case.read(TARGET_TAPS, TAPS_DELAY_BASE + c, delays[c])
+            case.read(TARGET_TAPS, TAPS_IIR_BASE, 0)
+        elif command[0] == "reloaded":
+            next(loads)
+            for c in range(NUM_CLUSTERS):
+                case.read(TARGET_REGS, REG_DELAY0 + c, delays[c])
+        else:
+            case.commands.append(command)
+    case.add("at", len(adc) - 1)
+
+    # EXPECTED OUTPUT
+    # Open from each load's earliest start to its latest end
+    case.adc = adc
+    case.expect = merge_variants([r for _, r in records], len(adc))
+    for first, _ in record.loads:
+        case.expect[first - 1:first + LOAD_TAPS_LATEST + 7 * LOAD_COUNT] |= NOT_CHECKED
+    return case
+
+
+def case_handshake_rescan(revision):
+    return case_handshake(revision, "handshake_rescan")
+
+
 CASES = {
     "workload": case_workload,
     "canceller": case_canceller,
@@ -1108,12 +1288,14 @@ CASES = {
     "bist": case_bist,
     "bist_fault": case_bist_fault,
     "clamp_flag": case_clamp_flag,
+    "handshake": case_handshake,
+    "handshake_rescan": case_handshake_rescan,
 }
 
 # Cases that read the ID or the clamp flag take the release, and a case
 # exists from its first release on.
-BY_RELEASE = {"spi_regs", "resets", "clamp_flag"}
-FIRST_RELEASE = {"clamp_flag": "1.1"}
+BY_RELEASE = {"spi_regs", "resets", "clamp_flag", "handshake", "handshake_rescan"}
+FIRST_RELEASE = {"clamp_flag": "1.1", "handshake": "1.2", "handshake_rescan": "1.2"}
 
 
 def make_case(name, revision):

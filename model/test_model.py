@@ -6,10 +6,11 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lilac_gc_model import (  # noqa: E402
-    CHIP_IDS, CLUSTER_TAPS, CTRL_ADAPT_EN, CTRL_REF_VALID, FIR_TAPS, NUM_CLUSTERS, REG_CTRL,
-    REG_DELAY0, REG_GCR_LINE, REG_ID, REG_IIR_CLAMP, REG_STATUS, REG_STEP, REG_SYNC_LEVEL, REG_UPDATE_COUNT, SIGNS,
-    STATUS_CLAMPED, TAPS_DELAY_BASE, TAPS_IIR_BASE, TARGET_REF, TARGET_TAPS, WINDOW, WRITABLE, Chip, Event, correlate,
-    front_end, initial_taps, place, sat, signed, tap_update, tap_value,
+    CHIP_IDS, CLUSTER_TAPS, CORRELATION_START, CTRL_ADAPT_EN, CTRL_CORR_EN, CTRL_LOAD_TAPS, CTRL_REF_VALID, FIR_TAPS,
+    NUM_CLUSTERS, REG_CTRL, REG_DELAY0, REG_GCR_LINE, REG_ID, REG_IIR_CLAMP, REG_SEQ_COUNT, REG_STATUS, REG_STEP,
+    REG_SYNC_LEVEL, REG_UPDATE_COUNT, SIGNS, STATUS_ADAPTER_BUSY, STATUS_CLAMPED, STATUS_CORRELATOR_BUSY,
+    TAPS_DELAY_BASE, TAPS_IIR_BASE, TARGET_REF, TARGET_TAPS, WINDOW, WRITABLE, Chip, Event, Timing, correlate,
+    correlation_cycles, decide_cycles, front_end, initial_taps, place, sat, signed, tap_update, tap_value,
 )
 from video import HALF_LINE, LINE, VideoSpec, make_stream, reference_words  # noqa: E402
 
@@ -375,6 +376,85 @@ def test_clamp_counts_only_taps_beyond_the_limit():
     assert clamped == {first + 1: 1, first + 3: -1, first + 4: 1}
     assert [tap_value(new[first + offset]) for offset in range(5)] == [limit, limit, -limit, -limit, limit]
     assert new[:FIR_TAPS] == taps[:FIR_TAPS]
+
+
+# HANDSHAKE
+# One sequence after the lock, then a field longer than the correlation. The
+# correlator runs alone, so the model places it at its exact run time.
+def handshake_run(revision, load_offset=None, delay_write=None):
+    lines = [5] * 22 + [26]
+    spec = VideoSpec(fields=len(lines), lines=lines, start_position=2, gcr_line=1, ghosts=[(174.5, 0.3)],
+                     picture=False, compact=15)
+    adc = make_stream(spec).adc
+    taps = initial_taps()
+    taps[TAPS_IIR_BASE] = 60 << 12
+    registers = {REG_GCR_LINE: 1, REG_CTRL: CTRL_CORR_EN | CTRL_REF_VALID}
+    chip = Chip(registers=registers, memories={TARGET_REF: reference_words(spec), TARGET_TAPS: taps},
+                timing=Timing(exact_placement=True), revision=revision)
+    windows = front_end(adc, gcr_line=1).windows
+    end = windows[-1].start + WINDOW - 1
+    events = []
+    if load_offset is not None or delay_write is not None:
+        probe = Chip(registers=registers, memories={TARGET_REF: reference_words(spec), TARGET_TAPS: taps},
+                     timing=Timing(exact_placement=True)).run(adc)
+        lag0 = probe.correlations[0][2]
+        decide = 8 * end + CORRELATION_START + decide_cycles(lag0, [100, 300, 500])
+        if delay_write is not None:
+            events.append(Event((decide - 400) // 8, "mem", (TARGET_TAPS, TAPS_DELAY_BASE + 2, delay_write)))
+        if load_offset is not None:
+            edge = decide + load_offset
+            events.append(Event(edge // 8, "reg", (REG_CTRL, CTRL_CORR_EN | CTRL_REF_VALID | CTRL_LOAD_TAPS), edge))
+    return chip, chip.run(adc, events)
+
+
+def test_correlation_run_time_of_the_specification_example():
+    assert correlation_cycles(12, [100, 300, 500], [0]) == 134974
+    assert correlation_cycles(12, [100, 300, 500], []) - decide_cycles(12, [100, 300, 500]) == 2 + 3 + 2 + 1
+
+
+def test_release_1_1_hangs_on_a_load_at_the_end_of_decide():
+    chip, record = handshake_run("1.1", 0)
+    assert record.hung is not None and not record.correlations and not record.loads
+    status = chip.registers()[REG_STATUS]
+    assert status & STATUS_ADAPTER_BUSY and status & STATUS_CORRELATOR_BUSY
+    assert chip.registers()[REG_SEQ_COUNT] == 0
+
+
+def test_release_1_2_places_before_a_load_at_the_end_of_decide():
+    chip, record = handshake_run("1.2", 0)
+    assert record.hung is None
+    placed_at, _, _, delays, moved = record.correlations[0]
+    assert moved == [0] and placed_at < record.loads[0][0]
+    registers = chip.registers()
+    assert [registers[REG_DELAY0 + c] for c in range(NUM_CLUSTERS)] == delays
+    assert chip.mem[TARGET_TAPS][TAPS_IIR_BASE] == 0
+    assert not registers[REG_STATUS] & (STATUS_ADAPTER_BUSY | STATUS_CORRELATOR_BUSY)
+    assert registers[REG_ID] == CHIP_IDS["1.2"] == 0x4C470003
+
+
+def test_a_load_one_cycle_later_waits_for_the_placement_in_every_release():
+    for revision in ("1.0", "1.1", "1.2"):
+        chip, record = handshake_run(revision, 1)
+        assert record.hung is None and record.correlations[0][0] < record.loads[0][0], revision
+        assert chip.registers()[REG_DELAY0] == record.correlations[0][3][0]
+
+
+def test_a_load_one_cycle_earlier_goes_first_and_the_placement_waits():
+    for revision in ("1.1", "1.2"):
+        chip, record = handshake_run(revision, -1)
+        assert record.hung is None and record.loads[0][1] < record.correlations[0][0], revision
+        assert chip.registers()[REG_DELAY0] == 100
+        assert chip.mem[TARGET_TAPS][TAPS_DELAY_BASE] == record.correlations[0][3][0]
+
+
+def test_a_delay_written_during_the_scan_lets_the_colliding_load_go_first():
+    chip, record = handshake_run("1.2", 0, 700)
+    assert record.hung is None and record.loads[0][1] < record.correlations[0][0]
+    registers = chip.registers()
+    assert [registers[REG_DELAY0 + c] for c in range(NUM_CLUSTERS)] == [100, 300, 700]
+    assert chip.mem[TARGET_TAPS][TAPS_DELAY_BASE + 2] == 700
+    chip, record = handshake_run("1.1", 0, 700)
+    assert record.hung is not None
 
 
 if __name__ == "__main__":
