@@ -513,6 +513,13 @@ eco2-released-case: eco2-src eco1-src
 	  [ $$status -eq 1 ] && grep -q "address 0x2 still 0x00000017" $(ECO2)/released_case_1.1.log
 	python3 scripts/eco2_released_case.py handshake --rtl 1.2
 
+# The handshake by k-induction on change 2's units, with the correlator cut
+# at DECIDE; on release 1.1's units the same check must give a trace (exit
+# code 1, since 2 is a tool error).
+eco2-proof: eco2-src eco1-src
+	python3 scripts/eco2_handshake_proof.py
+	python3 scripts/eco2_handshake_proof.py --released; test $$? -eq 1
+
 # Mutants of change 2's new logic against the handshake cases and spi_regs;
 # a mutant that changes nothing visible must survive, so that run must fail.
 eco2-mutants: eco2-src
@@ -550,4 +557,4 @@ mutant-proof:
 	python3 scripts/mutant_107_proof.py
 	! python3 scripts/mutant_107_proof.py --bit 0 > /dev/null
 
-ci: model-test mutant-proof bench eco1-mutants eco2-released-case eco2-mutants ci-flow
+ci: model-test mutant-proof bench eco1-mutants eco2-proof eco2-released-case eco2-mutants ci-flow
