@@ -381,3 +381,24 @@ because that needs the placed database. The sign-off of ``lilac_gc_eco2``
 judges it. The other fix, an adapter that returns to ``ST_IDLE``, was not
 taken because it loses the update, since ``pending_update`` is cleared on
 the edge into ``ST_START``.
+
+Results of change 2 on the build of the main checkout (run 15,
+runs/15_eco2.rst), before the release run of 1.2:
+
+* D1: ``handshake`` hangs on the RTL of 1.1 (``STATUS`` still 0x17 after
+  six reads, ``make eco2-released-case``) and passes on 1.2, on the RTL and
+  in gate simulation of the ECO netlist (gatesim 20 of 20). A one-off run
+  with the write one cycle later passed on 1.1, as the finding says.
+* D2: ``handshake_rescan`` passes on 1.2, with the load run on the old
+  positions and the repeated placement after it, as the model predicts.
+* D3: the proof passes on the patched units by k-induction (60 cycles in
+  ``ST_START``, 712 in ACQUIRE) and gives a trace on the units of 1.1 in
+  cycle 191. It covers an adapter shrunk to ``ADAPT_LEN`` 4 and 16 tap
+  words.
+* D4: with the shared netlist queries, ``make eco1`` gives release 1.1's
+  database, DEF, netlists and lists byte for byte and its GDS apart from
+  dates. The sign-off of ``lilac_gc_eco1`` in the release run of 1.2 has
+  not run yet.
+* The new term's timing: at least +3.575 ns of setup at slow and +0.572 ns
+  of hold at fast (``make eco2-timing``); the chip's worst slacks stay
+  +0.084 ns and +0.053 ns.

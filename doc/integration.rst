@@ -35,6 +35,25 @@ The change is made from ten spare cells that were already placed, with no
 cell added, moved or resized and only 24 nets routed again, so the masks
 below Metal2 are those of release 1.0.1.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of 1.1 with change 2, a second metal-only ECO
+made from three spare cells already placed, with no cell added, moved or
+resized and 11 nets routed again. It removes the hang of releases 1.0 and
+1.1 (see Open items): the correlator now takes an adapter that waits to
+start, so a tap load or update that meets the start of a cluster placement
+runs after it (Lilac-GC specification, Handshake with the adapter). ``ID``
+reads 0x4C470003. Pins, pads, budgets, registers and the clamp flag are
+those of 1.1.
+
+Its level was signed off on the build of our main checkout (run 15,
+runs/15_eco2.rst) with only the ``top_layer`` tool row open, and every own
+check of its chip passed there, with the same setup, hold, IR drop and
+current density as 1.1 and 59.33, 74.29 and 92.28 mW at the peak workload
+at slow, typical and fast. Its release run from an empty build directory
+has not been made, so the figures below are those of 1.1.
+
 Supplies and pads
 -----------------
 

@@ -35,3 +35,21 @@ lilac_gc_eco1,setup_slack_ns,0.084468
 lilac_gc_eco1,synth_cells,56066
 lilac_gc_eco1,timed_endpoints,55394
 lilac_gc_eco1,wire_length_um,2.89091e+06
+lilac_gc_eco2,bench_cycles_per_sample,8
+lilac_gc_eco2,bench_latency_cycles,32
+lilac_gc_eco2,bench_peak_end_ns,7.54487e+06
+lilac_gc_eco2,bench_peak_start_ns,7.32795e+06
+lilac_gc_eco2,cell_area_um2,964397
+lilac_gc_eco2,core_area_um2,2.86286e+06
+lilac_gc_eco2,die_area_um2,5.77922e+06
+lilac_gc_eco2,excepted_endpoints,13958
+lilac_gc_eco2,exceptions,24
+lilac_gc_eco2,hold_slack_ns,0.053034
+lilac_gc_eco2,max_delays_ns,179.259
+lilac_gc_eco2,multicycles,16
+lilac_gc_eco2,period_ns,9.259
+lilac_gc_eco2,power_mw,74.2971
+lilac_gc_eco2,setup_slack_ns,0.08379
+lilac_gc_eco2,synth_cells,56043
+lilac_gc_eco2,timed_endpoints,55394
+lilac_gc_eco2,wire_length_um,2.89174e+06

@@ -16,6 +16,33 @@ ring, drawn from the GDS of release 1.1 (runs/14_release_1_1.rst) by
 `flow/layout_picture.py`: the SRAM rows on the north and south core edges
 and the logic in the band between them.
 
+## Change 2 (release 1.2, not yet released)
+
+Change 2 fixes a hang between the adapter and the correlator in releases
+1.0 and 1.1: a `LOAD_TAPS` write whose request lands in the last cycle of
+the correlator's DECIDE starts the adapter on the edge on which the
+placement begins, and each then waits for the other until a datapath reset
+(Lilac-GC specification, Handshake with the adapter; the host's workaround
+for 1.1 is in the interface's errata). From 1.2 the correlator also takes an
+adapter that waits in `ST_START`, the placement goes first, and `ID` reads
+0x4C470003. `eco/change2/` holds its RTL and bench patches, applied by
+`make eco2-src` to change 1's copy, so that release 1.1 still builds as
+released; `flow/eco2.tcl` makes it on 1.1's final database from three spare
+cells and shares change 1's netlist queries (`flow/eco_netlist.tcl`).
+
+The hang is shown on the RTL of 1.1 by `make eco2-proof` (a trace in
+cycle 191) and `make eco2-released-case` (the bench case `handshake` hangs
+with `STATUS` at 0x17); on 1.2 the proof passes by k-induction and both new
+cases pass. `make signoff-eco2 SIGNOFF_FLAGS=--record` on the build of the
+main checkout (run 15, runs/15_eco2.rst) ended:
+
+    SIGNOFF OPEN lilac_gc_eco2 (not signed off): 31 passed; open: routing; not applicable: levels, record
+
+with only the level's `top_layer` tool row open, the frozen group at 0 cells
+added, removed, moved or resized, and every own check of the chip passed.
+The release run of 1.2 from an empty build directory has not been made, so
+release 1.1 below is still the current release.
+
 ## Release 1.1
 
 Release 1.1 is commit `2f07170`: the chip of release 1.0.1 with change 1,
@@ -164,20 +191,24 @@ The test command, which CI runs:
     make ci
 
 It runs the model's tests, our proof for the surviving mutant, the bench
-under `signoff` on the released level and, with mutants and coverage, on the
-ECO level's patched copy, our mutants of change 1's new logic with the proof
-for their one survivor, and the flow through scan stitching with the
+under `signoff` on the released level and change 1's level and, with
+mutants and coverage, on change 2's patched copy, our mutants of change 1's
+new logic with the proof for their one survivor, the handshake proof with
+its trace on 1.1, the case `handshake` on the RTL of 1.1 and 1.2, our
+mutants of change 2's new logic, and the flow through scan stitching with the
 floorplan check and signoff's early run. Other targets:
 
 | target | what it does |
 | --- | --- |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make report`, `make check`, `make early` | timing report, floorplan and scan check, early sign-off |
-| `make model-test`, `make bench`, `make mutant-proof` | model tests; bench on both levels, mutants and coverage on the ECO level; the proof that the surviving mutant is equivalent |
+| `make model-test`, `make bench`, `make mutant-proof` | model tests; bench on every level, mutants and coverage on change 2's level; the proof that the surviving mutant is equivalent |
 | `make finish` | the whole flow to the GDS in `build/lilac_gc/final` |
-| `make signoff` | both levels: `make signoff-released` (the flow to the GDS, the full `signoff run` and our own checks) and `make signoff-eco1` (the ECO on the final database, its views, its `signoff run` and our checks of the ECO chip) |
+| `make signoff` | every level: `make signoff-released` (the flow to the GDS, the full `signoff run` and our own checks), `make signoff-eco1` (change 1 on the final database, its views, its `signoff run` and our checks of the ECO chip) and `make signoff-eco2` (change 2 on change 1's database, likewise) |
 | `make eco1-src`, `make eco1-lint`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-timing`, `make eco1-check` | change 1: the patched copy of RTL, bench and cases; its lint against the released RTL's; its synthesis; the ECO and its GDS in `build/eco1/final`; its views (kept in `views/eco1`); the new paths' timing; the spare check with the used spares left out |
 | `make eco1-mutants`, `make eco1-clock`, `make eco1-views-check` | change 1: 29 mutants of the new logic against the bench case `clamp_flag`, with the proof that the one survivor is equivalent; the clock report on the ECO chip; the views check of `make views-check` on the ECO chip's views |
+| `make eco2-src`, `make eco2-lint`, `make eco2-synth`, `make eco2`, `make eco2-views-check`, `make eco2-timing`, `make eco2-check`, `make eco2-clock`, `make eco2-power` | change 2, as for change 1, on change 1's final database; `make eco2-power` gives the peak power at the three sign-off corners from the sign-off run's SPEF and activity |
+| `make eco2-proof`, `make eco2-released-case`, `make eco2-mutants`, `make signoff-eco2` | change 2: the handshake proof with its trace on 1.1; the case `handshake` on the RTL of 1.1 (must hang) and of 1.2; 24 mutants of the new logic; the level's `signoff run` with our checks of its chip |
 | `make input-timing` | hold at fast and setup at slow from `adc_data` and `spi_mosi`, every mode, on the final database with signoff's SPEF |
 | `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make antenna-strict`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time (the clock report on any routed stage, such as `clock_trim_2`) |
 | `python3 scripts/build_compare.py A B` | two build folders compared stage by stage; names the first stage that differs |
@@ -206,8 +237,8 @@ refuses both in one run.
 | `constraints/` | SDC by mode: `func`, `mbist`, `shift` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration of both levels, locked limits |
-| `eco/` | change 1: RTL and bench patches for the ECO level and their make rules |
-| `views/` | committed hand-off views of the released chip, and of the ECO chip in `views/eco1` |
+| `signoff/` | sign-off configuration of every level, locked limits |
+| `eco/` | change 1: RTL and bench patches for its level and their make rules; change 2's in `eco/change2` and `eco/eco2.mk` |
+| `views/` | committed hand-off views of the released chip, and of the ECO chips in `views/eco1` and `views/eco2` |
 | `doc/` | specification, interface, implementation plan, review table, integration notes |
 | `runs/` | run table and run records |
