@@ -515,10 +515,13 @@ eco2-released-case: eco2-src eco1-src
 
 # The handshake by k-induction on change 2's units, with the correlator cut
 # at DECIDE; on release 1.1's units the same check must give a trace (exit
-# code 1, since 2 is a tool error).
+# code 1, since 2 is a tool error). The adapter is busy in ST_START, which
+# makes the XOR mutant of the new term equivalent; that check must fail when
+# busy is loaded low on the edge into ST_START.
 eco2-proof: eco2-src eco1-src
 	python3 scripts/eco2_handshake_proof.py
 	python3 scripts/eco2_handshake_proof.py --released; test $$? -eq 1
+	python3 scripts/eco2_handshake_proof.py --bad-start > /dev/null; test $$? -eq 1
 
 # Mutants of change 2's new logic against the handshake cases and spi_regs;
 # a mutant that changes nothing visible must survive, so that run must fail.

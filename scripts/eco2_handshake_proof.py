@@ -81,10 +81,26 @@ properties without the h_* assertions, which hold only for change 2, as a
 bounded model check with abc bmc3 (smtbmc takes far longer at this
 depth), and prints the key lines of the trace.
 
-    python3 scripts/eco2_handshake_proof.py [--released]
+Before the handshake, the patched mode proves a third property on its own
+copy of the full-size adapter, with every input free and reset in the first
+cycle (smtbmc with yices, depth 4 steps):
 
-Exit status: without --released, 0 when both properties are proved and 1
-when they are not (a failure, an undecided induction or a time-out). With
+* a_start_busy: `busy` is high whenever `in_start` is high
+
+The new acquire term differs from one with XOR in place of its OR only when
+the adapter is in ST_START with `busy` low, so this property makes the
+mutant acquire_xor of scripts/eco2_mutants.py equivalent to the design.
+The chip's sizes cost nothing here because `state` and `busy` are loaded
+from the same `state_next` on every edge, so the induction closes at one
+step whatever the length of the passes.
+
+    python3 scripts/eco2_handshake_proof.py [--released | --bad-start]
+
+--bad-start loads `busy` low on the edge into ST_START in the full-size
+copy, a bad input on which a_start_busy must fail and the script with it.
+
+Exit status: without --released, 0 when all three properties are proved
+and 1 when one is not (a failure, an undecided induction or a time-out). With
 --released, 1 with TRACE FOUND when a counterexample to a_start_wait or
 a_acquire_wait is found, 0 when none is found within the depth. Both
 modes return 2 when a source is missing or a tool fails or stops early,
@@ -109,6 +125,7 @@ FIR_TAPS = 4
 CLUSTER_TAPS = 4
 CLUSTER_WORDS = 16                  # IIR words the correlator clears for each moved cluster
 PROOF_DEPTH = 60
+START_BUSY_DEPTH = 4
 TRACE_DEPTH = 480
 TIME_LIMIT = 900
 
@@ -590,6 +607,19 @@ INVARIANTS = """
 """
 
 
+START_BUSY = """  // START BUSY
+  logic f_first = 1'b1;
+
+  always_ff @(posedge clk) f_first <= 1'b0;
+  always_comb if (f_first) assume (!rst_n);
+  always_comb if (rst_n) a_start_busy: assert (!in_start || busy);
+
+"""
+
+START_BUSY_FILES = ("gc_pkg.sv", "gc_clock_gate.sv", "gc_adapter_fifo.sv", "gc_adapter_tap.sv", "gc_adapter.sv",
+                    "cells.v")
+
+
 def fail(code, message):
     print(f"eco2_handshake_proof: {message}")
     sys.exit(code)
@@ -731,6 +761,69 @@ opt_clean
     return sizes, names, patched
 
 
+def prove_start_busy(src, out, bad):
+    """Prove a_start_busy on the full-size adapter; exit when it is not proved."""
+    out.mkdir()
+    adapter = (src / "gc_adapter.sv").read_text()
+    if bad:
+        adapter = edit(adapter, "busy <= state_next != ST_IDLE;",
+                       "busy <= state_next != ST_IDLE && state_next != ST_START;", "bad busy")
+    end = adapter.rindex("endmodule")
+    (out / "gc_adapter.sv").write_text(adapter[:end] + START_BUSY + adapter[end:])
+
+    # The FIFO's assertions hold only for a caller that reserves entries,
+    # and the free inputs here do not.
+    fifo = (src / "gc_adapter_fifo.sv").read_text()
+    start = fifo.find("  // Callers reserve an entry")
+    if start < 0:
+        fail(2, "the adapter FIFO's assertions were not found")
+    (out / "gc_adapter_fifo.sv").write_text(fifo[:start] + fifo[fifo.rindex("endmodule"):])
+
+    for name in ("gc_pkg.sv", "gc_clock_gate.sv", "gc_adapter_tap.sv"):
+        shutil.copy(src / name, out / name)
+    (out / "cells.v").write_text(CELLS)
+    files = "\n".join(START_BUSY_FILES)
+    (out / "start_busy.sby").write_text(f"""[options]
+mode prove
+multiclock on
+depth {START_BUSY_DEPTH}
+timeout {TIME_LIMIT}
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang --top gc_adapter {' '.join(START_BUSY_FILES)}
+prep -top gc_adapter
+
+[files]
+{files}
+""")
+
+    begin = time.time()
+    try:
+        result = subprocess.run(["sby", "-f", "start_busy.sby"], cwd=out, capture_output=True, text=True,
+                                timeout=TIME_LIMIT + 120)
+    except subprocess.TimeoutExpired:
+        fail(1, f"a_start_busy: sby did not end within {TIME_LIMIT + 120} s")
+    except OSError as error:
+        fail(2, f"sby did not start: {error}")
+    (out / "sby.log").write_text(result.stdout + result.stderr)
+    seconds = time.time() - begin
+    done = [line for line in result.stdout.splitlines() if " DONE (" in line]
+    status = re.search(r"DONE \((\w+)", done[-1]).group(1) if done else "NONE"
+    if status == "PASS" and result.returncode == 0:
+        print(f"eco2_handshake_proof: a_start_busy proved by k-induction on the full-size adapter "
+              f"(depth {START_BUSY_DEPTH} steps, {seconds:.0f} s)")
+        return
+    if status in ("ERROR", "NONE"):
+        fail(2, f"a_start_busy: sby ended with {status} (exit {result.returncode}); see {out / 'sby.log'}")
+    failed = sorted(set(re.findall(r"Assert failed in gc_adapter: (\w+)", result.stdout)))
+    cases = sorted(set(re.findall(r"returned (?:FAIL|UNKNOWN) for (\w+)", result.stdout)))
+    fail(1, f"a_start_busy not proved: {status}, failed {', '.join(failed) or 'nothing'} "
+            f"in {', '.join(cases) or 'no engine case'} ({seconds:.0f} s); see {out / 'sby.log'}")
+
+
 def read_trace(path):
     codes = {}
     scope = []
@@ -808,7 +901,10 @@ def trace_lines(path, names):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--released", action="store_true", help="look for the hang in release 1.1")
+    parser.add_argument("--bad-start", action="store_true", help="load busy low into ST_START, so a_start_busy fails")
     args = parser.parse_args()
+    if args.released and args.bad_start:
+        parser.error("--bad-start applies to the patched units only")
     if args.released:
         src = ROOT / "build/eco1/src/rtl"
         out = OUT / "released"
@@ -824,6 +920,8 @@ def main():
     sizes, names, patched = build(src, out, not args.released)
     if patched == args.released:
         fail(2, f"{src} holds the {'patched' if patched else 'released'} correlator")
+    if patched:
+        prove_start_busy(src, out / "start_busy", args.bad_start)
     print(f"eco2_handshake_proof: START_BOUND {sizes['START_BOUND']}, ACQUIRE_BOUND {sizes['ACQUIRE_BOUND']} "
           f"cycles, GRANT {GRANT}, LOAD_SLOT {LOAD_SLOT}, ADAPT_LEN {ADAPT_LEN}, "
           f"{sizes['TAP_WORDS']} tap words")

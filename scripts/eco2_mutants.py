@@ -9,7 +9,8 @@ with the release 1.2 bench in Verilator and run on its cases: handshake and
 handshake_rescan for the handshake, spi_regs for the ID. A mutant is caught
 when a case does not end in BENCH PASS. The script fails when the unchanged
 design does not pass, when a mutant's text is not found exactly once, or
-when a mutant survives.
+when a mutant survives, unless it is listed in PROVED_EQUIVALENT with the
+proof that shows it equivalent.
 
     python3 scripts/eco2_mutants.py [--jobs N] [--only NAME,...] [--equivalent]
 
@@ -51,6 +52,8 @@ MUTANTS = [
      "(state == ACQUIRE) & settled & (~adapter_busy | ~adapter_in_start);"),
     ("acquire_or_joined", "gc_correlator.sv", ACQUIRED,
      "(state == ACQUIRE) & settled | (~adapter_busy | adapter_in_start);"),
+    ("acquire_xor", "gc_correlator.sv", ACQUIRED,
+     "(state == ACQUIRE) & settled & (~adapter_busy ^ adapter_in_start);"),
     ("in_start_not", "gc_adapter.sv", IN_START, "assign in_start = state != ST_START;"),
     ("in_start_idle", "gc_adapter.sv", IN_START, "assign in_start = state == ST_IDLE;"),
     ("in_start_level", "gc_adapter.sv", IN_START, "assign in_start = state == ST_LEVEL;"),
@@ -69,6 +72,13 @@ MUTANTS = [
     ("id_bit_16", "gc_pkg.sv", CHIP_ID, "CHIP_ID = 32'h4C46_0003;"),
     ("id_bit_31", "gc_pkg.sv", CHIP_ID, "CHIP_ID = 32'hCC47_0003;"),
 ]
+
+# Survivors shown equivalent by a proof, which make eco2-proof runs. A listed
+# mutant that survives is reported as such and does not fail this script;
+# any other survivor does.
+PROVED_EQUIVALENT = {
+    "acquire_xor": "scripts/eco2_handshake_proof.py, a_start_busy (never in ST_START with busy low)",
+}
 
 EQUIVALENT = ("equivalent_or_swapped", "gc_correlator.sv", ACQUIRED,
               "(state == ACQUIRE) & settled & (adapter_in_start | ~adapter_busy);")
@@ -131,16 +141,21 @@ def main():
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda mutant: judge(mutant[0], mutant), mutants))
-    survivors, errors = [], []
+    survivors, proved, errors = [], [], []
     for name, result, detail in results:
         verdict = {"fail": "caught", "timeout": "caught", "pass": "SURVIVED"}.get(result, "ERROR")
+        if verdict == "SURVIVED" and name in PROVED_EQUIVALENT:
+            verdict, detail = "survived", "equivalent, proof: " + PROVED_EQUIVALENT[name]
         print(f"{name:28s} {verdict:8s} {result}: {detail}".rstrip())
         if verdict == "SURVIVED":
             survivors.append(name)
+        elif verdict == "survived":
+            proved.append(name)
         elif verdict == "ERROR":
             errors.append(name)
-    caught = len(results) - len(survivors) - len(errors)
-    print(f"eco2_mutants: {caught} of {len(results)} caught, {len(survivors)} survived, {len(errors)} could not run")
+    caught = len(results) - len(survivors) - len(proved) - len(errors)
+    print(f"eco2_mutants: {caught} of {len(results)} caught, {len(proved)} survived and listed as proved equivalent, "
+          f"{len(survivors)} survived unlisted, {len(errors)} could not run")
     sys.exit(1 if survivors or errors else 0)
 
 
