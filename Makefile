@@ -304,7 +304,7 @@ ECO1_CHECK_FINAL := CHECK_DB=$(ECO1_FINAL)/lilac_gc.odb CHECK_SPARES_USED=$(ECO1
 ECO1_CLOCK := for corner in slow fast; do \
 	  CLOCK_STAGE=../eco1/final/lilac_gc CLOCK_NAME=eco1 CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
 
-.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-check eco1-views-update eco1-timing eco1-check eco1-clock signoff-eco1
+.PHONY: eco1-synth eco1 eco1-picture eco1-views eco1-views-check eco1-views-update eco1-timing eco1-check eco1-clock eco1-power signoff-eco1
 
 eco1-synth: eco1-src
 	@hash=$$(cat $(ECO1_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -362,6 +362,16 @@ eco1-check: eco1
 
 eco1-clock: eco1
 	$(ECO1_CLOCK)
+
+# Peak power at the three sign-off corners, from the level's sign-off SPEF
+# and activity (signoff run --only parasitics,power is enough).
+eco1-power:
+	mkdir -p build/power_corner_eco1
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  POWER_CORNER=$$corner POWER_FINAL=$(ECO1_FINAL) POWER_SIGNOFF=build/signoff/lilac_gc_eco1 POWER_OUT=build/power_corner_eco1 \
+	  $(OPENROAD) scripts/power_corner.tcl > build/power_corner_eco1_$$corner.log 2>&1 \
+	  || { tail -20 build/power_corner_eco1_$$corner.log; exit 1; }; \
+	  grep -E "^(PARASITICS|ACTIVITY|Total)" build/power_corner_eco1_$$corner.log; done
 
 # Input timing at the pins of the ECO chip, with its sign-off run's SPEF.
 ECO1_INPUT_TIMING := for mode in func mbist shift; do for corner in slow fast; do \

@@ -157,23 +157,24 @@ netlist without cell delays, which leaves glitch power out.
      - 74.29 mW
      - 4.89 mW
      - 57.8 mA
-     - ``scripts/power_corner.tcl`` on run 11 (release 1.0)
+     - ``scripts/power_corner.tcl`` on the ECO chip, run 15 (equal to release 1.0's in run 11)
    * - slow, 1.08 V, 3.0 V, 125 C
      - 59.33 mW
      - 4.02 mW
      - 51.2 mA
-     - ``scripts/power_corner.tcl`` on run 11 (release 1.0)
+     - ``scripts/power_corner.tcl`` on the ECO chip, run 15 (equal to release 1.0's in run 11)
    * - fast, 1.32 V, 3.6 V, -40 C
      - 92.28 mW
      - 5.87 mW
      - 65.5 mA
-     - ``scripts/power_corner.tcl`` on run 11 (release 1.0)
+     - ``scripts/power_corner.tcl`` on the ECO chip, run 15 (equal to release 1.0's in run 11)
 
 * Our script reads the final database, the SPEF that signoff extracted for
-  the corner and the activity that signoff applied. It reads the released
-  chip's build only and was not run on the ECO chip, whose typical power is
-  within 0.01 mW of release 1.0's; the ten spare cells that it uses were
-  powered before. Its typical total is
+  the corner and the activity that signoff applied. On the ECO chip of 1.1
+  (``make eco1-power``, with parasitics and activity from a ``signoff run
+  --only parasitics,power`` of its level) it gives the same totals as on
+  release 1.0 to 0.01 mW, since the ten spare cells that change 1 uses
+  were powered before. Its typical total is
   0.01% under signoff's because the timer leaves the SRAM read-data nets
   without activity (run record Peak power at three corners).
 * The pad cells' power is mostly the charging of the board loads, which
@@ -183,7 +184,8 @@ netlist without cell delays, which leaves glitch power out.
   characterized at -55 C, the nearest it has to -40 C.
 
 The figures are rebuilt after ``make signoff``, one corner a run, into
-``build/power_corner``::
+``build/power_corner`` (``make eco1-power`` and ``make eco2-power`` for the
+ECO chips)::
 
    POWER_CORNER=slow_1p08V_125C openroad -exit -no_init -no_splash -threads 4 scripts/power_corner.tcl
 

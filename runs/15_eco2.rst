@@ -176,9 +176,23 @@ Mutants and coverage
 
 Signoff's draw on the twice-patched RTL gave 30 of 30 and 19 of 20, as on
 1.1; the survivor is the one that ``make mutant-proof`` shows equivalent.
-Our 24 mutants of the new term, ``in_start``, its connections and the
-``ID`` (``make eco2-mutants``) are all caught by the two new cases and
-``spi_regs``; the swapped operands of the new OR survive, as they must.
+Of our 25 mutants of the new term, ``in_start``, its connections and the
+``ID`` (``make eco2-mutants``), 24 are caught by the two new cases and
+``spi_regs``. The survivor puts XOR in place of the new OR, which differs
+only in ``ST_START`` with ``busy`` low. ``make eco2-proof`` shows that never
+happens on the full-size adapter (k-induction, 1 s), and that check fails
+when ``busy`` is loaded low on the edge into ``ST_START``. The swapped
+operands of the OR survive, as they must.
+
+Repeatability and release 1.1's power
+-------------------------------------
+
+A second ``flow/eco2.tcl`` run on the same database at 8 threads gave the
+same database, DEF, netlists, spare lists and rerouted-net list byte for
+byte. ``make eco1-power`` on the chip of release 1.1, from a ``signoff run
+--only parasitics,power`` of its level, gave 59.33, 74.29 and 92.28 mW at
+slow, typical and fast, release 1.0's figures to 0.01 mW; run 14 had left
+them out.
 
 Not done
 --------
@@ -189,8 +203,8 @@ Not done
 * The proof covers a shrunk adapter (``ADAPT_LEN`` 4, 16 tap words) and
   assumes memory grants within two cycles; the chip's sizes are covered by
   the bench cases only.
-* An XOR in place of the new OR was not made as a mutant. It differs only
-  when the adapter is in ``ST_START`` and not busy, which the proof's
-  invariant on ``busy`` rules out; that is reasoning, not a run.
+* The bad input of the ``ST_START`` busy check fails it in the induction
+  step, not by a trace from reset, which at full size lies over 500 cycles
+  deep.
 * The bench cases keep the correlation alone in its window, because the
   model's cycle count holds only then.

@@ -168,7 +168,7 @@ in runs/11_clock_trim.rst.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, the survivor proved equivalent by `make mutant-proof`; of the new logic 28 of 29, the survivor proved equivalent | run 14, runs/bench_mutants.rst, `make eco1-mutants` |
 | coverage | 90% lines and branches | 98.7% lines, 97.3% branches | run 14 |
 | output level | follows the input's (specification, Level offset) | blanking error 0.0 to 0.3 codes after 41 updates, ghost energy to 14 to 27% | `make model-test`, runs/model_blanking.rst |
-| power at the peak workload | figure only | 74.3 mW at typical; released chip 59.3 mW at slow, 92.3 mW at fast | run 14; run 12 (`scripts/power_corner.tcl`) |
+| power at the peak workload | figure only | 74.3 mW at typical; 59.3 mW at slow, 92.3 mW at fast | run 14; `make eco1-power`, run 15 |
 | clock tree (implementation plan) | register spread at most 0.25 ns, SRAM lead 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns; 0.957 to 1.050 ns; 0.403 to 0.463 ns: met | `make eco1-clock`, run 14 |
 | hand-off views | rebuilt views equal the committed ones; models match the chip | 6 of 6 for each chip; `make eco1-views-check` passed on the ECO chip's views | run 14 |
 | repeatable build | two builds of one commit equal | 49 of 49 results of the released chip, and the ECO chip's database, netlists and GDS | `scripts/build_compare.py`, run 14 |
@@ -206,9 +206,9 @@ floorplan check and signoff's early run. Other targets:
 | `make finish` | the whole flow to the GDS in `build/lilac_gc/final` |
 | `make signoff` | every level: `make signoff-released` (the flow to the GDS, the full `signoff run` and our own checks), `make signoff-eco1` (change 1 on the final database, its views, its `signoff run` and our checks of the ECO chip) and `make signoff-eco2` (change 2 on change 1's database, likewise) |
 | `make eco1-src`, `make eco1-lint`, `make eco1-synth`, `make eco1`, `make eco1-views`, `make eco1-timing`, `make eco1-check` | change 1: the patched copy of RTL, bench and cases; its lint against the released RTL's; its synthesis; the ECO and its GDS in `build/eco1/final`; its views (kept in `views/eco1`); the new paths' timing; the spare check with the used spares left out |
-| `make eco1-mutants`, `make eco1-clock`, `make eco1-views-check` | change 1: 29 mutants of the new logic against the bench case `clamp_flag`, with the proof that the one survivor is equivalent; the clock report on the ECO chip; the views check of `make views-check` on the ECO chip's views |
+| `make eco1-mutants`, `make eco1-clock`, `make eco1-views-check`, `make eco1-power` | change 1: 29 mutants of the new logic against the bench case `clamp_flag`, with the proof that the one survivor is equivalent; the clock report on the ECO chip; the views check of `make views-check` on the ECO chip's views; its peak power at three corners (after a `signoff run --only parasitics,power` of its level) |
 | `make eco2-src`, `make eco2-lint`, `make eco2-synth`, `make eco2`, `make eco2-views-check`, `make eco2-timing`, `make eco2-check`, `make eco2-clock`, `make eco2-power` | change 2, as for change 1, on change 1's final database; `make eco2-power` gives the peak power at the three sign-off corners from the sign-off run's SPEF and activity |
-| `make eco2-proof`, `make eco2-released-case`, `make eco2-mutants`, `make signoff-eco2` | change 2: the handshake proof with its trace on 1.1; the case `handshake` on the RTL of 1.1 (must hang) and of 1.2; 24 mutants of the new logic; the level's `signoff run` with our checks of its chip |
+| `make eco2-proof`, `make eco2-released-case`, `make eco2-mutants`, `make signoff-eco2` | change 2: the handshake proof with its trace on 1.1; the case `handshake` on the RTL of 1.1 (must hang) and of 1.2; 25 mutants of the new logic, the one survivor proved equivalent; the level's `signoff run` with our checks of its chip |
 | `make input-timing` | hold at fast and setup at slow from `adc_data` and `spi_mosi`, every mode, on the final database with signoff's SPEF |
 | `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make antenna-strict`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time (the clock report on any routed stage, such as `clock_trim_2`) |
 | `python3 scripts/build_compare.py A B` | two build folders compared stage by stage; names the first stage that differs |
