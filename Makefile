@@ -541,7 +541,8 @@ eco2-mutants: eco2-src
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench with mutants and coverage, and the flow
-# through placement with its own checks and signoff's early run.
+# through placement with its own checks and signoff's early run. Release
+# 1.1's patches are locked, so make eco1-mutants is left to runs by hand.
 .PHONY: ci model-test bench mutant-proof eco1-mutants
 
 model-test:
@@ -570,4 +571,4 @@ mutant-proof:
 	python3 scripts/mutant_107_proof.py
 	! python3 scripts/mutant_107_proof.py --bit 0 > /dev/null
 
-ci: model-test mutant-proof bench eco1-mutants eco2-proof eco2-released-case eco2-mutants ci-flow
+ci: model-test mutant-proof bench eco2-proof eco2-released-case eco2-mutants ci-flow

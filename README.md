@@ -192,8 +192,7 @@ The test command, which CI runs:
 
 It runs the model's tests, our proof for the surviving mutant, the bench
 under `signoff` on the released level and change 1's level and, with
-mutants and coverage, on change 2's patched copy, our mutants of change 1's
-new logic with the proof for their one survivor, the handshake proof with
+mutants and coverage, on change 2's patched copy, the handshake proof with
 its trace on 1.1, the case `handshake` on the RTL of 1.1 and 1.2, our
 mutants of change 2's new logic, and the flow through scan stitching with the
 floorplan check and signoff's early run. Other targets:
