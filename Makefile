@@ -414,7 +414,7 @@ ECO2_CLOCK := for corner in slow fast; do \
 ECO2_SIGNOFF_OUT := build/signoff/lilac_gc_eco2
 
 .PHONY: eco2-synth eco2 eco2-picture eco2-views eco2-views-check eco2-views-update eco2-timing eco2-check eco2-clock \
-        eco2-power eco2-input-timing eco2-proof eco2-released-case eco2-mutants signoff-eco2
+        eco2-power eco2-input-timing eco2-proof eco2-released-case eco2-mutants signoff-eco2 scan-faults
 
 eco2-synth: eco2-src
 	@hash=$$(cat $(ECO2_SYNTH_INPUTS) | sha256sum | cut -d' ' -f1); \
@@ -489,6 +489,17 @@ eco2-input-timing:
 eco2-power:
 	mkdir -p build/power_corner_eco2
 	$(ECO2_POWER)
+
+# STUCK-AT FAULTS
+# Capture-cycle coverage of the chip of release 1.2. Both later runs must
+# fail: a wrong function for one cell breaks the cross-check with Icarus, and
+# a detected fault marked unsatisfiable breaks the check of untestable faults.
+scan-faults:
+	python3 scripts/scan_faults.py $(ECO2_FINAL)/lilac_gc.v --cross-check
+	python3 scripts/scan_faults.py $(ECO2_FINAL)/lilac_gc.v --work build/scan_faults/bad_cell --cross-check \
+	  --bad-cell 'u_core/u_hist/_48_' > build/scan_faults_bad_cell.log 2>&1; test $$? -eq 1
+	python3 scripts/scan_faults.py $(ECO2_FINAL)/lilac_gc.v --work build/scan_faults/plant_unsat \
+	  --plant-unsat > build/scan_faults_plant_unsat.log 2>&1; test $$? -eq 1
 
 ECO2_ANTENNA = ( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(ECO2_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
 	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/eco2.lyrdb > eco2.log 2>&1 ) && \

@@ -395,9 +395,21 @@ flag: the stuck-at faults of the flop, of its set and clear gates
 and of the flag input of the ``STATUS`` bit 6 mux (``spare_3_2_9``) are
 untested by scan. The bench case ``clamp_flag`` exercises them in gate
 simulation of the ECO netlist, and a host can check them by the flag's
-function. The other new gates (the ``ID`` bits) lie between scan flops; the
-project runs no pattern generator, so no scan fault coverage is given for
-them or for the rest of the chip.
+function.
+
+Stuck-at coverage of one capture cycle is graded by ``make scan-faults`` on
+the final netlist of release 1.2 (runs/scan_faults.rst). With ``test_mode``
+and ``rst_n`` high, ``scan_en`` low, ``spi_sck`` low and ``spi_cs_n`` high,
+3,465 patterns detect 319,835 of the 362,372 faults that a capture can
+reach, which is 98.28% of those not proved untestable. The SRAM outputs,
+the clock gates and the flops off the chains are unknown in every pattern.
+The register file's read and write steering comes from SPI registers on
+``spi_sck``, which are off the chains, so most undecided faults sit in
+``u_regs``, and change 1's ``ID`` bit gates and ``STATUS`` bit 6 mux are
+among them. Change 2's three spare cells are detected on every pin. The
+52,502 faults of the clock network and the scan path are exercised by the
+shift test but not graded, and no transition faults are graded. The patterns
+are not written in a tester format.
 
 Memory BIST
 ~~~~~~~~~~~

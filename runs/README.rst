@@ -214,3 +214,13 @@ not read again (their databases are gone).
      -
      -
      -
+   * - scan_faults
+     - release 1.2
+     - stuck-at grading of the final netlist, 98.28% test coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -162,6 +162,7 @@ in runs/11_clock_trim.rst.
 | LVS | clean | 27 of 27 items | run 14 |
 | slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | run 14 |
 | scan shift, every chain | pass on the final netlist | 4 chains of 1,486, 0 misses | run 14 |
+| stuck-at coverage by scan | figure only | 98.28% of the capture faults not proved untestable (319,835 of 362,372 detected, 3,465 patterns) on release 1.2; clock and scan-path faults not graded | `make scan-faults`, runs/scan_faults.rst |
 | no unknown control output after reset | pass, four-state | pass, 0 of 6,176 flops unknown | run 14 |
 | BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim (16 of 16 items with the other runs) | run 14 |
 | bench on RTL | pass | 12 of 12 items | run 14 |
@@ -183,7 +184,7 @@ runs/worst_paths.rst. Open items are listed in `tb/pending`.
 
 Tools that must be installed: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
-SymbiYosys with Yices, KLayout and Python 3 with NumPy, and the IHP SG13G2
+SymbiYosys with Yices, KLayout, g++ and Python 3 with NumPy, and the IHP SG13G2
 kit in `$PDK_ROOT`.
 
 The test command, which CI runs:
@@ -209,6 +210,7 @@ floorplan check and signoff's early run. Other targets:
 | `make eco2-src`, `make eco2-lint`, `make eco2-synth`, `make eco2`, `make eco2-views-check`, `make eco2-timing`, `make eco2-check`, `make eco2-clock`, `make eco2-power` | change 2, as for change 1, on change 1's final database; `make eco2-power` gives the peak power at the three sign-off corners from the sign-off run's SPEF and activity |
 | `make eco2-proof`, `make eco2-released-case`, `make eco2-mutants`, `make signoff-eco2` | change 2: the handshake proof with its trace on 1.1; the case `handshake` on the RTL of 1.1 (must hang) and of 1.2; 25 mutants of the new logic, the one survivor proved equivalent; the level's `signoff run` with our checks of its chip |
 | `make input-timing` | hold at fast and setup at slow from `adc_data` and `spi_mosi`, every mode, on the final database with signoff's SPEF |
+| `make scan-faults` | stuck-at coverage of one capture cycle on the final netlist of release 1.2, with its cross-check against Icarus and the two runs that must fail it (runs/scan_faults.rst) |
 | `make check-final`, `make scan-sim`, `make reset-x`, `make current-density`, `make antenna-strict`, `make clock-report REPORT_STAGE=finish` | our own checks of the finished chip, one at a time (the clock report on any routed stage, such as `clock_trim_2`) |
 | `python3 scripts/build_compare.py A B` | two build folders compared stage by stage; names the first stage that differs |
 | `make antenna-probe` | the stricter antenna deck on a gate under a large plate, which must fail |
