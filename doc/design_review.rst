@@ -383,7 +383,8 @@ taken because it loses the update, since ``pending_update`` is cleared on
 the edge into ``ST_START``.
 
 Results of change 2 on the build of the main checkout (run 15,
-runs/15_eco2.rst), before the release run of 1.2:
+runs/15_eco2.rst) and in the release run of 1.2 (run 16,
+runs/16_release_1_2.rst):
 
 * D1: ``handshake`` hangs on the RTL of 1.1 (``STATUS`` still 0x17 after
   six reads, ``make eco2-released-case``) and passes on 1.2, on the RTL and
@@ -397,8 +398,10 @@ runs/15_eco2.rst), before the release run of 1.2:
   words.
 * D4: with the shared netlist queries, ``make eco1`` gives release 1.1's
   database, DEF, netlists and lists byte for byte and its GDS apart from
-  dates. The sign-off of ``lilac_gc_eco1`` in the release run of 1.2 has
-  not run yet.
+  dates. In the release run of 1.2 the chip of 1.1 was built from an empty
+  build directory and its level failed only its ``top_layer`` tool row, with
+  equivalence and gate simulation (the ``ID`` reads) passed, and its
+  database equals the main checkout's.
 * The new term's timing: at least +3.575 ns of setup at slow and +0.572 ns
   of hold at fast (``make eco2-timing``); the chip's worst slacks stay
   +0.084 ns and +0.053 ns.

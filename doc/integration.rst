@@ -8,13 +8,15 @@ die of 2,404 x 2,404 um. It runs from one 108 MHz clock and sits between a
 and delay it keeps. The pins, registers and SPI protocol are in the Lilac-GC
 interface, and the function is in the Lilac-GC specification.
 
-We give the chip of release 1.1: the chip of release 1.0.1 with change 1,
-the clamp flag and the new ``ID``, made as a metal-only ECO on its final
-database (see Release 1.1 below). Both were built from an empty build
-directory and judged by ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-clone of commit ``2f07170`` (run 14, runs/14_release_1_1.rst). Every figure
-below is from that run, for the ECO chip, unless its row says otherwise. The
-chip is not signed off (see Open items).
+We give the chip of release 1.2: the chip of release 1.1 with change 2, the
+fix of the handshake between the adapter and the correlator and the new
+``ID``, made as a second metal-only ECO on its final database (see Release
+1.2 below). The chips of releases 1.0.1, 1.1 and 1.2 were built from an
+empty build directory and judged by ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone of commit ``595e1cc`` (run 16,
+runs/16_release_1_2.rst). Every figure below is from that run, for the chip
+of release 1.2, unless its row says otherwise. The chip is not signed off
+(see Open items).
 
 Release 1.1
 -----------
@@ -47,12 +49,10 @@ runs after it (Lilac-GC specification, Handshake with the adapter). ``ID``
 reads 0x4C470003. Pins, pads, budgets, registers and the clamp flag are
 those of 1.1.
 
-Its level was signed off on the build of our main checkout (run 15,
-runs/15_eco2.rst) with only the ``top_layer`` tool row open, and every own
-check of its chip passed there, with the same setup, hold, IR drop and
-current density as 1.1 and 59.33, 74.29 and 92.28 mW at the peak workload
-at slow, typical and fast. Its release run from an empty build directory
-has not been made, so the figures below are those of 1.1.
+Its release run failed only the ``top_layer`` tool row, as on the other
+two levels, and every own check of its chip passed, with the same setup,
+hold, IR drop, current density and power as 1.1 (run 16). A host that
+keeps the workaround of 1.1 loses nothing on 1.2.
 
 Supplies and pads
 -----------------
@@ -152,22 +152,22 @@ netlist without cell delays, which leaves glitch power out.
      - 74.30 mW
      - 4.89 mW
      - 57.8 mA
-     - signoff's power group, run 14 (the ECO chip)
+     - signoff's power group, run 16
    * - typical
      - 74.29 mW
      - 4.89 mW
      - 57.8 mA
-     - ``scripts/power_corner.tcl`` on the ECO chip, run 15 (equal to release 1.0's in run 11)
+     - ``scripts/power_corner.tcl`` in ``make signoff-eco2``, run 16 (equal to release 1.0's in run 11)
    * - slow, 1.08 V, 3.0 V, 125 C
      - 59.33 mW
      - 4.02 mW
      - 51.2 mA
-     - ``scripts/power_corner.tcl`` on the ECO chip, run 15 (equal to release 1.0's in run 11)
+     - ``scripts/power_corner.tcl`` in ``make signoff-eco2``, run 16 (equal to release 1.0's in run 11)
    * - fast, 1.32 V, 3.6 V, -40 C
      - 92.28 mW
      - 5.87 mW
      - 65.5 mA
-     - ``scripts/power_corner.tcl`` on the ECO chip, run 15 (equal to release 1.0's in run 11)
+     - ``scripts/power_corner.tcl`` in ``make signoff-eco2``, run 16 (equal to release 1.0's in run 11)
 
 * Our script reads the final database, the SPEF that signoff extracted for
   the corner and the activity that signoff applied. On the ECO chip of 1.1
@@ -198,10 +198,10 @@ but ``spi_miso``, which takes 8 pF because the tristate pad's tables end at
 takes from the output setup slack below.
 
 The table gives the budgets of the Lilac-GC interface (Port timing) and the
-slack at the pins in ``func``, setup at slow and hold at fast, on the ECO
-chip in run 14: for the outputs from signoff's reports, for the inputs from
-our input timing (``make signoff-eco1``), which times every input path from
-the final database with signoff's SPEF.
+slack at the pins in ``func``, setup at slow and hold at fast, on the chip
+of release 1.2 in run 16: for the outputs from signoff's reports, for the
+inputs from our input timing (``make signoff-eco2``), which times every
+input path from the final database with signoff's SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ the final database with signoff's SPEF.
    * - ``spi_miso``
      - valid at the host 20 ns before the next ``spi_sck`` rise
      - +17.700 ns
-     - +55.196 ns (run 11; not among the paths of signoff's hold report in run 14)
+     - +55.196 ns (run 11; not among the paths of signoff's hold report in run 16)
    * - ``bist_done``, ``bist_fail``
      - read within 20 ns by a tester that polls them
      - +9.314 ns (in ``shift``)
@@ -297,15 +297,17 @@ Hand-off views
 
 ``make views`` builds the hand-off views from the final database into
 ``build/lilac_gc/views``, and runs the flow first where its inputs have
-changed; ``make eco1-views`` builds those of the ECO chip, release 1.1, into
-``build/eco1/views`` in the same way. The abstract LEF, the Liberty files,
-the pad list and the scan chain order are also committed, in ``views/`` for
-release 1.0.1 and in ``views/eco1`` for release 1.1, so that they can be
-read without a build. ``make views-check`` reads the built views back and
-compares the timing models with the full chip, and ``make views-update`` and
-``make eco1-views-update`` copy them into the repository. The release run's
-rebuilt groups compared the committed views of both chips with the views
-that it rebuilt, 6 of 6 equal each (run 14). The two chips' LEF, pad list
+changed; ``make eco1-views`` and ``make eco2-views`` build those of
+releases 1.1 and 1.2 into ``build/eco1/views`` and ``build/eco2/views`` in
+the same way. The abstract LEF, the Liberty files, the pad list and the scan
+chain order are also committed, in ``views/`` for release 1.0.1,
+``views/eco1`` for release 1.1 and ``views/eco2`` for release 1.2, so that
+they can be read without a build. ``make views-check`` reads the built views
+back and compares the timing models with the full chip, and ``make
+views-update`` and its ``eco1`` and ``eco2`` twins copy them into the
+repository. The release run's rebuilt groups compared the committed views
+of the three chips with the views that it rebuilt, 6 of 6 equal each
+(run 16). The two chips' LEF, pad list
 and chain order are the same. Their Liberty files differ in 92 to 96 lines
 of timing tables, by at most 1.67 ps at slow, 0.89 ps at typical and 0.40 ps
 at fast, where the router moved clock wires near the ECO's nets (compared
@@ -438,31 +440,39 @@ Results
      - run
    * - ``make scan-sim``, all chains of the final netlist in Icarus Verilog
      - pass, 4 chains of 1,486, 0 misses
-     - run 14, ECO chip
+     - run 16
    * - bench run ``bist`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 14, ECO chip
+     - run 16
    * - bench run ``bist_fault`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 14, ECO chip
+     - run 16
    * - bench run ``clamp_flag`` in signoff's ``gatesim`` on the final netlist
      - pass from three random starts and from all ones
-     - run 14, ECO chip
+     - run 16
+   * - bench runs ``handshake`` and ``handshake_rescan`` in signoff's
+       ``gatesim`` on the final netlist
+     - pass from three random starts and from all ones
+     - run 16
    * - ``make reset-x``, four-state simulation of the final netlist
      - pass, no control output unknown after reset
-     - run 14, ECO chip
+     - run 16
+   * - ``make scan-faults``, stuck-at grading of one capture cycle
+     - 98.28% of the capture faults not proved untestable
+     - runs/scan_faults.rst
 
 Open items
 ----------
 
-* The chip is not signed off. The release run of 1.1 ended in SIGNOFF FAIL
-  on both levels, with 30 groups passed on the released chip and 31 on the
-  ECO chip, and on each the routing group failed on its ``top_layer`` item,
-  which is a signoff tool issue listed in ``tb/pending``; a release run
-  counts an open item as failed. The check counts the 34 signal bond pads,
-  which must stand on TopMetal2, as nets above Metal5, and signoff 1.6d
-  gave the same result again in run 14. ``make check-final`` and ``make
-  eco1-check`` stand in and find no signal wire above Metal5.
+* The chip is not signed off. The release run of 1.2 ended in SIGNOFF FAIL
+  on all three levels, with 30 groups passed on the released chip and 31
+  on each ECO chip, and on each the routing group failed on its
+  ``top_layer`` item, which is a signoff tool issue listed in
+  ``tb/pending``; a release run counts an open item as failed. The check
+  counts the 34 signal bond pads, which must stand on TopMetal2, as nets
+  above Metal5, and signoff 1.6d gave the same result again in run 16.
+  ``make check-final``, ``make eco1-check`` and ``make eco2-check`` stand
+  in and find no signal wire above Metal5.
 * The corrected video follows the input's level: a constant input ``x``
   settles at ``level + F * (x - level)``, where ``F`` is the canceller's DC
   gain (Lilac-GC specification, Level offset). The decoder still sees the

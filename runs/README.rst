@@ -194,6 +194,16 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.964 mm2 of cells, 3 more spares used, 2 of change 1's freed, 0 cells added, removed, moved or resized
      - 0.146 (target 0.25, met)
+   * - 16_release_1_2
+     - change 2 (metal-only ECO), release 1.2
+     - release run of all three levels from an empty build directory, compared with the main checkout's build
+     - +0.084, every mode and corner; new paths +3.575
+     - 0
+     - +0.053
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.964 mm2 of cells, 13 spares listed as used, 0 cells added, removed, moved or resized
+     - 0.146 (target 0.25, met)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

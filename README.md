@@ -12,36 +12,51 @@ and a 64-pad ring, laid out flat.
 <img src="doc/images/lilac_gc_routed.png" width="360" alt="Routed layout">
 
 The picture shows the finished chip with its pad ring, bond pads and seal
-ring, drawn from the GDS of release 1.1 (runs/14_release_1_1.rst) by
+ring, drawn from the GDS of release 1.2 (runs/16_release_1_2.rst) by
 `flow/layout_picture.py`: the SRAM rows on the north and south core edges
 and the logic in the band between them.
 
-## Change 2 (release 1.2, not yet released)
+## Release 1.2
 
-Change 2 fixes a hang between the adapter and the correlator in releases
-1.0 and 1.1: a `LOAD_TAPS` write whose request lands in the last cycle of
-the correlator's DECIDE starts the adapter on the edge on which the
-placement begins, and each then waits for the other until a datapath reset
+Release 1.2 is commit `595e1cc`: the chip of release 1.1 with change 2, a
+second metal-only ECO made on its final database (doc/release_1_2.rst). It
+fixes a hang between the adapter and the correlator in releases 1.0 and
+1.1: a `LOAD_TAPS` write whose request lands in the last cycle of the
+correlator's DECIDE starts the adapter on the edge on which the placement
+begins, and each then waits for the other until a datapath reset
 (Lilac-GC specification, Handshake with the adapter; the host's workaround
 for 1.1 is in the interface's errata). From 1.2 the correlator also takes an
 adapter that waits in `ST_START`, the placement goes first, and `ID` reads
-0x4C470003. `eco/change2/` holds its RTL and bench patches, applied by
-`make eco2-src` to change 1's copy, so that release 1.1 still builds as
-released; `flow/eco2.tcl` makes it on 1.1's final database from three spare
-cells and shares change 1's netlist queries (`flow/eco_netlist.tcl`).
+0x4C470003. It is **not signed off**; only a `signoff` run that ends in
+SIGNOFF PASS signs it off.
 
-The hang is shown on the RTL of 1.1 by `make eco2-proof` (a trace in
-cycle 191) and `make eco2-released-case` (the bench case `handshake` hangs
-with `STATUS` at 0x17); on 1.2 the proof passes by k-induction and both new
-cases pass. `make signoff-eco2 SIGNOFF_FLAGS=--record` on the build of the
-main checkout (run 15, runs/15_eco2.rst) ended:
+`eco/change2/` holds its RTL and bench patches, applied by `make eco2-src`
+to change 1's copy, so that release 1.1 still builds as released;
+`flow/eco2.tcl` makes it on 1.1's final database from three spare cells and
+shares change 1's netlist queries (`flow/eco_netlist.tcl`). The hang is
+shown on the RTL of 1.1 by `make eco2-proof` (a trace in cycle 191) and
+`make eco2-released-case` (the bench case `handshake` hangs with `STATUS`
+at 0x17); on 1.2 the proof passes by k-induction and both new cases pass.
 
-    SIGNOFF OPEN lilac_gc_eco2 (not signed off): 31 passed; open: routing; not applicable: levels, record
+In a clean clone of `595e1cc` with an empty build directory, `make signoff
+SIGNOFF_FLAGS=--release` (signoff 1.6d, 8 threads, 243 minutes beside a
+CI run and our fault grading) built the released chip, applied both ECOs
+and ended:
 
-with only the level's `top_layer` tool row open, the frozen group at 0 cells
-added, removed, moved or resized, and every own check of the chip passed.
-The release run of 1.2 from an empty build directory has not been made, so
-release 1.1 below is still the current release.
+    SIGNOFF FAIL lilac_gc (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
+    SIGNOFF FAIL lilac_gc_eco1 (not signed off): 31 passed; failed: routing; not applicable: lock, levels
+    SIGNOFF FAIL lilac_gc_eco2 (not signed off): 31 passed; failed: routing; not applicable: lock, levels
+
+Each level failed only its routing group's `top_layer` item, a `tool:` row
+in `tb/pending` (see Release 1.0.1 below), tried again in this run with the
+same result. On the chip of 1.2 the frozen group passed 7 of 7 with 0 cells
+added, removed, moved or resized; equivalence with the twice-patched RTL,
+the bench with both new cases (14 of 14), gate simulation of the ECO
+netlist (20 of 20), DRC, LVS and the rebuilt views passed, and every own
+check of the three chips passed. The main checkout's build of the same
+flow inputs equals the release run's in all 51 results of the released
+chip and in both ECO chips' databases, netlists, views and GDS
+(runs/16_release_1_2.rst).
 
 ## Release 1.1
 
@@ -138,41 +153,43 @@ with the other pad order; its views were those of its own build.
 
 ## Targets and results
 
-Each figure names its run and is for release 1.1, the ECO chip, unless its
-row says otherwise. Run 14 is the release run of 1.1 above
-(runs/14_release_1_1.rst); our own checks ran in the same `make signoff`.
-Run 12 is the release run of 1.0.1 (runs/12_rebuild.rst), whose figures
-the released chip gave again in run 14. The clock tree's trim is described
+Each figure names its run and is for release 1.2 unless its row says
+otherwise. Run 16 is the release run of 1.2 above
+(runs/16_release_1_2.rst); our own checks ran in the same `make signoff`.
+Run 14 is the release run of 1.1 (runs/14_release_1_1.rst) and run 12 that
+of 1.0.1 (runs/12_rebuild.rst), whose figures the two earlier chips gave
+again in run 16. The clock tree's trim is described
 in runs/11_clock_trim.rst.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | 8 core cycles per sample | 8 | bench `workload`, run 14 |
+| throughput | 8 core cycles per sample | 8 | bench `workload`, run 16 |
 | latency at the pins | at most 32 cycles, fixed | 32, never varies | same run |
-| clamp flag and `ID` (change 1) | set by a clamping update, cleared by the next and by each reset; `ID` 0x4C470002 | bench `clamp_flag` passes on RTL and in gate simulation of the ECO netlist | run 14 |
-| metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, pins and outline kept | 0, 0, 0, 0; 7 of 7 frozen items; 24 nets routed again | signoff's frozen group, run 14 |
-| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.084 ns, hold +0.053 ns; the ECO's new paths +3.489 ns setup, +0.140 ns hold | run 14, `make eco1-timing`, runs/worst_paths.rst (run 11, same slacks) |
-| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack; tightest setup +1.288 ns (ADC scan input), +4.989 ns (video); hold into the ADC capture registers +29.943 ns, from `spi_mosi` +49.796 ns, ADC scan input in `shift` +0.083 ns | doc/integration.rst, input timing in `make signoff-eco1`, run 14 |
-| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.50 mV) | run 14 |
-| current density | under 70% of the DC limit at 1.25 times the peak workload | 44.1% (Metal1 rails) | run 14 |
-| decap | at least 5% of cell area, 100 um reach | 73.2%, 30.8 um | `make eco1-check`, run 14 |
-| spare cells | at least 1.5%, 150 um reach, on the spares left unused | 2.01%, 111.4 um on 1,043 (released chip: 2.03%) | same |
-| antenna | clean | signoff's antenna group and check_antennas clean; stricter deck: 0 gates over a limit | run 14 |
-| fill density, DRC | clean on the final GDS | clean (kit decks and density) | run 14 |
-| LVS | clean | 27 of 27 items | run 14 |
-| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | run 14 |
-| scan shift, every chain | pass on the final netlist | 4 chains of 1,486, 0 misses | run 14 |
+| clamp flag (change 1) | set by a clamping update, cleared by the next and by each reset | bench `clamp_flag` passes on RTL and in gate simulation of the netlist | run 16 |
+| handshake and `ID` (change 2) | no hang when a load or update meets a placement's start; `ID` 0x4C470003 | bench `handshake` and `handshake_rescan` pass on RTL and in gate simulation of the netlist; they hang on 1.1; proof by k-induction on a shrunk adapter | run 16, `make eco2-proof`, `make eco2-released-case` |
+| metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, pins and outline kept | 0, 0, 0, 0; 7 of 7 frozen items; 11 nets routed again (change 1: 24) | signoff's frozen group, run 16 |
+| core clock, setup and hold | 9.259 ns at slow, hold at fast too, every mode | met at every corner in func, mbist and shift (slack 60 of 60), setup +0.084 ns, hold +0.053 ns; change 2's new paths +3.575 ns setup, +0.572 ns hold | run 16, runs/worst_paths.rst (run 11, same slacks) |
+| ADC input, video output, SPI budgets | 33 ns; 30 ns and 2 ns; 20 ns | met, in signoff's port budgets and slack; tightest setup +1.288 ns (ADC scan input), +4.989 ns (video); hold into the ADC capture registers +29.943 ns, from `spi_mosi` +49.796 ns, ADC scan input in `shift` +0.083 ns | doc/integration.rst, input timing in `make signoff-eco2`, run 16 |
+| static IR drop | under 1.6% at the peak workload (2% at 1.25 times) | 0.54% on VDD (6.50 mV) | run 16 |
+| current density | under 70% of the DC limit at 1.25 times the peak workload | 44.1% (Metal1 rails) | run 16 |
+| decap | at least 5% of cell area, 100 um reach | 73.2%, 30.8 um | `make eco2-check`, run 16 |
+| spare cells | at least 1.5%, 150 um reach, on the spares left unused | 2.01%, 111.4 um on 1,040 (released chip: 2.03%) | same |
+| antenna | clean | signoff's antenna group and check_antennas clean; stricter deck: 0 gates over a limit | run 16 |
+| fill density, DRC | clean on the final GDS | clean (kit decks and density) | run 16 |
+| LVS | clean | 27 of 27 items | run 16 |
+| slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 items | run 16 |
+| scan shift, every chain | pass on the final netlist | 4 chains of 1,486, 0 misses | run 16 |
 | stuck-at coverage by scan | figure only | 98.28% of the capture faults not proved untestable (319,835 of 362,372 detected, 3,465 patterns) on release 1.2; clock and scan-path faults not graded | `make scan-faults`, runs/scan_faults.rst |
-| no unknown control output after reset | pass, four-state | pass, 0 of 6,176 flops unknown | run 14 |
-| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim (16 of 16 items with the other runs) | run 14 |
-| bench on RTL | pass | 12 of 12 items | run 14 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, the survivor proved equivalent by `make mutant-proof`; of the new logic 28 of 29, the survivor proved equivalent | run 14, runs/bench_mutants.rst, `make eco1-mutants` |
-| coverage | 90% lines and branches | 98.7% lines, 97.3% branches | run 14 |
+| no unknown control output after reset | pass, four-state | pass, 0 of 6,176 flops unknown | run 16 |
+| BIST on the final netlist | pass | bench runs `bist` and `bist_fault` pass in signoff's gatesim (20 of 20 items with the other runs) | run 16 |
+| bench on RTL | pass | 14 of 14 items | run 16 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, the survivor proved equivalent by `make mutant-proof`; of change 2's new logic 24 of 25, the survivor proved equivalent | run 16, runs/bench_mutants.rst, `make eco2-mutants` |
+| coverage | 90% lines and branches | 98.9% lines, 97.7% branches | run 16 |
 | output level | follows the input's (specification, Level offset) | blanking error 0.0 to 0.3 codes after 41 updates, ghost energy to 14 to 27% | `make model-test`, runs/model_blanking.rst |
-| power at the peak workload | figure only | 74.3 mW at typical; 59.3 mW at slow, 92.3 mW at fast | run 14; `make eco1-power`, run 15 |
-| clock tree (implementation plan) | register spread at most 0.25 ns, SRAM lead 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns; 0.957 to 1.050 ns; 0.403 to 0.463 ns: met | `make eco1-clock`, run 14 |
-| hand-off views | rebuilt views equal the committed ones; models match the chip | 6 of 6 for each chip; `make eco1-views-check` passed on the ECO chip's views | run 14 |
-| repeatable build | two builds of one commit equal | 49 of 49 results of the released chip, and the ECO chip's database, netlists and GDS | `scripts/build_compare.py`, run 14 |
+| power at the peak workload | figure only | 74.3 mW at typical; 59.3 mW at slow, 92.3 mW at fast | run 16 |
+| clock tree (implementation plan) | register spread at most 0.25 ns, SRAM lead 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns; 0.957 to 1.050 ns; 0.403 to 0.463 ns: met | `make eco2-clock`, run 16 |
+| hand-off views | rebuilt views equal the committed ones; models match the chip | 6 of 6 for each chip; `make eco2-views-check` passed on the views of 1.2 (run 15) | run 16 |
+| repeatable build | two builds of one commit equal | 51 of 51 results of the released chip, and both ECO chips' databases, netlists, views and GDS | `scripts/build_compare.py`, run 16 |
 
 The hand-off views (GDS, abstract LEF, Liberty at three corners, netlists,
 SPEF, SDC per mode, pad list and scan chain order) are built by `make views`
@@ -221,7 +238,8 @@ of its inputs changes, so `make signoff` resumes from the stages it has.
 A whole build from an empty build directory took about 76 minutes of stage
 time on 8 threads in run 12, most of it in detailed routing, its repairs and
 the two clock trim rounds, and the release run 106 minutes with signoff and
-our checks. `make signoff` fails when signoff or one of our own
+our checks. The release run of 1.2, all three levels, took 243 minutes
+(run 16). `make signoff` fails when signoff or one of our own
 checks fails; signoff itself exits 0 on SIGNOFF OPEN, so the verdict line
 says whether the chip is signed off. With `SIGNOFF_FLAGS=--release` nothing
 may be open, and with `--record` it writes `runs/signoff.csv`; signoff
