@@ -51,8 +51,7 @@ those of 1.1.
 
 Its release run failed only the ``top_layer`` tool row, as on the other
 two levels, and every own check of its chip passed, with the same setup,
-hold, IR drop, current density and power as 1.1 (run 16). A host that
-keeps the workaround of 1.1 loses nothing on 1.2.
+hold, IR drop, current density and power as 1.1 (run 16).
 
 Supplies and pads
 -----------------
