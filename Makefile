@@ -21,6 +21,7 @@ synth:
 
 include eco/eco1.mk
 include eco/eco2.mk
+include flow/die_b.mk
 
 floorplan: synth
 	$(STAGE) floorplan synth flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
@@ -256,12 +257,19 @@ antenna-probe: antenna-deck
 # SIGNOFF_FLAGS=--record writes the main figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
 
-# Every level, the released chip and the two ECO chips, each with its own checks.
+# Every level, each with its own checks: the chain of the released chip and
+# the two ECO chips at 8 threads, and die B beside it at 6. The two chains
+# share only change 2's synthesis and the antenna deck, which are made first.
 signoff:
+	$(MAKE) --no-print-directory eco2-synth antenna-deck
+	mkdir -p build
 	status=0; \
+	$(MAKE) --no-print-directory signoff-b > build/signoff_die_b.log 2>&1 & die_b=$$!; \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	wait $$die_b || status=1; \
+	cat build/signoff_die_b.log; \
 	exit $$status
 
 signoff-released: views antenna-deck
@@ -551,10 +559,10 @@ eco2-mutants: eco2-src
 	! python3 scripts/eco2_mutants.py --only equivalent_or_swapped > /dev/null
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the bench with mutants and coverage, and the flow
-# through placement with its own checks and signoff's early run. Release
+# The model's tests, the bench with mutants and coverage, and both dies'
+# flows through placement with their own checks and signoff's early run. Release
 # 1.1's patches are locked, so make eco1-mutants is left to runs by hand.
-.PHONY: ci model-test bench mutant-proof eco1-mutants
+.PHONY: ci ci-flows model-test bench mutant-proof eco1-mutants
 
 model-test:
 	python3 scripts/model_tests.py
@@ -582,4 +590,9 @@ mutant-proof:
 	python3 scripts/mutant_107_proof.py
 	! python3 scripts/mutant_107_proof.py --bit 0 > /dev/null
 
-ci: model-test mutant-proof bench eco2-proof eco2-released-case eco2-mutants ci-flow
+# Die A's and die B's flows through scan stitching run side by side, each
+# with its floorplan check and early run.
+ci-flows:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-flow b-ci-flow
+
+ci: model-test mutant-proof bench eco2-proof eco2-released-case eco2-mutants ci-flows

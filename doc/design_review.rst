@@ -5,12 +5,14 @@ The plan was reviewed before design work from the requirements and the plan
 alone. The review worked concrete cases through the plan and reported only
 faults that it could show with a failing case. A second review of the
 changed plan followed, on the adapter, the sequence lock and the cluster
-placement. Every finding below is fixed in the specification, the interface
-or the implementation plan.
+placement, and each later change of the architecture (change 1, change 2
+and die B) was reviewed once in the same way. Every finding below is fixed
+in the specification, the interface or the implementation plan, except N1
+and E1, which are answered without a change.
 
 The last column names the bench run of ``lilac_gc_tb``, the model test in
-``model/test_model.py`` or the check that covers each case. "Planned" means
-that the test does not exist yet.
+``model/test_model.py``, or the check or run that covers each case.
+"Planned" means that the test does not exist yet.
 
 First review
 ------------
@@ -405,3 +407,86 @@ runs/16_release_1_2.rst):
 * The new term's timing: at least +3.575 ns of setup at slow and +0.572 ns
   of hold at fast (``make eco2-timing``); the chip's worst slacks stay
   +0.084 ns and +0.053 ns.
+
+Review of die B
+---------------
+
+Die B (the chip of release 1.2 in a smaller outline, release 2.0) was
+reviewed once, from the requirements, the whole plan with its die B
+section, the locked limits and pending list, and die A's plan, settings,
+targets, release run record and worst paths. The review worked die B's
+budgets out again and showed five faults. Four are fixed in the
+specification or the plan, and one is answered without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The locked pending list is the one row ``*``, so the lock accepts a
+       pending row for any level. A project row such as
+       ``lilac_gc_eco1:frozen`` passes ``signoff lock``, and a run of that
+       level without ``--release`` then ends in SIGNOFF OPEN rather than
+       FAIL.
+     - serious as shown
+     - None. The row ``*`` stays while die B is built, and the testbench,
+       cases, RTL and the patches of both changes stay locked. A release
+       run counts every open row as failed, and release 2.0 stands only if
+       the three released levels fail no more than their ``top_layer`` tool
+       rows and build equal to the release run of 1.2.
+     - the release run of 2.0 and its two-build comparison of die A and both
+       ECO chips
+   * - E2
+     - With the 150 um reach alone, die B's core takes an 8 x 8 spare grid.
+       Its 64 groups of die A's kind (235.9 um2 each) hold 15,097 um2, 1.81%
+       of the logic at placement, which the flow's 2% gate refuses, and
+       1.60% on the finished chip, a tenth of a point above the limit.
+     - serious
+     - Die B keeps die A's 81 groups, on a 9 x 9 grid about 170 um apart
+       (Lilac-GC implementation plan, Die B).
+     - the spare check of the floorplan check on die B's placed and
+       finished databases
+   * - E3
+     - Decap and spares are placed after global placement, and the chains
+       are stitched after detailed placement. A CI flow that stops at
+       global placement gives the floorplan check no decap, no spares and
+       no chains, so it fails on every landing. Leaving those items out of
+       the check would leave the shortfall of E2 to the release run.
+     - serious
+     - CI runs die B's flow through scan stitching, as it runs die A's, and
+       the two flows run side by side to keep CI near 20 minutes.
+     - CI's floorplan check and early run on die B (``make b-ci-flow``)
+   * - E4
+     - The floorplan derives the die as the core side plus 710 um, rounded
+       up. At 406 rows the die is 2,245 um (5,040,025 um2), and at 407 rows
+       2,249 um (5,058,001 um2), over the 5,050,000 um2 limit. A derived
+       core takes 407 rows once cells and macros pass 1,530,908 um2, which is
+       4,908 um2 above the estimate.
+     - moderate
+     - Die B's core is fixed in its settings at 1,532.64 x 1,534.68 um (406
+       rows), and the floorplan check holds the synthesis to 65% starting
+       utilization within 0.5 points.
+     - signoff's die area goal and the floorplan check's starting
+       utilization on die B
+   * - E5
+     - The plan gave 65% with no source, against the 53% of the
+       requirements. At 53% die B's cells and macros need 449 rows and a
+       2,408 um die, over both die area goals, so die B can't meet both,
+       and its own check would judge a figure that no requirement gives.
+     - moderate
+     - The specification names die B's own requirement, a die of at most
+       5,050,000 um2 held by its locked limits, as the source of 65%, which
+       takes the place of 53% for die B alone. Die A keeps 53%
+       (Lilac-GC specification, Die B).
+     - the specification's die B section and die B's targets
+
+Three minor points were fixed in the plan. The ``sg13g2_buf_1`` chains on
+die A's worst path take 3.58 of its 8.44 ns (42%), and buffers and
+inverters together 57%. Die B is 12.8% smaller than die A, not 12.7%. The
+rail drop rises with the local current, to about 0.72%, rather than
+falling, which is still under 1.6%.

@@ -460,6 +460,29 @@ Results
      - 98.28% of the capture faults not proved untestable
      - runs/scan_faults.rst
 
+Die B
+-----
+
+Die B (release 2.0) is the chip of release 1.2 on a smaller die of 2,245 x
+2,245 um (5,040,025 um2), for the same package and boards. Die A, the die
+of releases 1.0 to 1.2, is 2,404 um a side. Die B's function, registers,
+``ID`` (0x4C470003), pins, latency and board budgets are those of release
+1.2 (Lilac-GC specification, Die B). Its layout is not finished, and the
+measured figures elsewhere in these notes are die A's.
+
+* Pads: the same 64 pad cells as on die A (see Supplies and pads), in the
+  same slots of the pin order, at a pitch of 99 um in place of 108 um. The
+  bond pad positions of both dies are in the Lilac-GC interface (Pad
+  positions). The bond order is die A's.
+* Power: the same supplies on the same supply pads. Every one of the six
+  VDD and six VSS core pads must be bonded, as on die A.
+* Board timing: the same loads and budgets as in Board timing above. The
+  slacks in that table are die A's.
+* Hand-off views: ``make b-views`` writes die B's views from its final
+  database into ``build/lilac_gc_b/views``, and ``make b-views-update``
+  copies the abstract LEF, the Liberty files, the pad list and the scan
+  chain order into ``views/die_b``. They have not been built yet.
+
 Open items
 ----------
 

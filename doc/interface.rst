@@ -183,6 +183,57 @@ Port timing
      - ``spi_sck`` fall
      - valid at the host 20 ns before the next rise
 
+Pad positions
+~~~~~~~~~~~~~
+
+Die A (releases 1.0 to 1.2) and die B (release 2.0) carry the same pad cell
+in every slot of the pin order, so the bond order is the same on both. Only
+the pitch and the die differ. Positions are bond pad centres in um from the
+lower-left corner of the die. Along its side, slot ``k`` is centred at the
+position of slot 1 plus ``k - 1`` pitches, and each bond pad (70 x 70 um) is
+centred on its pad cell (80 um wide).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - die A
+     - die B
+   * - die
+     - 2,404 x 2,404
+     - 2,245 x 2,245
+   * - pad pitch
+     - 108
+     - 99
+   * - I/O filler between two pad cells
+     - 28
+     - 19
+   * - slot 1 along its side (west and east from the south corner, north and
+       south from the west corner)
+     - 388
+     - 379
+   * - slot 16 along its side
+     - 2,008
+     - 1,864
+   * - west side, x
+     - 98
+     - 98
+   * - south side, y
+     - 98
+     - 98
+   * - east side, x
+     - 2,306
+     - 2,147
+   * - north side, y
+     - 2,306
+     - 2,147
+
+Die A's positions are those of the hand-off pad list of release 1.2. Die
+B's are read from its floorplan database in run 17, where the bond pads
+stand 105 um from the die edge (2,140 um on the east and north sides). The
+finish stage moves every bond pad 7 um outward, as on die A, which gives
+the last four rows.
+
 SPI protocol
 ------------
 

@@ -904,3 +904,256 @@ input and failed there.
 check. signoff's faults group plants a bad input for each in a copy of the
 project (runs/faults.rst), all but current density, whose currents stay in
 the sign-off run's own folder, which a fault's copy does not carry.
+
+Die B
+-----
+
+Die B (level ``lilac_gc_b``, release 2.0) is the design of release 1.2 in a
+smaller outline. It takes the synthesized netlist of ``lilac_gc_eco2``
+through die A's stage scripts, with its own settings
+(``flow/settings_b.tcl``) laid over die A's by ``flow/level.tcl``, under the
+make targets ``b-*`` in ``flow/die_b.mk``. Die A's scripts, settings and
+results stay as released. Function, pads and targets are die A's, apart
+from the outline. Die B's die must stay within 5,050,000 um2 (Lilac-GC
+specification, Die B), which sets its starting utilization at 65% in place
+of 53%.
+
+Figures marked run 17 are from die B's first run through global route
+(runs/17_die_b_placement.rst).
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - die A
+     - die B
+   * - starting utilization
+     - 53%
+     - 65%
+   * - core, sites by rows
+     - 3,522 x 448
+     - 3,193 x 406
+   * - core (um)
+     - 1,690.56 x 1,693.44
+     - 1,532.64 x 1,534.68
+   * - core area (um2)
+     - 2,862,862
+     - 2,352,112
+   * - die (um)
+     - 2,404
+     - 2,245
+   * - die area (um2)
+     - 5,779,216
+     - 5,040,025
+
+Die B's die is 12.8% smaller than die A's. Run 17's floorplan measured
+736,499 um2 of cells before scan and 788,731 um2 of macros, 1,525,230 um2 in
+all, which is 0.648 of the core. At 65% they would ask for 2,346,508 um2,
+which the core holds.
+
+The core is fixed in die B's settings, as die A's is, rather than derived
+from each synthesis:
+
+* The floorplan rounds the core up to whole sites and rows and adds
+  2 x 355 um for the rings, pads, bond pads and seal ring, rounded up to a
+  whole um. At 406 rows that gives 1,534.68 + 710 = 2,244.68, so 2,245 um.
+  At 407 rows the core is 1,538.46 um high and the die 2,249 um
+  (5,058,001 um2), over the limit.
+* A derived core would take the 407th row once cells and macros passed
+  1,534.68 x 1,534.68 x 0.65 = 1,530,908 um2, only 5,678 um2 above run 17.
+* The floorplan check holds the synthesis to 65% within 0.5 points instead,
+  which on this core is about 1,517,000 to 1,541,000 um2 of cells and
+  macros.
+* ``core_side_um`` is 1532.5, not 1532.64. The floorplan rounds the side up
+  to whole sites, and 1532.64 / 0.48 gives 3193.0000000000005 in floating
+  point, which rounds up to 3,194 sites. 1532.5 gives 3,193 sites and 406
+  rows.
+* At die A's 53%, run 17's cells and macros would need 2,877,792 um2, a core
+  of 449 rows and a die of 2,408 um (5,798,464 um2), over the limit. This is
+  why the specification gives die B 65%.
+
+Pads
+~~~~
+
+The same 64 pads stand in the same order, 16 a side (Lilac-GC interface,
+Pin order). In run 17's floorplan database every side has its pads at a
+pitch of 99 um, which leaves 19 um of I/O filler between the 80 um pad
+cells (die A 108 um and 28 um). Slot 1 is centred 379 um from the die
+corner along its side and slot 16 at 1,864 um (Lilac-GC interface, Pad positions).
+The bond pads, their 7 um exit strips and the seal ring are die A's (see
+Pads).
+
+Macro rows and band
+~~~~~~~~~~~~~~~~~~~
+
+The rows, their order and their orientation are die A's, on the north and
+south core edges. Each macro starts on the first whole site at least
+1.92 um past the one before it, so the gaps in a row are 1.92 to 2.40 um.
+Run 17's macro stage placed them as below (its MACRO lines, against the
+core width of 1,532.64 um). Die A's column is from the same stage of die
+A's build, which run 16 rebuilt unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros (um)
+     - span with gaps (um)
+     - left at the east end (um)
+     - die A, left at the east end (um)
+   * - north, R0
+     - 1,249.92
+     - 1,254.24
+     - 278.40
+     - 436.80
+   * - south, MX
+     - 1,363.84
+     - 1,372.80
+     - 159.84
+     - 317.76
+
+The 278 um east of ``u_est`` take SPI and the registers next to the SPI
+pads. Above ``u_taps`` lie 217.68 um of rows, as on die A. The band between
+the rows is 1,534.68 - 2 x 336.46 = 861.76 um high (die A 1,020.52 um) and
+holds no macro from the west pads to the east pads.
+
+The unit regions are die A's (see Middle band and unit regions), each in
+the same place relative to the rows and pads and scaled to the smaller
+band. They are placement guides only. The flow sets no region or fence,
+and global placement puts the cells by connectivity and timing.
+
+Density, decap and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The area left for standard cells is the core less the macros and their
+10 um halos, clipped to the core. Die B's finished cells are taken as die
+A's, 964,370 um2 in run 11, which neither metal-only change altered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity (um2)
+     - die A
+     - die B
+   * - core area
+     - 2,862,862
+     - 2,352,112
+   * - macros with their halos
+     - 825,745
+     - 825,912
+   * - left for standard cells
+     - 2,037,117
+     - 1,526,200
+   * - finished cells of 964,370 um2 over that area
+     - 47.3%
+     - 63.2%
+
+The known risk that decap and spare cells compete with the datapath for
+sites is therefore real on die B. Both keep die A's targets and are placed
+as on die A, after global placement and before repair spreads the datapath.
+
+* Decap: at least 5% of the cell area and every logic cell within 100 um.
+  The flow places 6% on the 65 um grid, as on die A. Run 17 placed 4,186
+  ``sg13g2_decap_8`` (53,166 um2, 6.64% of the logic area), with the farthest
+  logic cell 38.7 um from decap.
+* Spares: at least 1.5% of the cell area and every standard cell within
+  150 um of a group. The reach alone allows a 212 um grid, which gives
+  8 x 8 groups on die B's core. Those 64 groups of die A's 13 cells
+  (235.9 um2 each) would hold 15,097 um2, 1.88% of run 17's logic at
+  placement, which the flow's 2% gate (``spare_fraction``) refuses. Die B
+  therefore keeps die A's 81 groups on a 9 x 9 grid.
+* The spare stage takes ceil(core side / ``spare_pitch_um``) columns and
+  lines and spreads them evenly over the core. With 171 um that is 9 both
+  ways (1,532.64 / 171 = 8.96, 1,534.68 / 171 = 8.97), with groups 170.3 um
+  and 170.5 um apart. 170 um would give 10 x 10.
+* Run 17 placed 81 groups (19,106 um2, 2.38% of 801,228 um2 of logic at
+  placement), with the farthest row point 96.9 um from a group.
+
+Global placement runs at a density of 0.70 on die B (die A 0.60). Run 17's
+global placement reported a minimum feasible density of 0.59. The density,
+and any cell padding (``place_padding``, not set), are set from die B's
+measured overflow and timing at global route.
+
+Power grid
+~~~~~~~~~~
+
+The grid is die A's in structure and settings (see Routing layers and power
+grid, and POWER GRID in ``flow/settings.tcl``). Die B's settings change
+none of them. A Metal1 rail carries the current of the cells along it
+between two via stacks of the mesh, so its current density and its drop
+grow about with the local cell density, by 63.2 / 47.3 = 1.34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - die A, run 16
+     - die B, estimate
+     - limit
+   * - worst current density at 1.25 times the peak
+     - 44.1% (Metal1 rail)
+     - about 59%
+     - 70%
+   * - static drop on VDD at the peak workload
+     - 0.54%
+     - about 0.72%
+     - 1.6%
+
+We keep the 75.6 um mesh pitch and the 0.44 um rails. A finer mesh would
+add via stacks through Metal2 to Metal5 onto the rails, over the denser
+placement where the signals need those tracks. Signoff's IR check and our
+current-density script, both in ``make signoff-b``, measure the two figures
+on die B's first routed pass.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock targets stand (see Clock tree): registers spread over at most
+0.25 ns at slow, and SRAM clock pins 0.85 to 1.15 ns ahead of the register
+mean at slow and at least 0.35 ns ahead at fast. The tree is built,
+balanced and trimmed again on die B by the same stages, and ``make
+b-clock-report`` checks it.
+
+Die B has the same constraints, modes and corners as die A. Die A closes
+with +0.084 ns of setup at slow, and its worst path spends 3.58 of 8.44 ns
+(42%) in ten ``sg13g2_buf_1`` from fanout repair, and 57% in buffers and
+inverters (run 11, Worst paths). The denser placement of die B adds
+detours that this margin can't absorb, so fanout repair is set at its
+cause. With ``fanout_trees`` set in die B's settings, the repair stage
+(``flow/repair.tcl``) first runs ``repair_design -pre_placement``, which
+builds buffer trees sized from each net's load before any wire is
+estimated, and then repairs on placed wires as before. Die A's settings
+leave it unset, so die A's repair is unchanged.
+
+Both ways were tried on die B's global placement with ideal clocks, and
+the repair stage of run 17 gives the same -0.02 ns as the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair stage
+     - placed wires only (die A)
+     - buffer trees first (die B)
+   * - buffers after electrical repair
+     - 4,982
+     - 4,663
+   * - of which ``sg13g2_buf_1``
+     - 4,553
+     - 566
+   * - worst setup after timing repair
+     - -0.11 ns
+     - -0.02 ns
+
+Run time
+~~~~~~~~
+
+``make signoff`` builds and signs off all four levels. Die B's chain shares
+only change 2's synthesis and the antenna deck with the chain of releases
+1.0.1 to 1.2, which are made first, so the two run side by side at fixed thread counts, 8 for die A's chain, whose byte-equal builds
+were made at 8, and 6 for die B. We expect a release run to take about 4.5
+hours (the release run of 1.2, three levels at 8 threads, took 243
+minutes). CI runs die B's flow through scan stitching beside die A's, with
+the floorplan check and the early run (``make b-ci-flow``).

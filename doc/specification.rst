@@ -511,10 +511,28 @@ write of 1 to ``BIST_RUN``. ``bist_done`` rises when it ends and stays high
 until the next start; ``bist_fail`` is the OR of the fail map and is valid
 while ``bist_done`` is high.
 
+Die B
+-----
+
+Die B is the chip of release 1.2 in a smaller outline, for the same package
+and boards, and is released as 2.0. It is built from the RTL of release 1.2,
+so its function, registers, pins, pad order on each side, latency at the
+pins, port timing and every other target are those of release 1.2 on die A,
+the die of releases 1.0 to 1.2. ``ID`` reads 0x4C470003, as in release 1.2,
+because the host sees the same chip. Die B is told apart by its part
+marking and its pad positions (Lilac-GC interface, Pad positions).
+
+Die B has one requirement of its own, a die of at most 5,050,000 um2, which
+its locked limits hold. For die B alone it takes the place of the square
+core at 53% starting utilization, and die B's square core is laid out at
+65% starting utilization. At 53% its cells and macros would need a core of
+449 rows and a die of 2,408 um a side (5,798,464 um2), over the limit
+(Lilac-GC implementation plan, Die B). Die A keeps 53%.
+
 Revisions
 ---------
 
-This specification covers three releases of the chip. Release 1.0 is the
+This specification covers four releases of the chip. Release 1.0 is the
 chip built in run 11. Release 1.1 is the same layout with change 1, made as
 a metal-only ECO from spare cells that are already placed. It adds the
 clamp flag (Adapter, Clamp flag) and changes ``ID``. Release 1.2 is the
@@ -524,4 +542,5 @@ removes the hang of releases 1.0 and 1.1 (Correlator, Handshake with the
 adapter), and changes ``ID`` again. The releases differ only in ``STATUS``
 bit 6, in that handshake and in ``ID``, whose values are given in the
 interface document (Lilac-GC interface, Releases), so software tells them
-apart by ``ID``.
+apart by ``ID``. Release 2.0 is die B (see Die B), the design of 1.2 in a
+smaller outline. It reads the ``ID`` of 1.2 and behaves exactly as 1.2.

@@ -51,6 +51,8 @@ foreach port {adc_clk vid_clk} {
 }
 
 # PLACEMENT
-global_placement -skip_io -density $place_density -timing_driven -routability_driven
+# A level's settings may pad every cell by some sites on each side.
+set padding [expr {[info exists place_padding] ? [list -pad_left $place_padding -pad_right $place_padding] : {}}]
+global_placement -skip_io -density $place_density -timing_driven -routability_driven {*}$padding
 
 save_stage

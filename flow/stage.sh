@@ -4,7 +4,8 @@ set -euo pipefail
 stage=$1
 previous=$2
 shift 2
-build=build/lilac_gc
+level=${FLOW_LEVEL:-lilac_gc}
+build=build/$level
 threads=${FLOW_THREADS:-8}
 mkdir -p "$build/logs"
 
@@ -30,7 +31,11 @@ rm -f "$build/$stage.sha256" "$result"
 # RUN
 log=$build/logs/$stage.log
 timing="%e s elapsed, %M kB peak"
-if [ "$stage" = synth ]; then
+if [ "$stage" = synth ] && [ -n "${FLOW_NETLIST:-}" ]; then
+  mkdir -p "$build/synth"
+  cp "$FLOW_NETLIST" "$build/synth/lilac_gc.v"
+  cp "$FLOW_NETLIST_STAT" "$build/synth/synth_stat.txt"
+elif [ "$stage" = synth ]; then
   rm -rf "$build/orfs"
   orfs=$PWD/$build/orfs
   /usr/bin/time -f "$timing" -o "$build/logs/yosys.time" \
@@ -42,8 +47,15 @@ if [ "$stage" = synth ]; then
   cp "$orfs/reports/ihp-sg13g2/lilac_gc/base/synth_stat.txt" "$build/synth/synth_stat.txt"
   cat "$build/logs/yosys.time"
 fi
+# Another level runs the same script with its own folder and settings
+# (flow/level.tcl).
+script=flow/$stage.tcl
+if [ "$level" != lilac_gc ]; then
+  export FLOW_SCRIPT=$script FLOW_BUILD=$build FLOW_THREADS=$threads
+  script=flow/level.tcl
+fi
 FLOW_STAGE=$stage FLOW_PREVIOUS=$previous /usr/bin/time -f "$timing" -o "$build/logs/$stage.time" \
-  openroad -exit -no_init -no_splash -threads "$threads" "flow/$stage.tcl" 2>&1 | tee "$log"
+  openroad -exit -no_init -no_splash -threads "$threads" "$script" 2>&1 | tee "$log"
 cat "$build/logs/$stage.time"
 
 # CHECKS ON THE LOG

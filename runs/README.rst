@@ -204,6 +204,16 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.964 mm2 of cells, 13 spares listed as used, 0 cells added, removed, moved or resized
      - 0.146 (target 0.25, met)
+   * - 17_die_b_placement
+     - die B, release 1.2's netlist at 65%
+     - global route
+     - +0.18 (flow, two corners); -0.16 timed alone at slow
+     - 0
+     - +0.05
+     - 0
+     -
+     - 68,916 cells, 1,605 ``sg13g2_buf_1`` (die A 5,545)
+     - 0.251 (estimated)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

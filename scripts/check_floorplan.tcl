@@ -30,6 +30,10 @@ set target_spare_reach 150.0
 set target_spare_pitch 210.0
 set target_top_layer Metal5
 set target_grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+# Die B's die area limit takes the place of the 53% starting utilization.
+if {$build eq "build/lilac_gc_b"} {
+  set target_utilization 0.65
+}
 set target_rows {
   north R0 {u_acc_a u_acc_b u_est}
   south MX {u_cap_in u_ref u_hist u_cap_out u_taps}
