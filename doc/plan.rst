@@ -1108,6 +1108,13 @@ placement where the signals need those tracks. Signoff's IR check and our
 current-density script, both in ``make signoff-b``, measure the two figures
 on die B's first routed pass.
 
+Die B's first finished pass (run 18) measured 69.7% on a Metal1 rail at
+1.25 times the peak (VSS at 1,573.5, 695.5 um), 0.3 points under the limit
+and ten over the estimate, and a drop of 0.64% on VDD. The rail current
+grows with the cell density along one rail between two via stacks, which
+is higher than the average on die B's crowded rows, so a finer mesh over
+the band is weighed again once the placement of run 19 is measured.
+
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1122,21 +1129,23 @@ with +0.084 ns of setup at slow, and its worst path spends 3.58 of 8.44 ns
 (42%) in ten ``sg13g2_buf_1`` from fanout repair, and 57% in buffers and
 inverters (run 11, Worst paths). The denser placement of die B adds
 detours that this margin can't absorb, so fanout repair is set at its
-cause. With ``fanout_trees`` set in die B's settings, the repair stage
-(``flow/repair.tcl``) first runs ``repair_design -pre_placement``, which
-builds buffer trees sized from each net's load before any wire is
-estimated, and then repairs on placed wires as before. Die A's settings
-leave it unset, so die A's repair is unchanged.
+cause. With ``fanout_trees`` set in die B's settings, the global placement
+stage (``flow/global_place.tcl``) first runs ``repair_design
+-pre_placement``, which builds buffer trees sized from each net's load
+before the cells are placed, and the repair stage then repairs on placed
+wires as before. Die A's settings leave it unset, so die A's stages are
+unchanged.
 
-Both ways were tried on die B's global placement with ideal clocks, and
-the repair stage of run 17 gives the same -0.02 ns as the second.
+Run 17 built the trees in the repair stage, after global placement. On die
+B's placement with ideal clocks it left far fewer ``sg13g2_buf_1`` than
+fanout repair alone:
 
 .. list-table::
    :header-rows: 1
 
    * - repair stage
      - placed wires only (die A)
-     - buffer trees first (die B)
+     - buffer trees first (run 17)
    * - buffers after electrical repair
      - 4,982
      - 4,663
@@ -1146,6 +1155,33 @@ the repair stage of run 17 gives the same -0.02 ns as the second.
    * - worst setup after timing repair
      - -0.11 ns
      - -0.02 ns
+
+Closure
+~~~~~~~
+
+Die A's antenna stage comes after its last routed timing repair and cost
+it nothing. On die B its 91 margin diodes and the reroutes around them
+added load to nets that the repair had just met, and signoff found the
+first finished pass (run 18) 0.046 ns short of setup at slow, eight pins
+over a slew or capacitance limit and one SRAM input over the antenna
+ratio. A scan input was also 0.005 ns short of hold in ``shift``.
+
+A scripted ECO round on the antenna stage's database, ``make b-closure``
+(``flow/closure.tcl``), extracts the wires, times shift at fast in a
+session of its own (``flow/closure_shift.tcl``), puts a delay cell in front
+of every shift endpoint under the hold margin, runs the routed repair once
+more with scan_en free, routes the changed nets again and repeats the
+antenna rounds. Its first trial in run 18 made setup worse (-1.76 ns on the
+flow's extraction). The repair timed the nets of its new buffers without
+parasitics, and those buffers sit on fanout trees whose loads are spread
+over 400 um. It stays out of the chain to the finish until that is mended.
+
+The fanout trees themselves were the larger fault. Built in the repair
+stage after global placement, their buffers were placed away from their
+loads, and run 17's +0.18 ns at global route became -1.22 ns once routed
+and extracted. The trees are now built before global placement
+(``flow/global_place.tcl``), as ``repair_design -pre_placement`` intends, so
+that the placer puts each buffer among its loads (run 19).
 
 Run time
 ~~~~~~~~

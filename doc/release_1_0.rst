@@ -7,6 +7,20 @@ Release 1.0 hands Lilac-GC to chip integration as built in run 11
 fill on a die of 2,404 x 2,404 um. The release commit is ``d0ec058``. The
 chip is not signed off.
 
+RTL and outline
+---------------
+
+The RTL was frozen at commit ``93d379e`` and changed once before this
+release, at ``7a419cb``. Since then the canceller filters about the line
+level, because the model test against the transmitted video showed the
+output's blanking drifting by up to 30 codes (runs/model_blanking.rst).
+
+The die is 2,404 x 2,404 um (5.779 mm2), which the specification's limits
+hold. The core is 1,690.56 x 1,693.44 um and stays fixed from RTL freeze on
+(Lilac-GC implementation plan, Die and core). With the level offset's cells
+the starting utilization is 53.3%, within the floorplan check's 0.5 points
+of 53%.
+
 The release run
 ---------------
 
@@ -40,8 +54,8 @@ The release run ended::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF FAIL lilac_gc (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
 
-Every group passed but routing. Its ``top_layer`` item is a signoff tool
-issue, listed in ``tb/pending``: the check counts the 34 signal bond pads on
+Every group passed but routing. Its ``top_layer`` item is a fault of the
+signoff tool, listed in ``tb/pending``: the check counts the 34 signal bond pads on
 TopMetal2 as nets above Metal5, and ``make check-final`` stands in for it
 and finds no signal wire above Metal5. A release run counts that open item
 as failed; without ``--release`` the same chip gives SIGNOFF OPEN (run 11's
@@ -105,7 +119,7 @@ Figures
 Open
 ----
 
-* the routing ``top_layer`` item above, a signoff tool issue
+* the routing ``top_layer`` item above, a fault of the signoff tool
 * the surviving mutant 109, proved equivalent by ``make mutant-proof``,
   which signoff's count does not take in
 * hold from ``adc_data`` into the capture registers and from ``spi_mosi``,

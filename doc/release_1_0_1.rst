@@ -3,8 +3,10 @@ Lilac-GC release 1.0.1
 
 Release 1.0.1 is the chip of release 1.0, built so that its commit rebuilds
 it exactly. The design, the RTL, the bench and the layout flow are those of
-release 1.0 apart from two fixes that make the build repeatable. The
-release commit is ``f5bb9ad``. The chip is not signed off.
+release 1.0 apart from two fixes that make the build repeatable. The RTL
+is locked and has not changed since release 1.0. The release commit is
+``f5bb9ad``. The chip is not signed off, because only a ``signoff`` run
+that ends in SIGNOFF PASS signs a chip off.
 
 What changed since 1.0
 ----------------------
@@ -61,11 +63,19 @@ Verdict
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF FAIL lilac_gc (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
 
-Only the routing group's ``top_layer`` item failed. It is the ``tool:`` row
-of ``tb/pending``: the check counts the 34 signal bond pads, which stand on
-TopMetal2, as nets above Metal5, and a release run counts an open item as
-failed. ``make check-final`` stands in and finds no signal wire above
-Metal5. Every own check passed.
+Thirty groups passed, among them the rebuilt views, the record and the
+faults group, whose five planted faults our own checks caught. Only the
+routing group's ``top_layer`` item failed. It is the ``tool:`` row of
+``tb/pending``: the check counts the 34 signal bond pads, which stand on
+TopMetal2, as nets above Metal5. A release run counts an open item as
+failed, so the verdict is SIGNOFF FAIL where a run without ``--release``
+gives SIGNOFF OPEN. ``scripts/check_floorplan.tcl`` (``make check-final``)
+stands in and finds no signal wire above Metal5.
+
+The lock group had nothing to compare in the clone, which holds no locked
+copy beside it. In the main checkout ``signoff lock`` passes. Every own
+check of ``make signoff`` passed, the new input timing at the pins among
+them.
 
 Figures
 -------
@@ -97,7 +107,7 @@ Figures
 Open
 ----
 
-* the routing ``top_layer`` item, a signoff tool issue
+* the routing ``top_layer`` item, a fault of the signoff tool
 * the surviving mutant 109, proved equivalent by ``make mutant-proof``
 * a possible deadlock between the adapter and the correlator, found by
   reading the RTL and not simulated (integration notes, Open items)

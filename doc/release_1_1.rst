@@ -4,7 +4,8 @@ Lilac-GC release 1.1
 Release 1.1 is the chip of release 1.0.1 with change 1, made as a
 metal-only ECO on its final database. The release commit is ``2f07170``:
 ``make signoff`` there builds the released chip from its RTL, applies the
-ECO and signs off both. The chip is not signed off.
+ECO and signs off both. The chip is not signed off, because only a
+``signoff`` run that ends in SIGNOFF PASS signs a chip off.
 
 What changed since 1.0.1
 ------------------------
@@ -14,8 +15,10 @@ What changed since 1.0.1
   +``IIR_CLAMP`` or -``IIR_CLAMP`` during an update, cleared when the next
   update starts and by ``rst_n``, ``CTRL.CORE_RESET`` and BIST; read-only
   (Lilac-GC specification, Clamp flag and Revisions; Lilac-GC interface).
-* Layout: ten spare cells that were already placed hold the new logic, and
-  24 nets were routed again. No cell was added, removed, moved or resized;
+* Layout: ``flow/eco1.tcl`` finds the logic in the final database by query
+  and builds the flag, its set and clear gates, ``STATUS`` bit 6 and the
+  ``ID`` bits from ten spare cells that were already placed, and 24 nets
+  were routed again. No cell was added, removed, moved or resized;
   base layers, placement, clock tree, pins and outline are those of 1.0.1
   (signoff's frozen group, 7 of 7).
 * Views: ``views/eco1`` holds the ECO chip's abstract LEF, Liberty at three
@@ -23,23 +26,25 @@ What changed since 1.0.1
   equal release 1.0.1's; the Liberty tables moved by at most 1.67 ps.
 * The locked RTL, bench and cases of release 1.0.1 are unchanged. The change
   is the pair of patches in ``eco/``, which ``make eco1-src`` applies to a
-  copy, with the new bench case ``clamp_flag`` and the six ``ID`` reads that
-  expect the new value.
+  copy for the level ``lilac_gc_eco1``, with the new bench case
+  ``clamp_flag`` and the six ``ID`` reads that expect the new value.
 
 How it was checked
 ------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``2f07170``
-from an empty build directory, signoff 1.6d, 8 threads, 195 minutes
-(runs/14_release_1_1.rst)::
+from an empty build directory, signoff 1.6d, 8 threads, 195 minutes beside
+a second build and a CI run (runs/14_release_1_1.rst)::
 
     SIGNOFF FAIL lilac_gc (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
     SIGNOFF FAIL lilac_gc_eco1 (not signed off): 31 passed; failed: routing; not applicable: lock, levels
 
 Each level failed only its routing group's ``top_layer`` item, the ``tool:``
 row of ``tb/pending``: the check counts the 34 signal bond pads on TopMetal2
-as nets above Metal5. ``make check-final`` and ``make eco1-check`` stand in
-and find no signal wire above Metal5. Every own check of both chips passed.
+as nets above Metal5. The rows were run again in this run, with the same
+result. ``make check-final`` and ``make eco1-check`` stand in and find no
+signal wire above Metal5. Every own check of both chips passed, the clock
+report and the input timing at the pins of the ECO chip among them.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +79,8 @@ and find no signal wire above Metal5. Every own check of both chips passed.
      - 4 chains of 1,486 with 0 misses; 0 of 6,176 flops unknown
    * - spares left
      - 2.01% of the logic area, 111.4 um reach, on the 1,043 unused
+   * - hand-off views
+     - rebuilt 6 of 6 on each level, equal to the committed ones
    * - repeatable
      - a second build equals the release run's in all 49 results of the
        released chip and in the ECO chip's database, netlists and GDS
@@ -81,9 +88,9 @@ and find no signal wire above Metal5. Every own check of both chips passed.
 Open
 ----
 
-* the routing ``top_layer`` items of both levels, a signoff tool issue
-* the clamp flag is off the scan chains, so scan tests none of its faults
-  (integration notes, Scan)
+* the routing ``top_layer`` items of both levels, a fault of the signoff tool
+* the clamp flag is a spare flop that is not a scan flop, so it stays off
+  the chains and scan tests none of its faults (integration notes, Scan)
 * the surviving mutant 109 of the released bench, proved equivalent by
   ``make mutant-proof``
 * a possible deadlock between the adapter and the correlator, found by

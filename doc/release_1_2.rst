@@ -4,7 +4,8 @@ Lilac-GC release 1.2
 Release 1.2 is the chip of release 1.1 with change 2, a second metal-only
 ECO made on its final database. The release commit is ``595e1cc``: ``make
 signoff`` there builds the released chip from its RTL, applies change 1 and
-then change 2, and signs off all three levels. The chip is not signed off.
+then change 2, and signs off all three levels. The chip is not signed off,
+because only a ``signoff`` run that ends in SIGNOFF PASS signs a chip off.
 
 What changed since 1.1
 ----------------------
@@ -14,9 +15,17 @@ What changed since 1.1
   cluster placement begins stops both until a datapath reset. The
   correlator now also takes an adapter that waits in ``ST_START``, so the
   placement goes first and the load or update follows on the new positions
-  (Lilac-GC specification, Handshake with the adapter).
+  (Lilac-GC specification, Handshake with the adapter). The failing case
+  is a ``LOAD_TAPS`` write whose request lands in the last cycle of the
+  correlator's DECIDE. It starts the adapter on the edge on which the
+  placement begins, and each then waits for the other. On 1.0 to 1.1 the
+  host avoids the hang by the workaround in the Lilac-GC interface (Errata
+  of releases 1.0 and 1.1).
 * ``ID`` reads 0x4C470003. The clamp flag of 1.1 is kept.
-* Layout: three spare cells that were already placed hold the new term
+* Layout: ``flow/eco2.tcl`` finds the logic in 1.1's final database by
+  query and shares change 1's netlist queries and spare procedures
+  (``flow/eco_netlist.tcl``). Three spare cells that were already placed
+  hold the new term
   (``spare_5_5_8``, ``spare_5_5_6`` and the repeater ``spare_4_4_13``), and
   11 nets were routed again. Change 1's two ``ID`` bit-0 spares went back to
   their tie net. No cell was added, removed, moved or resized; base layers,
@@ -26,15 +35,16 @@ What changed since 1.1
   corners, pad list and scan chain order.
 * The locked RTL, bench and cases and release 1.1's patches are unchanged.
   The change is the pair of patches in ``eco/change2``, which ``make
-  eco2-src`` applies to change 1's copy, with the new bench cases
-  ``handshake`` and ``handshake_rescan`` and the ``ID`` reads.
+  eco2-src`` applies to change 1's copy, so that release 1.1 still builds
+  as released. They bring the new bench cases ``handshake`` and
+  ``handshake_rescan`` and the ``ID`` reads.
 
 How it was checked
 ------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``595e1cc``
-from an empty build directory, signoff 1.6d, 8 threads, 243 minutes
-(runs/16_release_1_2.rst)::
+from an empty build directory, signoff 1.6d, 8 threads, 243 minutes beside
+a CI run and our fault grading (runs/16_release_1_2.rst)::
 
     SIGNOFF FAIL lilac_gc (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
     SIGNOFF FAIL lilac_gc_eco1 (not signed off): 31 passed; failed: routing; not applicable: lock, levels
@@ -42,11 +52,18 @@ from an empty build directory, signoff 1.6d, 8 threads, 243 minutes
 
 Each level failed only its routing group's ``top_layer`` item, the ``tool:``
 row of ``tb/pending``: the check counts the 34 signal bond pads on TopMetal2
-as nets above Metal5. ``make check-final``, ``make eco1-check`` and ``make
-eco2-check`` stand in and find no signal wire above Metal5. Every own check
-of the three chips passed. Before the fix, the hang was shown on the RTL of
-1.1 by the handshake proof's trace and by the bench case ``handshake``
-(run 15).
+as nets above Metal5. The rows were run again in this run, with the same
+result. ``make check-final``, ``make eco1-check`` and ``make eco2-check``
+stand in and find no signal wire above Metal5. Every own check of the three
+chips passed, and the chips of 1.0.1 and 1.1 gave the figures of run 14
+again in their own checks.
+
+Before the fix, the hang was shown on the RTL of 1.1 (run 15). ``make
+eco2-proof`` gives a trace in which the adapter's bound of 60 cycles in
+``ST_START`` breaks in cycle 191, and ``make eco2-released-case`` runs the
+bench case ``handshake``, which hangs with ``STATUS`` at 0x17. On 1.2 the
+proof passes by k-induction and both new cases pass. ``make ci`` runs both
+on every commit.
 
 .. list-table::
    :header-rows: 1
@@ -90,15 +107,30 @@ of the three chips passed. Before the fix, the hang was shown on the RTL of
      - 98.28% of the capture faults not proved untestable, 3,465 patterns
        (``make scan-faults`` on the main checkout's build, whose netlist
        equals the release run's; runs/scan_faults.rst)
+   * - hand-off views
+     - rebuilt 6 of 6, equal to ``views/eco2``; ``make eco2-views-check``
+       passed (run 15)
    * - repeatable
      - the main checkout's build equals the release run's in all 51 results
        of the released chip and in both ECO chips' databases, DEF, netlists,
        lists, views and GDS
 
+Layout
+------
+
+.. image:: images/lilac_gc_routed.png
+   :width: 360px
+   :alt: Finished chip of release 1.2
+
+The picture shows the finished chip of release 1.2 with its pad ring, bond
+pads and seal ring, drawn from its GDS in run 16 by
+``flow/layout_picture.py``. The SRAM rows sit on the north and south core
+edges and the logic in the band between them.
+
 Open
 ----
 
-* the routing ``top_layer`` items of all three levels, a signoff tool issue
+* the routing ``top_layer`` items of all three levels, a fault of the signoff tool
 * the handshake proof covers an adapter shrunk to ``ADAPT_LEN`` 4 and 16
   tap words and assumes memory grants within two cycles
 * the clamp flag is off the scan chains, so scan tests none of its faults,

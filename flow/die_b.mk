@@ -14,7 +14,7 @@ B_RUN = $(B_ENV) FLOW_SCRIPT=$(1) openroad -exit -no_init -no_splash -threads $(
 
 .PHONY: b-synth b-floorplan b-macros b-scan b-pdn b-global_place b-spares b-repair b-detail_place b-place \
         b-stitch b-clock_tree b-scan_hold b-global_route b-detail_route b-route_repair b-clock_trim_1 b-clock_trim_2 \
-        b-eco b-antennas b-finish b-report b-clock-report b-picture b-check-sdc b-check b-early b-ci-flow
+        b-eco b-antennas b-closure b-finish b-report b-clock-report b-picture b-check-sdc b-check b-early b-ci-flow
 
 # STAGES
 b-synth: eco2-synth
@@ -82,6 +82,14 @@ b-antennas: b-eco
 b-finish: b-antennas
 	$(B_STAGE) finish antennas flow/finish.tcl flow/bond_pads.tcl $(B_SETTINGS) flow/stream.py flow/layout_picture.py
 
+# A scripted ECO round on the antenna stage's database for the last timing,
+# electrical and antenna misses. Its first trial (run 18) left new buffers on
+# long nets that it timed without parasitics, so it is kept out of the chain
+# to the finish until that is mended.
+b-closure: b-antennas
+	$(B_STAGE) closure antennas flow/closure.tcl flow/closure_shift.tcl flow/extract.tcl $(B_ROUTE_SETTINGS) $(FUNC_SDC) \
+	  constraints/lilac_gc_shift.sdc
+
 # REPORTS
 B_REPORT_STAGE ?= finish
 
@@ -121,7 +129,7 @@ b-ci-flow: b-check-sdc b-check b-early
 B_VIEW := VIEW_FINAL=$(B_FINAL) VIEW_OUT=$(B)/views FLOW_THREADS=$(B_THREADS) /usr/bin/time -f "%e s elapsed" \
 	openroad -exit -no_init -no_splash -threads $(B_THREADS)
 
-.PHONY: b-views b-views-check b-views-update b-check-final b-scan-sim b-reset-x b-clock b-input-timing b-power \
+.PHONY: b-views b-views-check b-views-update b-check-final b-scan-sim b-reset-x b-clock b-input-timing b-power b-current-density \
         b-scan-faults b-antenna-strict b-worst-paths signoff-b
 
 b-views: b-finish
@@ -147,7 +155,7 @@ B_SCAN_SIM := python3 scripts/scan_shift.py $(B_FINAL)/lilac_gc.v $(B_FINAL)/lil
 B_RESET_X := python3 scripts/reset_x.py $(B_FINAL)/lilac_gc.v
 B_CLOCK = for corner in slow fast; do \
 	  CLOCK_STAGE=final/lilac_gc CLOCK_NAME=final CLOCK_CORNER=$$corner $(call B_RUN,scripts/clock_report.tcl) || exit 1; done
-B_INPUT_TIMING := for mode in func mbist shift; do for corner in slow fast; do \
+B_INPUT_TIMING = for mode in func mbist shift; do for corner in slow fast; do \
 	  INPUT_MODE=$$mode INPUT_CORNER=$$corner CHECK_DB=$(B_FINAL)/lilac_gc.odb INPUT_OUT=build/input_timing_b \
 	  INPUT_SPEF=$(B_SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo $(SPEF_slow) || echo $(SPEF_fast) ).spef \
 	  openroad -exit -no_init -no_splash -threads $(B_THREADS) scripts/input_timing.tcl || exit 1; done; done; \
@@ -158,6 +166,7 @@ B_POWER := mkdir -p build/power_corner_b; \
 	  openroad -exit -no_init -no_splash -threads $(B_THREADS) scripts/power_corner.tcl > build/power_corner_b_$$corner.log 2>&1 \
 	  || { tail -20 build/power_corner_b_$$corner.log; exit 1; }; \
 	  grep -E "^(PARASITICS|ACTIVITY|Total)" build/power_corner_b_$$corner.log; done
+B_CURRENT_DENSITY := python3 scripts/current_density.py $(B_SIGNOFF_OUT) --odb $(B_FINAL)/lilac_gc.odb --work build/current_density_b
 B_SCAN_FAULTS := python3 scripts/scan_faults.py $(B_FINAL)/lilac_gc.v --work build/scan_faults_b --cross-check
 B_ANTENNA = ( cd $(ANTENNA_OUT) && $(ANTENNA_STRICT) -rd input=$(CURDIR)/$(B_FINAL)/lilac_gc.gds -rd topcell=lilac_gc \
 	  -rd report=$(CURDIR)/$(ANTENNA_OUT)/die_b.lyrdb > die_b.log 2>&1 ) && \
@@ -178,6 +187,9 @@ b-clock: b-finish
 
 b-input-timing:
 	$(B_INPUT_TIMING)
+
+b-current-density:
+	$(B_CURRENT_DENSITY)
 
 b-power:
 	$(B_POWER)
@@ -200,7 +212,7 @@ signoff-b: b-views antenna-deck
 	signoff run signoff/lilac_gc_b.toml -j $(B_THREADS) $(SIGNOFF_FLAGS) --out $(B_SIGNOFF_OUT) || status=1; \
 	wait $$antenna || status=1; \
 	cat $(ANTENNA_OUT)/die_b_check.log; \
-	python3 scripts/current_density.py $(B_SIGNOFF_OUT) || status=1; \
+	$(B_CURRENT_DENSITY) || status=1; \
 	$(B_CHECK_FINAL) || status=1; \
 	$(B_PAD_ORDER) || status=1; \
 	$(B_SCAN_SIM) || status=1; \

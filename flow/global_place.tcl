@@ -50,6 +50,18 @@ foreach port {adc_clk vid_clk} {
   puts [format "PLACE %s at (%.2f, %.2f) beside %s" [$flop getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$pad getName]]
 }
 
+# FANOUT TREES
+# Where the level's settings ask for them, nets over the fanout limit get
+# buffer trees sized from their loads before placement, so that the placer
+# puts each buffer among its loads. Fanout repair on placed wires alone
+# strings chains of sg13g2_buf_1, and trees built after placement leave
+# their buffers far from their loads.
+if {[info exists fanout_trees] && $fanout_trees} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -pre_placement
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
 # PLACEMENT
 # A level's settings may pad every cell by some sites on each side.
 set padding [expr {[info exists place_padding] ? [list -pad_left $place_padding -pad_right $place_padding] : {}}]

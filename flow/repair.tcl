@@ -4,17 +4,6 @@ open_stage {slow fast}
 source $platform/setRC.tcl
 read_sdc $sdc(func)
 require_constrained func
-
-# FANOUT TREES
-# Where the level's settings ask for them, nets over the fanout limit first
-# get buffer trees sized from their loads, before any wire is estimated.
-# Fanout repair on placed wires alone strings chains of sg13g2_buf_1.
-if {[info exists fanout_trees] && $fanout_trees} {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -pre_placement
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
-
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
