@@ -128,15 +128,58 @@ device_free = inside - (standard + large).sized(um(1.5))
 
 # Activ and GatPoly fill alternate in tiles of 50 um, so that neither comes
 # near the other.
-tile = um(50.0)
-activ_tiles = db.Region()
-for column in range(die.left // tile, die.right // tile + 1):
-    for row in range(die.bottom // tile, die.top // tile + 1):
-        if (column + row) % 2 == 0:
-            activ_tiles.insert(db.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
-activ_tiles.merge()
-fill(device_free & activ_tiles.sized(-um(0.6)), "FILL_ACTIV", 1, 4.0, 4.0, 5.2, 5.2)
-fill((device_free - activ_tiles).sized(-um(0.6)), "FILL_GATPOLY", 5, 4.0, 4.0, 4.8, 4.8)
+def front_end_fill(share, dense):
+    tile = um(50.0)
+    activ_tiles = db.Region()
+    for column in range(die.left // tile, die.right // tile + 1):
+        for row in range(die.bottom // tile, die.top // tile + 1):
+            if (column + row) % share == 0:
+                activ_tiles.insert(db.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
+    activ_tiles.merge()
+    if not dense:
+        fill(device_free & activ_tiles.sized(-um(0.6)), "FILL_ACTIV", 1, 4.0, 4.0, 5.2, 5.2)
+        fill((device_free - activ_tiles).sized(-um(0.6)), "FILL_GATPOLY", 5, 4.0, 4.0, 4.8, 4.8)
+        return
+    left = fill(device_free & activ_tiles.sized(-um(0.6)), "FILL_ACTIV", 1, 5.0, 5.0, 5.42, 5.42)
+    fill(left, "FILL_ACTIV_SMALL", 1, 1.5, 1.5, 1.92, 1.92)
+    left = fill((device_free - activ_tiles).sized(-um(0.6)), "FILL_GATPOLY", 5, 5.0, 5.0, 5.8, 5.8)
+    fill(left, "FILL_GATPOLY_SMALL", 5, 1.5, 1.5, 2.3, 2.3)
+
+
+class Total(db.TileOutputReceiver):
+    def __init__(self):
+        self.area = 0.0
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        self.area += value
+
+
+def density(name, layer):
+    processor = db.TilingProcessor()
+    processor.threads = 8
+    processor.tile_size(250.0, 250.0)
+    processor.dbu = layout.dbu
+    processor.input("drawn", layout, chip.cell_index(), layout.layer(layer, 0))
+    processor.input("filler", layout, chip.cell_index(), layout.layer(layer, 22))
+    total = Total()
+    processor.output("total", total)
+    processor.queue("_output(total, (drawn + filler).area(_tile.bbox))")
+    processor.execute(f"density of {name}")
+    return 100.0 * total.area / die.area()
+
+
+# A denser logic leaves GatPoly short of the kit's global 15% (13.6% on die
+# B), so where the checkerboard stays under 15.3% the fill is laid again with
+# GatPoly in two tiles of three and each layer's largest squares, followed by
+# small squares in the space that they leave. Activ keeps about a point over
+# its own minimum of 35% that way.
+front_end_fill(2, False)
+gatpoly = density("GatPoly", 5)
+if gatpoly < 15.3:
+    print(f"FILL GatPoly {gatpoly:.1f}% with the checkerboard, laid again with two GatPoly tiles in three")
+    for name in ("FILL_ACTIV", "FILL_GATPOLY"):
+        layout.delete_cell(layout.cell(name).cell_index())
+    front_end_fill(3, True)
 
 # Metal1 fill runs in bars along the preferred direction and keeps 0.6 um
 # from Metal1, with 1 um squares in what the bars leave, and standard cell
@@ -233,27 +276,9 @@ for name, layer, width, height in [("TOPMETAL1", 126, 10.0, 5.0), ("TOPMETAL2", 
 # DENSITY
 # Global density of each layer with its fill, for the run record. The kit's
 # deck judges every window.
-class Total(db.TileOutputReceiver):
-    def __init__(self):
-        self.area = 0.0
-
-    def put(self, ix, iy, tile, value, dbu, clip):
-        self.area += value
-
-
 for name, layer in [("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10), ("Metal3", 30),
                     ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126), ("TopMetal2", 134)]:
-    processor = db.TilingProcessor()
-    processor.threads = 8
-    processor.tile_size(250.0, 250.0)
-    processor.dbu = layout.dbu
-    processor.input("drawn", layout, chip.cell_index(), layout.layer(layer, 0))
-    processor.input("filler", layout, chip.cell_index(), layout.layer(layer, 22))
-    total = Total()
-    processor.output("total", total)
-    processor.queue("_output(total, (drawn + filler).area(_tile.bbox))")
-    processor.execute(f"density of {name}")
-    print(f"DENSITY {name} {100.0 * total.area / die.area():.1f}%")
+    print(f"DENSITY {name} {density(name, layer):.1f}%")
 
 # A GDS record holds at most 32,767 bytes, and klayout's default of 8,000
 # points a polygon would break that, so larger polygons are split.
