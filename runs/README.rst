@@ -214,6 +214,26 @@ not read again (their databases are gone).
      -
      - 68,916 cells, 1,605 ``sg13g2_buf_1`` (die A 5,545)
      - 0.251 (estimated)
+   * - 18_die_b_first_pass
+     - die B, trees after placement
+     - GDS and signoff run: SIGNOFF FAIL, 26 groups passed
+     - -0.046 (signoff)
+     -
+     - -0.005 (shift, fast)
+     - 0
+     - antenna 1 net, GatPoly density 13.6%
+     - 0.974 mm2 of cells
+     - 0.319 (target 0.25, missed)
+   * - 19_die_b_fanout_trees
+     - die B, trees before placement
+     - antenna stage (not finished)
+     - +0.30 at global route; +0.40 extracted before the second repair
+     - 0
+     - +0.05
+     - 0
+     -
+     - 69,269 cells at global route
+     - 0.238 measured before the second trim
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

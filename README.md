@@ -25,7 +25,9 @@ the chips of 1.0.1 and 1.1 gave the figures of their release runs again
 clock tree's trim is recorded in [run 11](runs/11_clock_trim.rst). Die B's
 column is its first finished pass ([run 18](runs/18_die_b_first_pass.rst)),
 which is not signed off. Its misses are marked, and the record gives their
-causes.
+causes. Run 19 ([record](runs/19_die_b_fanout_trees.rst)) builds the fanout trees
+before placement and reads +0.40 ns of extracted setup where run 18 read
+-0.59 ns; it was not finished when this was written.
 
 | target | specification | die A (release 1.2) | run | die B, run 18 |
 | --- | --- | --- | --- | --- |
@@ -43,7 +45,7 @@ causes.
 | decap | at least 5% of cell area, 100 um reach | 73.2%, 30.8 um | run 16 | 32.9%, 30.7 um |
 | spare cells | at least 1.5%, 150 um reach, on the unused spares | 2.01%, 111.4 um on 1,040 (released chip 2.03%) | run 16 | 2.01%, 100.0 um, all 1,053 unused |
 | antenna | clean | clean, stricter deck 0 gates over a limit | run 16 | **missed**: 1 net at 243 against 200 (an SRAM BIST address), stricter deck 4 gates on it |
-| fill density, DRC | clean on the final GDS | clean | run 16 | **missed**: global GatPoly density 13.6% against 15% (GFil.g) |
+| fill density, DRC | clean on the final GDS | clean | run 16 | **missed**: global GatPoly density 13.6% against 15% (GFil.g); the new fill gives 15.4% and passes `drc` on the same layout (run 19 record) |
 | LVS | clean | 27 of 27 | run 16 | 27 of 27 |
 | slew, capacitance, fanout | Liberty and SDC limits | 28 of 28 | run 16 | **missed**: 4 slew and 4 capacitance pins at slow (22 of 28) |
 | scan shift | every chain of the final netlist | 4 chains of 1,486, 0 misses | run 16 | 4 chains of 1,486, 1,486, 1,486 and 1,487, 0 misses, the clamp flag on chain 0 |
