@@ -491,16 +491,21 @@ inverters together 57%. Die B is 12.8% smaller than die A, not 12.7%. The
 rail drop rises with the local current, to about 0.72%, rather than
 falling, which is still under 1.6%.
 
-Results on die B so far (runs 17 and 18, and a CI run in a clean clone of
-``bd096fc``):
+Results on die B so far (runs 17 to 20, and CI runs in clean clones):
 
-* E1: not yet run. The release run of 2.0 has not been made. Die A, rebuilt
-  in the main checkout after the shared scripts changed, equals release
-  1.2's run in 50 of 51 results and in both ECO chips' databases, netlists,
-  GDS and views; its ``global_route.odb`` differs in one flag bit of 1,224
-  records, with every later stage equal (runs/18_die_b_first_pass.rst).
+* E1: the release run of 2.0 has not been made. Die A, rebuilt in the main
+  checkout from an empty build folder of its level after the last change
+  to the shared scripts (fanout trees in ``flow/global_place.tcl`` behind a
+  die B setting, ``flow/repair.tcl`` as released, the GatPoly refill in
+  ``flow/stream.py``), equals release 1.2's run in 51 of 51 results
+  (``scripts/build_compare.py``), and both ECO chips' final folders and
+  views equal it byte for byte or apart from the dates of GDS and SPEF.
+  An earlier rebuild, with the trees in ``flow/repair.tcl``, differed in
+  one flag bit of ``global_route.odb`` (run 18); with that file restored
+  the difference is gone.
 * E2: the spare check passes on the stitched database (2.22% of the logic,
-  100.0 um reach on the 171 um grid) and on the finished one (2.01%).
+  100.0 um reach on the 171 um grid) and on the finished ones (2.01%, 100.1
+  um in run 19).
 * E3: CI ran die B's flow through scan stitching beside die A's, and its
   floorplan check and early run passed, in 892 s in all.
 * E4: the die area goal passes at 5,040,025 um2, and the floorplan check
