@@ -467,9 +467,12 @@ Die B (release 2.0) is the chip of release 1.2 on a smaller die of 2,245 x
 2,245 um (5,040,025 um2), for the same package and boards. Die A, the die
 of releases 1.0 to 1.2, is 2,404 um a side. Die B's function, registers,
 ``ID`` (0x4C470003), pins, latency and board budgets are those of release
-1.2 (Lilac-GC specification, Die B). Its layout is not signed off yet
-(run 18), and the measured figures elsewhere in these
-notes are die A's.
+1.2 (Lilac-GC specification, Die B). Its layout is not signed off: run 20
+in the main checkout ends in SIGNOFF OPEN with only the routing group's
+``top_layer`` tool row open, and release 2.0's run has not been made. The
+measured figures elsewhere in these notes are die A's; die B's board
+timing from run 20 is tightest at +1.186 ns setup (ADC scan input) and
++0.143 ns hold (ADC scan input in ``shift``).
 
 * Pads: the same 64 pad cells as on die A (see Supplies and pads), in the
   same slots of the pin order, at a pitch of 99 um in place of 108 um. The
@@ -482,8 +485,8 @@ notes are die A's.
 * Hand-off views: ``make b-views`` writes die B's views from its final
   database into ``build/lilac_gc_b/views``, and ``make b-views-update``
   copies the abstract LEF, the Liberty files, the pad list and the scan
-  chain order into ``views/die_b``. The views there are those of die B's
-  first finished pass (run 18), which is not signed off.
+  chain order into ``views/die_b``. The views there are those of run 20,
+  which is not signed off.
 
 Open items
 ----------

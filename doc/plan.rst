@@ -1113,7 +1113,10 @@ Die B's first finished pass (run 18) measured 69.7% on a Metal1 rail at
 and ten over the estimate, and a drop of 0.64% on VDD. The rail current
 grows with the cell density along one rail between two via stacks, which
 is higher than the average on die B's crowded rows, so a finer mesh over
-the band is weighed again once the placement of run 19 is measured.
+the band was to be weighed again once the placement of run 19 was measured.
+Runs 19 and 20, with the fanout trees placed among their loads, measured
+49.8% (VDD rail at 1,887.9, 1,077.3 um) and a drop of 0.57% on VDD, so the
+mesh stays as it is.
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1122,7 +1125,9 @@ The clock targets stand (see Clock tree): registers spread over at most
 0.25 ns at slow, and SRAM clock pins 0.85 to 1.15 ns ahead of the register
 mean at slow and at least 0.35 ns ahead at fast. The tree is built,
 balanced and trimmed again on die B by the same stages, and ``make
-b-clock-report`` checks it.
+b-clock-report`` checks it. Run 18 missed the spread (0.319 ns); runs 19 and
+20, with the fanout trees built before placement, read 0.182 and 0.181 ns
+on the finished chip.
 
 Die B has the same constraints, modes and corners as die A. Die A closes
 with +0.084 ns of setup at slow, and its worst path spends 3.58 of 8.44 ns
@@ -1167,14 +1172,28 @@ over a slew or capacitance limit and one SRAM input over the antenna
 ratio. A scan input was also 0.005 ns short of hold in ``shift``.
 
 A scripted ECO round on the antenna stage's database, ``make b-closure``
-(``flow/closure.tcl``), extracts the wires, times shift at fast in a
-session of its own (``flow/closure_shift.tcl``), puts a delay cell in front
-of every shift endpoint under the hold margin, runs the routed repair once
-more with scan_en free, routes the changed nets again and repeats the
-antenna rounds. Its first trial in run 18 made setup worse (-1.76 ns on the
-flow's extraction). The repair timed the nets of its new buffers without
-parasitics, and those buffers sit on fanout trees whose loads are spread
-over 400 um. It stays out of the chain to the finish until that is mended.
+(``flow/closure.tcl``), stands between the antenna stage and the finish. It
+extracts the wires with sign-off's corner factors, times shift at fast in a
+session of its own (``flow/closure_shift.tcl``) and puts a delay cell in
+front of every shift endpoint under the hold margin. It then reads slew and
+capacitance at slow on wires extracted with 10% more capacitance than
+sign-off's slow corner (``flow/closure_extract.tcl``) and resizes the
+driver of every pin over its limit up one step in its cell family
+(``sg13g2_buf_1`` to ``sg13g2_buf_2``, ``sg13g2_nand2_1`` to
+``sg13g2_nand2_2``); pads, whose pins face the board, and drivers with no
+larger cell are left to sign-off. It adds no buffer, so every net keeps
+extracted parasitics. Resized and new cells are legalised with every other
+cell locked and the changed nets are routed again. A round repeats on a
+fresh extraction until it finds no pin over (at most four rounds, or the
+stage fails), and the antenna rounds follow. The margin is there because a
+reroute moves slews: resized on sign-off's own factor, run 20 left an SRAM
+input that the reroute had taken from 0.578 to 0.601 ns, over its 0.595 ns
+limit.
+
+Its first trial in run 18 ran the routed repair instead, and made setup
+worse (-1.76 ns on the flow's extraction): the repair timed the nets of its
+new buffers without parasitics, and those buffers sat on fanout trees whose
+loads are spread over 400 um. Resizing alone needs no new parasitics.
 
 The fanout trees themselves were the larger fault. Built in the repair
 stage after global placement, their buffers were placed away from their
@@ -1191,5 +1210,9 @@ only change 2's synthesis and the antenna deck with the chain of releases
 1.0.1 to 1.2, which are made first, so the two run side by side at fixed thread counts, 8 for die A's chain, whose byte-equal builds
 were made at 8, and 6 for die B. We expect a release run to take about 4.5
 hours (the release run of 1.2, three levels at 8 threads, took 243
-minutes). CI runs die B's flow through scan stitching beside die A's, with
-the floorplan check and the early run (``make b-ci-flow``).
+minutes). Die B's chain measured in runs 19 and 20 on 6 threads: about
+2 h 15 min of stages from synthesis to the GDS (1 h 45 min from global
+placement to the antenna stage, 12 min of closure, 8 min of finish), 52
+minutes of signoff and about 20 of our own checks, so die A's chain sets
+the length of the run. CI runs die B's flow through scan stitching beside
+die A's, with the floorplan check and the early run (``make b-ci-flow``).

@@ -26,10 +26,14 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc closure_snapshot {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $before
 }
+set before [closure_snapshot]
 global_route -start_incremental
 
 # SHIFT HOLD
@@ -52,54 +56,160 @@ foreach line [split [string trim [read $shift_list]] "\n"] {
 close $shift_list
 puts "CLOSURE $count delay cells for shift hold"
 
-# FUNCTIONAL REPAIR
-# As in the routed repair, with scan_en free so that shift paths between
-# flops keep their hold margin.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_slack_margin
-set_case_analysis 0 [get_ports scan_en]
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# REROUTE
-# By name, so that the new wires get the same database ids in every build.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend changed [$net getName]
+# ELECTRICAL
+# Slew and capacitance are judged at slow on the extracted wires, where the
+# antenna stage's diodes and reroutes can leave a pin over its limit after
+# the last repair. The driver of each pin over its limit is resized up one
+# step within its cell family; no buffer is added, so that every net keeps
+# extracted parasitics and the timing read here stays the routed one. Pad
+# pins face the board and are left out.
+# The wires are judged with CLOSURE_WIRE_MARGIN more capacitance than
+# sign-off's slow corner: run 20 resized its five pins on sign-off's own
+# factor, and sign-off then found an SRAM input 0.9% over its slew limit
+# that the reroute had pushed from 0.578 to 0.601 ns. Each round extracts the
+# current database in a session of its own, resizes, and routes the changed
+# nets again; the rounds end when a fresh extraction finds no pin over.
+proc closure_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
     }
   }
+  return [lsort -unique $pins]
 }
-set changed [lsort -unique $changed]
-foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc closure_larger_cell {master} {
+  global dont_use_cells
+  if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> family size]} {
+    return ""
   }
+  set best ""
+  foreach cell [get_lib_cells $family*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}(\\d+)\$" $name -> other] || $other <= $size} continue
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} { set banned 1 }
+    }
+    if {$banned} continue
+    if {$best eq "" || $other < $best_size} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
 }
-puts "CLOSURE [llength $changed] nets routed again"
-global_route -end_incremental
+# The report names a pin as instance/terminal, with the instance's name as
+# the database holds it.
+proc closure_driver {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+    error "closure: cannot read the pin name $name"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "closure: no instance $inst_name"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set closure_wire_margin 1.10
+set closure_rounds 4
+set resized 0
+set db [ord::get_db]
 set arguments [list -output_drc $reports/closure_drc.rpt -verbose 1]
-detailed_route {*}$arguments
+proc closure_route {before} {
+  global arguments
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # By name, so that the new wires get the same database ids in every build.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend changed [$net getName]
+      }
+    }
+  }
+  set changed [lsort -unique $changed]
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "CLOSURE [llength $changed] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$arguments
+}
+for {set round 1} {1} {incr round} {
+  write_db $build/closure_work.odb
+  set ::env(CLOSURE_DB) $build/closure_work.odb
+  set ::env(CLOSURE_SPEF) $build/closure_work_slow.spef
+  set ::env(CLOSURE_FACTOR) [expr {1.12 * $closure_wire_margin}]
+  exec openroad -exit -no_init -no_splash -threads $threads flow/closure_extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $build/closure_work_slow.spef
+  set drivers {}
+  foreach name [closure_violators] {
+    set inst [closure_driver $name]
+    if {$inst eq "" || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    lappend drivers $inst
+  }
+  # A driver with no larger cell in its family (an SRAM's output, whose
+  # platform Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, or a
+  # cell at its largest size) is listed and left to sign-off.
+  set resizable {}
+  foreach inst [lsort -unique $drivers] {
+    if {[closure_larger_cell [[$inst getMaster] getName]] eq ""} {
+      puts "CLOSURE round $round: no larger cell than [[$inst getMaster] getName] for [$inst getName], left"
+    } else {
+      lappend resizable $inst
+    }
+  }
+  set drivers $resizable
+  puts "CLOSURE round $round: [llength $drivers] drivers of pins over a limit with [expr {round(($closure_wire_margin - 1) * 100)}]% more wire capacitance"
+  if {$drivers eq {} && $round > 1} break
+  if {$round > $closure_rounds} {
+    error "closure: pins still over a limit after $closure_rounds rounds"
+  }
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    set larger [closure_larger_cell $master]
+    $inst swapMaster [$db findMaster $larger]
+    puts "CLOSURE round $round: [$inst getName] $master -> $larger"
+    incr resized
+  }
+  if {$round > 1} {
+    global_route -start_incremental
+  }
+  closure_route $before
+  set before [closure_snapshot]
+}
+file delete $build/closure_work.odb $build/closure_work_slow.spef
+puts "CLOSURE $resized cells resized in [expr {$round - 1}] rounds"
 
 # ANTENNAS
 # The rounds of the antenna stage again, for the rerouted nets and any gate

@@ -79,16 +79,15 @@ b-eco: b-clock_trim_2
 b-antennas: b-eco
 	$(B_STAGE) antennas eco flow/antennas.tcl flow/antenna_margin.py $(B_ROUTE_SETTINGS)
 
-b-finish: b-antennas
-	$(B_STAGE) finish antennas flow/finish.tcl flow/bond_pads.tcl $(B_SETTINGS) flow/stream.py flow/layout_picture.py
-
-# A scripted ECO round on the antenna stage's database for the last timing,
-# electrical and antenna misses. Its first trial (run 18) left new buffers on
-# long nets that it timed without parasitics, so it is kept out of the chain
-# to the finish until that is mended.
+# A scripted ECO round on the antenna stage's database for the last
+# electrical and shift hold misses: drivers resized up one step, delay cells
+# in front of shift endpoints, the changed nets routed again (flow/closure.tcl).
 b-closure: b-antennas
-	$(B_STAGE) closure antennas flow/closure.tcl flow/closure_shift.tcl flow/extract.tcl $(B_ROUTE_SETTINGS) $(FUNC_SDC) \
+	$(B_STAGE) closure antennas flow/closure.tcl flow/closure_shift.tcl flow/closure_extract.tcl flow/extract.tcl $(B_ROUTE_SETTINGS) $(FUNC_SDC) \
 	  constraints/lilac_gc_shift.sdc
+
+b-finish: b-closure
+	$(B_STAGE) finish closure flow/finish.tcl flow/bond_pads.tcl $(B_SETTINGS) flow/stream.py flow/layout_picture.py
 
 # REPORTS
 B_REPORT_STAGE ?= finish

@@ -226,14 +226,24 @@ not read again (their databases are gone).
      - 0.319 (target 0.25, missed)
    * - 19_die_b_fanout_trees
      - die B, trees before placement
-     - antenna stage (not finished)
-     - +0.30 at global route; +0.40 extracted before the second repair
+     - GDS and signoff run: SIGNOFF FAIL, 28 groups passed (electrical and stale views failed)
+     - +0.605 (signoff); +0.30 at global route
      - 0
-     - +0.05
+     - +0.053 (fast)
      - 0
-     -
-     - 69,269 cells at global route
-     - 0.238 measured before the second trim
+     - clean, GatPoly fill passes; stricter antenna deck: 0 gates over a limit
+     - 0.972 mm2 of cells
+     - 0.182 (target 0.25, met)
+   * - 20_die_b_closure
+     - die B, closure stage after the antennas
+     - GDS and signoff run: SIGNOFF OPEN, 30 groups passed, only ``top_layer`` (tool row) open
+     - +0.605 (signoff)
+     - 0
+     - +0.058 (fast)
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.972 mm2 of cells, 10 drivers resized, 1 shift hold delay cell
+     - 0.181 (target 0.25, met)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement
