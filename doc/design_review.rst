@@ -507,7 +507,8 @@ Results on die B so far (runs 17 to 20, and CI runs in clean clones):
   100.0 um reach on the 171 um grid) and on the finished ones (2.01%, 100.1
   um in run 19).
 * E3: CI ran die B's flow through scan stitching beside die A's, and its
-  floorplan check and early run passed, in 892 s in all.
+  floorplan check and early run passed, in 892 s in all at ``bd096fc`` and
+  in 1,117 s at ``5c21629`` (``.ci/run`` in a clean clone, empty HOME).
 * E4: the die area goal passes at 5,040,025 um2, and the floorplan check
   reads 0.648 against 0.65.
 * E5: the specification has die B's own section, and the targets give its
