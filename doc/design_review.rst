@@ -491,18 +491,20 @@ inverters together 57%. Die B is 12.8% smaller than die A, not 12.7%. The
 rail drop rises with the local current, to about 0.72%, rather than
 falling, which is still under 1.6%.
 
-Results on die B so far (runs 17 to 20, and CI runs in clean clones):
+Results on die B (runs 17 to 21, and CI runs in clean clones):
 
-* E1: the release run of 2.0 has not been made. Die A, rebuilt in the main
-  checkout from an empty build folder of its level after the last change
-  to the shared scripts (fanout trees in ``flow/global_place.tcl`` behind a
-  die B setting, ``flow/repair.tcl`` as released, the GatPoly refill in
-  ``flow/stream.py``), equals release 1.2's run in 51 of 51 results
-  (``scripts/build_compare.py``), and both ECO chips' final folders and
-  views equal it byte for byte or apart from the dates of GDS and SPEF.
-  An earlier rebuild, with the trees in ``flow/repair.tcl``, differed in
-  one flag bit of ``global_route.odb`` (run 18); with that file restored
-  the difference is gone.
+* E1: release 2.0's run (run 21, ``make signoff SIGNOFF_FLAGS=--release``
+  in a clean clone of ``9c30b6f`` from an empty build directory) failed
+  only the ``top_layer`` tool row on each of the three released levels, as
+  release 1.2's run did, and their record groups found release 1.2's
+  figures again. Release 1.2's commit, built again beside it from an empty
+  build directory (run 16's files were on an earlier machine), equals it in
+  all 51 results of the released chip and in all 59 files of the two ECO
+  chips (``scripts/build_compare.py`` and its ``--eco`` mode), GDS apart
+  from its dates; the views of both equal the committed ones that run 16's
+  rebuilt group passed. ``signoff lock`` passed in the main checkout. The
+  row ``*`` still lets a pending row through for any level; the release run
+  is what holds the released levels.
 * E2: the spare check passes on the stitched database (2.22% of the logic,
   100.0 um reach on the 171 um grid) and on the finished ones (2.01%, 100.1
   um in run 19).

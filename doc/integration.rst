@@ -467,11 +467,11 @@ Die B (release 2.0) is the chip of release 1.2 on a smaller die of 2,245 x
 2,245 um (5,040,025 um2), for the same package and boards. Die A, the die
 of releases 1.0 to 1.2, is 2,404 um a side. Die B's function, registers,
 ``ID`` (0x4C470003), pins, latency and board budgets are those of release
-1.2 (Lilac-GC specification, Die B). Its layout is not signed off: run 20
-in the main checkout ends in SIGNOFF OPEN with only the routing group's
-``top_layer`` tool row open, and release 2.0's run has not been made. The
-measured figures elsewhere in these notes are die A's; die B's board
-timing from run 20 is tightest at +1.186 ns setup (ADC scan input) and
+1.2 (Lilac-GC specification, Die B). Its layout is not signed off:
+release 2.0's run (run 21) ends in SIGNOFF FAIL with only the routing
+group's ``top_layer`` tool row failed, as on die A. The measured figures
+elsewhere in these notes are die A's; die B's board timing from runs 20
+and 21 is tightest at +1.186 ns setup (ADC scan input) and
 +0.143 ns hold (ADC scan input in ``shift``).
 
 * Pads: the same 64 pad cells as on die A (see Supplies and pads), in the
@@ -486,13 +486,16 @@ timing from run 20 is tightest at +1.186 ns setup (ADC scan input) and
   database into ``build/lilac_gc_b/views``, and ``make b-views-update``
   copies the abstract LEF, the Liberty files, the pad list and the scan
   chain order into ``views/die_b``. The views there are those of run 20,
-  which is not signed off.
+  which release 2.0's run built again byte for byte; they are not signed
+  off.
 
 Open items
 ----------
 
-* The chip is not signed off. The release run of 1.2 ended in SIGNOFF FAIL
-  on all three levels, with 30 groups passed on the released chip and 31
+* The chip is not signed off. Release 2.0's run (run 21) ended in SIGNOFF
+  FAIL on all four levels, each failing only its ``top_layer`` tool row,
+  as the release run of 1.2 had on its three. The release run of 1.2 ended
+  in SIGNOFF FAIL on all three levels, with 30 groups passed on the released chip and 31
   on each ECO chip, and on each the routing group failed on its
   ``top_layer`` item, which is a signoff tool issue listed in
   ``tb/pending``; a release run counts an open item as failed. The check

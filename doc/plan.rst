@@ -1214,5 +1214,7 @@ minutes). Die B's chain measured in runs 19 and 20 on 6 threads: about
 2 h 15 min of stages from synthesis to the GDS (1 h 45 min from global
 placement to the antenna stage, 12 min of closure, 8 min of finish), 52
 minutes of signoff and about 20 of our own checks, so die A's chain sets
-the length of the run. CI runs die B's flow through scan stitching beside
+the length of the run. Release 2.0's run (run 21) took 270 minutes: die B's
+chain 176 (GDS after 124, its signoff run 33), die A's chain the whole run,
+beside a build of release 1.2's commit at the lowest priority. CI runs die B's flow through scan stitching beside
 die A's, with the floorplan check and the early run (``make b-ci-flow``).

@@ -244,6 +244,16 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.972 mm2 of cells, 10 drivers resized, 1 shift hold delay cell
      - 0.181 (target 0.25, met)
+   * - 21_release_2_0
+     - release 2.0: die B and die A's three levels, clean clone
+     - release run: SIGNOFF FAIL on all four levels, only ``top_layer`` (tool row) failed; die A's levels equal to release 1.2's commit
+     - +0.605 (die B), +0.084 (die A)
+     - 0
+     - +0.058, +0.053 (fast)
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.972 mm2 of cells (die B)
+     - 0.181 (die B), 0.146 (die A)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Compare two builds of the chip stage by stage.
 
-usage: build_compare.py BUILD_A BUILD_B [--def-all]
+usage: build_compare.py BUILD_A BUILD_B [--def-all] [--die-b]
+       build_compare.py --eco ROOT_A ROOT_B
 
-BUILD_A and BUILD_B are build/lilac_gc folders. Exits 1 on any difference
-and names the first stage that differs.
+BUILD_A and BUILD_B are build/lilac_gc folders, or build/lilac_gc_b folders
+with --die-b, whose stages are read from flow/die_b.mk. With --eco, ROOT_A
+and ROOT_B are build folders, and the two ECO chips under them are compared:
+each one's synthesized netlist and every file of its final and views
+folders. Exits 1 on any difference and names the first stage that differs.
 """
 
 import difflib
@@ -20,15 +24,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 GDS_DATED = {0x01, 0x05}
 
 
-def stage_order():
+def stage_order(die_b=False):
     order = []
-    with open(os.path.join(ROOT, "Makefile")) as makefile:
+    makefile_name = os.path.join("flow", "die_b.mk") if die_b else "Makefile"
+    macro = "B_STAGE" if die_b else "STAGE"
+    with open(os.path.join(ROOT, makefile_name)) as makefile:
         for line in makefile:
-            found = re.match(r"\t\$\(STAGE\) (\w+) (\S+) ", line)
+            # die B's synthesis line is a continuation, indented further
+            found = re.match(r"\t" + (" *" if die_b else "") + r"\$\(" + macro + r"\) (\w+) (\S+) ", line)
             if found:
                 order.append(found.group(1))
     if not order:
-        sys.exit("no stage found in the Makefile")
+        sys.exit(f"no stage found in {makefile_name}")
     return order
 
 
@@ -101,38 +108,55 @@ def compare_file(path_a, path_b):
     return f"{changed} lines differ, first: " + " | ".join(sample)
 
 
+def folder_rows(build_a, build_b, folder, label):
+    """Rows for every file of one folder of both builds, pictures left out."""
+    rows = []
+    names = set()
+    for build in (build_a, build_b):
+        path = os.path.join(build, folder)
+        if not os.path.isdir(path):
+            sys.exit(f"missing {path}")
+        names |= {name for name in os.listdir(path) if os.path.isfile(os.path.join(path, name))}
+    for name in sorted(names):
+        if name.endswith(".png"):
+            continue
+        rows.append((label, f"{folder}/{name}", compare_file(os.path.join(build_a, folder, name),
+                                                             os.path.join(build_b, folder, name))))
+    return rows
+
+
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
-    def_all = "--def-all" in sys.argv
-    if len(args) != 2:
+    flags = [arg for arg in sys.argv[1:] if arg.startswith("--")]
+    unknown = set(flags) - {"--def-all", "--die-b", "--eco"}
+    if unknown or len(args) != 2:
         sys.exit(__doc__)
+    def_all = "--def-all" in flags
     build_a, build_b = args
     rows = []
 
-    # FLOW STAGES
-    for stage in stage_order():
-        files = [f"{stage}.odb"]
-        if stage == "synth":
-            files.insert(0, "synth/lilac_gc.v")
-        for corner in ("slow", "fast"):
-            if os.path.exists(os.path.join(build_a, f"{stage}_{corner}.spef")):
-                files.append(f"{stage}_{corner}.spef")
-        for name in files:
-            rows.append((stage, name, compare_file(os.path.join(build_a, name), os.path.join(build_b, name))))
+    if "--eco" in flags:
+        # ECO CHIPS
+        for eco in ("eco1", "eco2"):
+            name = f"{eco}/synth/lilac_gc.v"
+            rows.append((eco, name, compare_file(os.path.join(build_a, name), os.path.join(build_b, name))))
+            for folder in ("final", "views"):
+                rows += folder_rows(build_a, build_b, f"{eco}/{folder}", eco)
+    else:
+        # FLOW STAGES
+        for stage in stage_order("--die-b" in flags):
+            files = [f"{stage}.odb"]
+            if stage == "synth":
+                files.insert(0, "synth/lilac_gc.v")
+            for corner in ("slow", "fast"):
+                if os.path.exists(os.path.join(build_a, f"{stage}_{corner}.spef")):
+                    files.append(f"{stage}_{corner}.spef")
+            for name in files:
+                rows.append((stage, name, compare_file(os.path.join(build_a, name), os.path.join(build_b, name))))
 
-    # FINISHED CHIP AND VIEWS
-    for folder in ("final", "views"):
-        names = set()
-        for build in (build_a, build_b):
-            path = os.path.join(build, folder)
-            if not os.path.isdir(path):
-                sys.exit(f"missing {path}")
-            names |= {name for name in os.listdir(path) if os.path.isfile(os.path.join(path, name))}
-        for name in sorted(names):
-            if name.endswith(".png"):
-                continue
-            rows.append((folder, f"{folder}/{name}", compare_file(os.path.join(build_a, folder, name),
-                                                                  os.path.join(build_b, folder, name))))
+        # FINISHED CHIP AND VIEWS
+        for folder in ("final", "views"):
+            rows += folder_rows(build_a, build_b, folder, folder)
 
     # DEF OF DIFFERING DATABASES
     first_db = True
@@ -156,7 +180,7 @@ def main():
     # REPORT
     first = None
     for stage, name, result in rows:
-        print(f"{stage:14} {name:34} {'equal' if result is None else 'DIFFERS ' + result}")
+        print(f"{stage:14} {name:40} {'equal' if result is None else 'DIFFERS ' + result}")
         if result is not None and first is None:
             first = stage
     if first is None:

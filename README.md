@@ -14,7 +14,8 @@ the same function, registers, pads and pin order.
 <img src="doc/images/lilac_gc_b_routed.png" width="360" alt="Die B, finished layout">
 
 The picture shows die B's finished chip, drawn from its GDS by
-`flow/layout_picture.py` in run 20 ([record](runs/20_die_b_closure.rst)).
+`flow/layout_picture.py` in run 20 ([record](runs/20_die_b_closure.rst));
+release 2.0's run drew the same picture byte for byte.
 
 ## Targets and results
 
@@ -23,14 +24,14 @@ Die A's figures are those of release 1.2. Run 16 is its release run
 the chips of 1.0.1 and 1.1 gave the figures of their release runs again
 ([run 12](runs/12_rebuild.rst), [run 14](runs/14_release_1_1.rst)). The
 clock tree's trim is recorded in [run 11](runs/11_clock_trim.rst). Die B's
-column is run 20 ([record](runs/20_die_b_closure.rst)) in the main checkout:
-fanout trees built before placement ([run 19](runs/19_die_b_fanout_trees.rst))
-and a closure stage after the antennas. Its signoff run ends in SIGNOFF OPEN
-with only the `top_layer` tool row open; release 2.0's own run from an empty
-build folder has not been made. Die B's worst paths are in
+column is run 21, release 2.0's run from an empty build folder
+([record](runs/21_release_2_0.rst)), which gave run 20's figures again
+([record](runs/20_die_b_closure.rst)): fanout trees built before placement
+([run 19](runs/19_die_b_fanout_trees.rst)) and a closure stage after the
+antennas. Die B's worst paths are in
 [worst_paths_die_b](runs/worst_paths_die_b.rst).
 
-| target | specification | die A (release 1.2) | run | die B, run 20 |
+| target | specification | die A (release 1.2) | run | die B (release 2.0), run 21 |
 | --- | --- | --- | --- | --- |
 | throughput | 8 core cycles per sample | 8 | bench `workload`, run 16 | 8, bench `workload` |
 | latency at the pins | at most 32 cycles, fixed | 32, fixed | run 16 | 32, fixed |
@@ -59,8 +60,8 @@ build folder has not been made. Die B's worst paths are in
 | output level | follows the input's (specification, Level offset) | blanking error 0.0 to 0.3 codes after 41 updates, ghost energy down to 14 to 27% | `make model-test`, [record](runs/model_blanking.rst) | as die A (same RTL) |
 | power at the peak workload | figure only | 59.3, 74.3 and 92.3 mW at slow, typical and fast | run 16 | 57.1, 71.4 and 88.5 mW |
 | clock tree (implementation plan) | register spread at most 0.25 ns, SRAM clock pins ahead by 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns, 0.957 to 1.050 ns at slow, 0.403 to 0.463 ns at fast | `make eco2-clock`, run 16 | 0.181 ns, 0.958 to 1.050 ns at slow, 0.414 to 0.461 ns at fast |
-| hand-off views | rebuilt views equal the committed ones, models match the chip | 6 of 6, `make eco2-views-check` passed (run 15) | run 16 | 6 of 6 |
-| repeatable build | two builds of one commit equal | 51 of 51 results, both ECO chips equal | `scripts/build_compare.py`, run 16 | not yet shown for die B; die A rebuilt after die B's shared-script changes equals run 16 in 51 of 51 results and both ECO chips |
+| hand-off views | rebuilt views equal the committed ones, models match the chip | 6 of 6, `make eco2-views-check` passed (run 15) | run 16 | 6 of 6, equal to run 20's |
+| repeatable build | two builds of one commit equal | 51 of 51 results, both ECO chips equal (run 16); in run 21 the release commit's die A equals a second build of release 1.2's commit in 51 of 51 results and both ECO chips in 59 of 59 files | `scripts/build_compare.py`, runs 16 and 21 | views and picture equal to run 20's; a second full build not compared |
 
 ## Releases
 
@@ -70,9 +71,9 @@ build folder has not been made. Die B's worst paths are in
 | 1.0.1 | `f5bb9ad` | SIGNOFF FAIL, only the routing `top_layer` tool row failed (run 12) | [Lilac-GC release 1.0.1](doc/release_1_0_1.rst) |
 | 1.1 | `2f07170` | SIGNOFF FAIL on both levels, only their `top_layer` tool rows failed (run 14) | [Lilac-GC release 1.1](doc/release_1_1.rst) |
 | 1.2 | `595e1cc` | SIGNOFF FAIL on all three levels, only their `top_layer` tool rows failed (run 16) | [Lilac-GC release 1.2](doc/release_1_2.rst) |
-| 2.0 (die B) | not released | the release run has not been made; die B in the main checkout: SIGNOFF OPEN, only `top_layer` open (run 20) | not written |
+| 2.0 (die B) | `9c30b6f` | SIGNOFF FAIL on all four levels, only their `top_layer` tool rows failed; die A's three levels build equal to release 1.2's commit (run 21) | [Lilac-GC release 2.0](doc/release_2_0.rst) |
 
-Releases 1.0 to 1.2 are **not signed off**, because only a `signoff` run
+Releases 1.0 to 2.0 are **not signed off**, because only a `signoff` run
 that ends in SIGNOFF PASS signs a chip off. The routing group's `top_layer`
 item counts the 34 signal bond pads, which must stand on TopMetal2, as
 routing above Metal5. It is a `tool:` row of every level in `tb/pending`,
