@@ -108,9 +108,11 @@ found release 1.2's figures again.
    * - hand-off views
      - rebuilt 6 of 6, equal to ``views/die_b`` (run 20's) byte for byte
    * - repeatable
-     - die A's three levels equal to a second build of release 1.2's
-       commit (51 results and 59 ECO files); die B's views and picture
-       equal run 20's, built on an earlier machine
+     - die B's release build equals a second build of the release commit
+       in the main checkout in all 54 results, synthesis to views; die A's
+       three levels equal a second build of release 1.2's commit (51
+       results and 59 ECO files); die B's views and picture equal run
+       20's, built on an earlier machine
 
 Layout
 ------

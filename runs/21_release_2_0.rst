@@ -159,6 +159,21 @@ The views of both builds equal ``views/``, ``views/eco1`` and
 ``views/eco2``, against which run 16's rebuilt group passed, and die B's
 views equal ``views/die_b`` from run 20.
 
+Die B was built a second time from the same commit in the main checkout's
+empty build folder (``make b-views``, 6 threads, lowest priority, 22:20 to
+00:39), and ``make b-clock`` wrote the finished chip's SPEF there as the
+release run's own checks do. The new ``--die-b`` mode, which takes die B's
+stages from its make file, the closure stage among them::
+
+    build_compare.py --die-b <run 21>/lilac_gc_b build/lilac_gc_b
+    PASS: 54 results equal
+
+On a copy of the second build with one ``sg13g2_buf_2`` of the final
+netlist made an ``sg13g2_buf_4`` it fails::
+
+    final          final/lilac_gc.v                         DIFFERS 2 lines differ, first: - sg13g2_buf_2 clkdly_0_100_0 (.A(clknet_leaf_8_clk_core_in), | + sg13g2_buf_4 clkdly_0_100_0 (.A(clknet_leaf_8_clk_core_in),
+    FAIL: first stage that differs is final, 1 of 54 results differ
+
 
 Not done
 --------

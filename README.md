@@ -61,7 +61,7 @@ antennas. Die B's worst paths are in
 | power at the peak workload | figure only | 59.3, 74.3 and 92.3 mW at slow, typical and fast | run 16 | 57.1, 71.4 and 88.5 mW |
 | clock tree (implementation plan) | register spread at most 0.25 ns, SRAM clock pins ahead by 0.85 to 1.15 ns at slow and at least 0.35 ns at fast | 0.146 ns, 0.957 to 1.050 ns at slow, 0.403 to 0.463 ns at fast | `make eco2-clock`, run 16 | 0.181 ns, 0.958 to 1.050 ns at slow, 0.414 to 0.461 ns at fast |
 | hand-off views | rebuilt views equal the committed ones, models match the chip | 6 of 6, `make eco2-views-check` passed (run 15) | run 16 | 6 of 6, equal to run 20's |
-| repeatable build | two builds of one commit equal | 51 of 51 results, both ECO chips equal (run 16); in run 21 the release commit's die A equals a second build of release 1.2's commit in 51 of 51 results and both ECO chips in 59 of 59 files | `scripts/build_compare.py`, runs 16 and 21 | views and picture equal to run 20's; a second full build not compared |
+| repeatable build | two builds of one commit equal | 51 of 51 results, both ECO chips equal (run 16); in run 21 the release commit's die A equals a second build of release 1.2's commit in 51 of 51 results and both ECO chips in 59 of 59 files | `scripts/build_compare.py`, runs 16 and 21 | a second build of the release commit equals run 21's in 54 of 54 results (`build_compare.py --die-b`); views and picture equal to run 20's |
 
 ## Releases
 
