@@ -42,6 +42,15 @@ proc branch_input {iterm} {
       return $input
     }
     if {[string match *gcp* $master]} {
+      # Die B puts a gated branch's chain below its gate, on the input of
+      # the one buffer that the gate drives, so that the chain stops with
+      # the gate's clock.
+      if {[info exists ::clock_balance_below_gate] && [string match sg13g2_buf_* [[[$input getInst] getMaster] getName]]} {
+        set loads [lmap candidate [[$input getNet] getITerms] {expr {[$candidate isInputSignal] ? $candidate : [continue]}}]
+        if {[llength $loads] == 1} {
+          return $input
+        }
+      }
       return [$driver findITerm CLK]
     }
     set input [$driver findITerm A]

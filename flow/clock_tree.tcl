@@ -71,6 +71,13 @@ set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
 
+# CLOCK BUFFER SIZES
+if {[info exists clock_size_slew]} {
+  source flow/clock_size.tcl
+  estimate_parasitics -placement
+  size_clock_buffers $clock_size_masters $clock_size_slew $clock_size_height
+}
+
 source flow/clock_branches.tcl
 
 set branches [register_branches]

@@ -118,6 +118,20 @@ Its clean copy printed ``views/lilac_gc_pads.tsv: 64 pads against the pin
 order, 0 faults``, and the damaged one two ``FAIL`` lines, for west slots 1
 and 2.
 
+Power split
+-----------
+
+``scripts/power_split.py`` makes a table rather than a pass, but it stops on
+input it cannot account for. It was run by hand on two damaged copies of
+run 21's ``power/instances.tsv``, each against run 21's final netlist::
+
+   FAIL 1 clock cells or registers without power, first clkbuf_leaf_0_clk_core_in
+   FAIL /tmp/bad2.tsv: unexpected header ['inst', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
+
+The first copy lacks one leaf buffer's row, the second has a renamed
+column. Both exited with 1. It has no ``[[fault]]`` entry, because it reads
+the sign-off run's own output folder, which the faults group does not copy.
+
 Not covered
 -----------
 
