@@ -104,6 +104,17 @@ proc closure_larger_cell {master} {
 }
 # The report names a pin as instance/terminal, with the instance's name as
 # the database holds it.
+proc closure_pin_net {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+    error "closure: cannot read the pin name $name"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "closure: no instance $inst_name"
+  }
+  return [[$inst findITerm $term_name] getNet]
+}
 proc closure_driver {name} {
   set block [ord::get_db_block]
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
@@ -122,6 +133,7 @@ proc closure_driver {name} {
   return ""
 }
 set closure_wire_margin 1.10
+set closure_moved [dict create]
 set closure_rounds 4
 set resized 0
 set db [ord::get_db]
@@ -132,7 +144,7 @@ proc closure_route {before} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] \
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -165,61 +177,107 @@ proc closure_route {before} {
   global_route -end_incremental
   detailed_route {*}$arguments
 }
-for {set round 1} {1} {incr round} {
-  write_db $build/closure_work.odb
-  set ::env(CLOSURE_DB) $build/closure_work.odb
-  set ::env(CLOSURE_SPEF) $build/closure_work_slow.spef
-  set ::env(CLOSURE_FACTOR) [expr {1.12 * $closure_wire_margin}]
-  exec openroad -exit -no_init -no_splash -threads $threads flow/closure_extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner slow $build/closure_work_slow.spef
-  set drivers {}
-  foreach name [closure_violators] {
-    set inst [closure_driver $name]
-    if {$inst eq "" || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
-    lappend drivers $inst
-  }
-  # A driver with no larger cell in its family (an SRAM's output, whose
-  # platform Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, or a
-  # cell at its largest size) is listed and left to sign-off.
-  set resizable {}
-  foreach inst [lsort -unique $drivers] {
-    if {[closure_larger_cell [[$inst getMaster] getName]] eq ""} {
-      puts "CLOSURE round $round: no larger cell than [[$inst getMaster] getName] for [$inst getName], left"
-    } else {
-      lappend resizable $inst
+# A diode adds load to its net, so a pass that adds any is followed by
+# another pass of electrical rounds on a fresh extraction.
+for {set pass 1} {1} {incr pass} {
+  for {set round 1} {1} {incr round} {
+    write_db $build/closure_work.odb
+    set ::env(CLOSURE_DB) $build/closure_work.odb
+    set ::env(CLOSURE_SPEF) $build/closure_work_slow.spef
+    set ::env(CLOSURE_FACTOR) [expr {1.12 * $closure_wire_margin}]
+    exec openroad -exit -no_init -no_splash -threads $threads flow/closure_extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner slow $build/closure_work_slow.spef
+    set drivers {}
+    set macro_nets [dict create]
+    foreach name [closure_violators] {
+      set inst [closure_driver $name]
+      if {$inst eq "" || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] isBlock]} {
+        set net [closure_pin_net $name]
+        dict set macro_nets [$net getName] $net
+      }
+      lappend drivers $inst
     }
+
+    # An SRAM output has no larger cell. Where its net over a limit ends on
+    # one buffer, that buffer is moved to the output pin, so that the long
+    # wire hangs on the buffer instead (run 23: u_cap_in's A_DOUT[8] read
+    # 68.4 fF against 64 fF, with its buffer 250 um from the pin).
+    set moved 0
+    dict for {net_name net} $macro_nets {
+      set output ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set load [lindex $loads 0]
+      if {$output eq "" || [llength $loads] != 1 || ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        puts "CLOSURE round $round: $net_name has [llength $loads] loads, left"
+        continue
+      }
+      set buffer [$load getInst]
+      if {[dict exists $::closure_moved [$buffer getName]]} continue
+      dict set ::closure_moved [$buffer getName] 1
+      set pin [$output getBBox]
+      $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      puts "CLOSURE round $round: [$buffer getName] moved to the pin of $net_name"
+      incr moved
+    }
+    # A driver with no larger cell in its family (an SRAM's output, whose
+    # platform Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF, or a
+    # cell at its largest size) is listed and left to sign-off.
+    set resizable {}
+    foreach inst [lsort -unique $drivers] {
+      if {[closure_larger_cell [[$inst getMaster] getName]] eq ""} {
+        puts "CLOSURE round $round: no larger cell than [[$inst getMaster] getName] for [$inst getName], left"
+      } else {
+        lappend resizable $inst
+      }
+    }
+    set drivers $resizable
+    puts "CLOSURE round $round: [llength $drivers] drivers of pins over a limit with [expr {round(($closure_wire_margin - 1) * 100)}]% more wire capacitance, $moved buffers moved"
+    if {$drivers eq {} && !$moved && ($round > 1 || $pass > 1)} break
+    if {$round > $closure_rounds} {
+      error "closure: pins still over a limit after $closure_rounds rounds"
+    }
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      set larger [closure_larger_cell $master]
+      $inst swapMaster [$db findMaster $larger]
+      puts "CLOSURE round $round: [$inst getName] $master -> $larger"
+      incr resized
+    }
+    if {$round > 1 || $pass > 1} {
+      global_route -start_incremental
+    }
+    closure_route $before
+    set before [closure_snapshot]
   }
-  set drivers $resizable
-  puts "CLOSURE round $round: [llength $drivers] drivers of pins over a limit with [expr {round(($closure_wire_margin - 1) * 100)}]% more wire capacitance"
-  if {$drivers eq {} && $round > 1} break
-  if {$round > $closure_rounds} {
-    error "closure: pins still over a limit after $closure_rounds rounds"
+  puts "CLOSURE pass $pass: $resized cells resized in [expr {$round - 1}] rounds"
+
+  # ANTENNAS
+  # The rounds of the antenna stage again, for the rerouted nets and any gate
+  # that it left over its ratio. One diode a round left an SRAM input of die B
+  # over the ratio after both rounds, so each round may add two.
+  set diodes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $antenna_cell]]
+  for {set round 0} {$round < $route_repeats && [check_antennas]} {incr round} {
+    repair_antennas $antenna_cell -iterations 2 -ratio_margin $antenna_margin
+    detailed_route {*}$arguments
   }
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    set larger [closure_larger_cell $master]
-    $inst swapMaster [$db findMaster $larger]
-    puts "CLOSURE round $round: [$inst getName] $master -> $larger"
-    incr resized
+  set added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $antenna_cell]] - $diodes}]
+  puts "CLOSURE pass $pass: $added antenna diodes added"
+  check_antennas -report_file $reports/closure_antennas.rpt
+  puts "ROUTE [detailed_route_num_drvs] violations, [expr {[check_antennas] ? "antenna violations left" : "no antenna violation"}]"
+  if {$added == 0} break
+  if {$pass == 3} {
+    error "closure: antenna diodes still added in pass $pass"
   }
-  if {$round > 1} {
-    global_route -start_incremental
-  }
-  closure_route $before
   set before [closure_snapshot]
 }
 file delete $build/closure_work.odb $build/closure_work_slow.spef
-puts "CLOSURE $resized cells resized in [expr {$round - 1}] rounds"
-
-# ANTENNAS
-# The rounds of the antenna stage again, for the rerouted nets and any gate
-# that it left over its ratio. One diode a round left an SRAM input of die B
-# over the ratio after both rounds, so each round may add two.
-for {set round 0} {$round < $route_repeats && [check_antennas]} {incr round} {
-  repair_antennas $antenna_cell -iterations 2 -ratio_margin $antenna_margin
-  detailed_route {*}$arguments
-}
-check_antennas -report_file $reports/closure_antennas.rpt
-puts "ROUTE [detailed_route_num_drvs] violations, [expr {[check_antennas] ? "antenna violations left" : "no antenna violation"}]"
 global_connect
 save_stage

@@ -51,7 +51,7 @@ b-stitch: b-detail_place
 	$(B_STAGE) stitch detail_place flow/stitch.tcl $(B_SETTINGS) $(FUNC_SDC)
 
 b-clock_tree: b-stitch
-	$(B_STAGE) clock_tree stitch flow/clock_tree.tcl flow/clock_branches.tcl $(B_ROUTE_SETTINGS) $(FUNC_SDC)
+	$(B_STAGE) clock_tree stitch flow/clock_tree.tcl flow/clock_branches.tcl flow/clock_size.tcl $(B_ROUTE_SETTINGS) $(FUNC_SDC)
 
 b-scan_hold: b-clock_tree
 	$(B_STAGE) scan_hold clock_tree flow/scan_hold.tcl $(B_ROUTE_SETTINGS) $(SHIFT_SDC)
@@ -129,7 +129,7 @@ B_VIEW := VIEW_FINAL=$(B_FINAL) VIEW_OUT=$(B)/views FLOW_THREADS=$(B_THREADS) /u
 	openroad -exit -no_init -no_splash -threads $(B_THREADS)
 
 .PHONY: b-views b-views-check b-views-update b-check-final b-scan-sim b-reset-x b-clock b-input-timing b-power b-current-density \
-        b-scan-faults b-antenna-strict b-worst-paths signoff-b
+        b-scan-faults b-antenna-strict b-worst-paths b-power-split b-power-stage signoff-b
 
 b-views: b-finish
 	$(B_VIEW) flow/views_extract.tcl
@@ -196,6 +196,27 @@ b-power:
 b-scan-faults: b-finish
 	$(B_SCAN_FAULTS)
 
+# POWER TABLES
+# The sign-off run's power by unit and class, with the clock network traced
+# from the pad. A stage database gets the same table from the sign-off
+# run's activity, with wires estimated from placement, to judge a change
+# before routing (B_POWER_STAGE, B_POWER_ACTIVITY).
+B_POWER_SPLIT := python3 scripts/power_split.py $(B_FINAL)/lilac_gc.v $(B_SIGNOFF_OUT)/power/instances.tsv \
+	  --out $(B)/power_split.tsv --label "die B, final netlist and sign-off's power/instances.tsv at typical"
+B_POWER_STAGE ?= clock_tree
+B_POWER_ACTIVITY ?= $(B_SIGNOFF_OUT)/activity/activity.tcl
+
+b-power-split:
+	$(B_POWER_SPLIT)
+
+b-power-stage:
+	POWER_DB=$(B)/$(B_POWER_STAGE).odb POWER_ACTIVITY=$(B_POWER_ACTIVITY) POWER_OUT=$(B)/power_$(B_POWER_STAGE) \
+	  openroad -exit -no_init -no_splash -threads $(B_THREADS) scripts/power_stage.tcl > $(B)/logs/power_$(B_POWER_STAGE).log 2>&1 \
+	  || { tail -20 $(B)/logs/power_$(B_POWER_STAGE).log; exit 1; }
+	grep -E "^(ACTIVITY|Total)" $(B)/logs/power_$(B_POWER_STAGE).log
+	python3 scripts/power_split.py $(B)/power_$(B_POWER_STAGE)/lilac_gc.v $(B)/power_$(B_POWER_STAGE)/instances.tsv \
+	  --out $(B)/power_$(B_POWER_STAGE)/power_split.tsv --label "die B, $(B_POWER_STAGE) database, placement estimate"
+
 b-antenna-strict: b-finish antenna-deck
 	$(B_ANTENNA)
 
@@ -220,4 +241,5 @@ signoff-b: b-views antenna-deck
 	( $(B_INPUT_TIMING) ) || status=1; \
 	( $(B_POWER) ) || status=1; \
 	$(B_SCAN_FAULTS) || status=1; \
+	$(B_POWER_SPLIT) || status=1; \
 	exit $$status
