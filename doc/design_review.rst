@@ -516,3 +516,108 @@ Results on die B (runs 17 to 21, and CI runs in clean clones):
   reads 0.648 against 0.65.
 * E5: the specification has die B's own section, and the targets give its
   die area and starting utilization.
+
+Review of die B revision 2
+--------------------------
+
+Die B's revision 2 (release 2.1, power at the peak workload at most
+64.0 mW at typical) was reviewed once, from the requirements, the whole
+plan with its section on revision 2, the locked limits, die A's and die
+B's plan sections on the clock tree and the SRAM read path, the run records
+of the tree (runs 05, 09 to 11 and 20), the power corners, die B's worst
+paths, its sign-off configuration and the RTL of the FIR and the memory
+arbiter. The review worked the power and lead budgets out again and showed
+four serious faults and three minor ones, all fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The tree stage aims every branch at the latest branch (run 09: the
+       correlator's MAC gate at 1.968 ns, later than the SRAM pins plus
+       1.0 ns at 1.945 ns) and gives the SRAM pins ``sg13g2_buf_8`` chains
+       of their own to stand 1.0 ns ahead. An offset of 0.5 ns leaves every
+       register chain in place, adds about 0.5 ns of ``sg13g2_buf_8`` on each
+       of the 16 SRAM clock pins and needs hold delay cells on up to 596
+       SRAM inputs (0.31 ns at slow, 0.13 ns at fast, about 9,700 um2) that
+       switch nearly every cycle in the peak window. A smaller lead raises
+       power.
+     - serious
+     - The plan describes the chains as they are, bounds their cost at
+       about 2.7 mW, and keeps the lead unless the flattened tree shows
+       that the SRAM pins set the register target.
+     - the split of die B's clock network before the change, and the clock
+       report after it
+   * - F2
+     - Die A's table gives an SRAM read a setup slack of 0.35 ns plus the
+       lead d. Die B's ``u_cap_in`` read reaches its register through three
+       repeaters (0.846 ns) and has +0.742 ns at d of about 1.0, so
+       d = 0.15 ns fails setup at slow by 0.07 to 0.16 ns in ``func`` and
+       ``mbist``.
+     - serious
+     - Any new lead is derived from die B's own read paths, with every read
+       register at its macro's pins.
+     - die B's slack group in sign-off and the clock report's SRAM lead
+   * - F3
+     - Run 20's closure stage made ``wire7616`` a ``sg13g2_buf_2`` because a
+       reroute took ``u_acc_b`` ``A_BIST_ADDR[1]`` to 0.6007 ns against its
+       0.5952 ns limit. That path has several ns of setup slack, so a stage
+       that downsizes by slack alone turns it back into a ``sg13g2_buf_1``
+       and the electrical group fails. The same stage would shrink the
+       repeaters of the ``u_cap_in`` read.
+     - serious
+     - The recovery stage runs before the antenna and closure stages. It
+       holds slew, capacitance and fanout with the closure stage's 10%
+       margin and the SRAM read margin of 0.5 ns, and leaves clock-tree
+       cells, chains, hold buffers, cells that the closure stage resized,
+       antenna diodes and spares alone.
+     - sign-off's electrical group on die B and the stage's own log of
+       what it changed
+   * - F4
+     - The pad cells take 4.89 mW, 4.30 mW of it switching into the 10 pF
+       board loads. An SDC of die B's own with 5 pF loads would remove
+       about 2.1 mW, 29% of what the goal asks, and the lock would pass.
+     - serious
+     - Die B's locked limits hold the board loads (10,000 fF, 8,000 fF on
+       ``spi_miso``) beside the power goal and its window, mode and corner,
+       and die B keeps die A's constraint files.
+     - ``signoff validate`` and ``signoff lock`` on the locked limits, and
+       sign-off's sdc group on die B
+
+Three minor points were fixed in the plan. The power split of run 05 has
+no delay chains, so die B's own sign-off run is split before any change,
+and run 11's tree is 13 to 18 buffers deep. SRAM enables (the arbiter
+raises ``A_MEN`` only with a grant) and multiplier isolation (every
+multiplier is busy in every cycle while the canceller streams) are dropped
+as fixes, and a change that moves a unit's memory requests is proved with
+the arbiter and the SRAM wrapper inside the boundary. Leaf buffers are
+sized to the clock slew limit with the flow's 20% margin, because
+sign-off's parasitics read 7 to 18 ps more per clock net than the flow's
+own session.
+
+Results on die B revision 2 (runs 22 and 23):
+
+* F1: the split of release 2.0's clock network (run 22) gives the SRAM
+  chains 56 ``sg13g2_buf_8`` and 0.55 mW and the register chains 825
+  ``sg13g2_buf_2`` and 2.81 mW. The lead stays 1.0 ns. Before balance the
+  SRAM pins already led the latest register branch by 1.136 to 1.228 ns on
+  the new tree, so the registers set the target and the SRAM chains
+  shrank to 26 cells at the tree stage. The clock report of run 23 is in
+  its run record.
+* F2: no new lead was derived, because the lead did not change. Sign-off's
+  slack group passed 60 of 60 items in run 23.
+* F3: the recovery stage is not in revision 2's chain yet; its trials on
+  release 2.0's routed database left slew and shift hold findings that it
+  could not trace to a resized cell. Sign-off's electrical group passed 28
+  of 28 items in run 23, after the closure stage moved six SRAM output
+  buffers to their pins.
+* F4: ``signoff validate`` reads die B's configuration with the locked
+  board loads, ``signoff lock`` passed (0 of 72 locked files changed), and
+  sign-off's sdc group passed 30 of 30 items in run 23 with die A's
+  constraint files.

@@ -474,6 +474,14 @@ elsewhere in these notes are die A's; die B's board timing from runs 20
 and 21 is tightest at +1.186 ns setup (ADC scan input) and
 +0.143 ns hold (ADC scan input in ``shift``).
 
+Die B's revision 2, to be released as 2.1, is the same chip with a lighter
+clock tree. Pins, pads, registers, latency and board budgets do not change.
+It draws 56.0 mW on the peak workload at typical (44.8 mW at slow, 69.5 mW
+at fast) against release 2.0's 71.4 mW, and its limit is 64.0 mW (Lilac-GC
+specification, Die B revision 2). Run 23 measured its board timing at
++1.856 ns setup (ADC scan input) and +0.215 ns hold (ADC scan input in
+``shift``). Its release run has not been made.
+
 * Pads: the same 64 pad cells as on die A (see Supplies and pads), in the
   same slots of the pin order, at a pitch of 99 um in place of 108 um. The
   bond pad positions of both dies are in the Lilac-GC interface (Pad
@@ -485,9 +493,10 @@ and 21 is tightest at +1.186 ns setup (ADC scan input) and
 * Hand-off views: ``make b-views`` writes die B's views from its final
   database into ``build/lilac_gc_b/views``, and ``make b-views-update``
   copies the abstract LEF, the Liberty files, the pad list and the scan
-  chain order into ``views/die_b``. The views there are those of run 20,
-  which release 2.0's run built again byte for byte; they are not signed
-  off.
+  chain order into ``views/die_b``. The views there are revision 2's, from
+  run 23 (release 2.0's, from run 20, are in its release commit). The LEF,
+  pad list and scan chain order are unchanged from release 2.0, and the
+  Liberty timing follows the new tree. They are not signed off.
 
 Open items
 ----------

@@ -345,12 +345,13 @@ stripes across the full height.
 
 * The north row is placed in R0 against the north core edge from the west
   corner, pins facing the band: ``u_acc_a``, ``u_acc_b``, ``u_est``. It is
-  1,249.92 um long, which leaves 370 um at the east end for SPI and the
+  1,249.92 um long, 1,254.24 um with the gaps between macros, which leaves
+  436.8 um of the 1,690.56 um core at the east end for SPI and the
   registers, next to the SPI pads.
 * The south row is placed in MX against the south core edge from the west
   corner, pins facing the band: ``u_cap_in``, ``u_ref``, ``u_hist``,
-  ``u_cap_out``, ``u_taps``. It is 1,363.84 um long, which leaves 256 um at
-  the east end. ``u_taps`` is 118.78 um high, so 217.7 um of rows lie above
+  ``u_cap_out``, ``u_taps``. It is 1,363.84 um long, 1,372.80 um with the
+  gaps, which leaves 317.8 um at the east end. ``u_taps`` is 118.78 um high, so 217.7 um of rows lie above
   it.
 * Macros in a row abut at the spacing that the kit's rules and the Metal5
   straps need, with no standard cells between them. Both rows sit on the core
@@ -1218,3 +1219,149 @@ the length of the run. Release 2.0's run (run 21) took 270 minutes: die B's
 chain 176 (GDS after 124, its signoff run 33), die A's chain the whole run,
 beside a build of release 1.2's commit at the lowest priority. CI runs die B's flow through scan stitching beside
 die A's, with the floorplan check and the early run (``make b-ci-flow``).
+
+Die B revision 2
+----------------
+
+Revision 2 of die B (release 2.1) is die B at lower power: at most 64.0 mW
+at the peak workload at typical, against release 2.0's 71.4 mW (Lilac-GC
+specification, Die B revision 2). Outline, pads, RTL, constraints and every
+other target are 2.0's. The changes are in die B's settings, in the clock
+tree stage and in one new stage on the routed chip, and none of them
+changes a result of die A's.
+
+Power budget
+~~~~~~~~~~~~
+
+We split release 2.0's sign-off power (run 21) by unit and by class with
+``scripts/power_split.py`` before choosing any fix (runs/22_die_b_power_split.rst,
+``runs/power_split_21.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 21 (mW)
+     - revision 2 at the clock tree stage (mW)
+   * - clock network
+     - 28.13
+     - 12.90
+   * - registers
+     - 19.52
+     - 19.17
+   * - macros
+     - 12.45
+     - 12.45
+   * - logic
+     - 6.40
+     - 6.43
+   * - pads
+     - 4.89
+     - 4.90
+   * - total
+     - 71.41
+     - 55.84
+
+The goal asks for 7.4 mW. The clock network is the only class that can
+give it without a change to the RTL or the board: the macros draw what the
+datapath reads and writes, the pads drive the board's locked loads, and the
+logic is 6.4 mW in all. Within the clock network, 13.7 mW is in the leaves,
+which are ``sg13g2_buf_16`` like every other level of the tree, each
+driving at most eight registers within 60 um. The second column is the
+estimate of ``scripts/power_stage.tcl`` on the clock tree stage's database
+with run 21's activity, which read 71.27 mW on run 21's own tree database.
+Sign-off's figure for revision 2 is in the run record of its full pass.
+
+The 1,128 ungated bits with an enable draw about 4.8 uW each, and 1,001 of
+them load on an enable that is high in under a quarter of the window's
+cycles (runs/enable_duty_21.rst). Gating them would save about 4.5 mW more,
+at the price of an RTL patch with its proofs and a new synthesis. The tree
+leaves enough margin without it, so release 2.1 keeps release 1.2's RTL.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage and both trims are die A's, with four settings of die B's
+own in ``flow/settings_b.tcl``:
+
+* Repeaters every 200 um (``clock_buffer_distance``, die A 100). Release
+  2.0's H-tree put two or three ``sg13g2_buf_16`` in series on each of its
+  first levels, so registers stood 15 to 19 cells behind the pad. At 200 um
+  they stand 9 to 15 cells behind it, and the latest branch comes 0.29 ns
+  earlier at slow before balancing (2.655 ns against 2.946 ns on placement
+  estimates), which also takes 5% OCV off 0.29 ns of common path. 300 um
+  gained 0.04 ns more and spread the branches wider.
+* Leaf sizing (``flow/clock_size.tcl``, called by the tree stage before
+  the balance). Each leaf takes the smallest of ``sg13g2_buf_2``, ``_4``,
+  ``_8`` and ``_16`` whose worst load slew at slow on placement estimates
+  stays under 0.150 ns. Sign-off holds clock-pin slew to 150 ps at
+  typical, and typical cells are about 1.4 times faster than slow ones, so
+  0.150 ns at slow is about 0.107 ns at typical, which leaves 20% under
+  the limit with the 7 to 18 ps that sign-off's parasitics add to a clock
+  net. Sized so, 963 of the 1,050 buffers that drive no other tree buffer
+  became ``sg13g2_buf_2``, 77 ``sg13g2_buf_4`` and 8 ``sg13g2_buf_8``, and
+  2 stayed ``sg13g2_buf_16``. Upper levels keep the tree builder's sizes: sized the
+  same way they all became ``sg13g2_buf_2``, the insertion delay grew by
+  1.1 ns and the balance needed 450 more chain cells.
+* Balance below the gates (``clock_balance_below_gate``). A gated
+  branch's chain stands on the input of the one buffer that its gate drives
+  (every gate of die B drives exactly one), so that it stops with the gate.
+  The 96 tap gates of the FIR and the clusters clock in 0 to 1.3% of cycles
+  in the peak window, and their chains of about seven ``sg13g2_buf_2`` each
+  drew 2.4 of the chains' 2.7 mW in run 21. A gate's enable is still timed
+  at its own clock pin, ahead of the chain, and its registers' mean arrival
+  is the same as with the chain above it.
+* The SRAM lead stays 1.0 ns (0.85 to 1.15 ns at slow, at least 0.35 ns at
+  fast). The latest register branch still sets the target: before balance
+  the SRAM pins already lead it by 1.136 to 1.228 ns, so they get shorter
+  ``sg13g2_buf_8`` chains (26 cells against 56). The read paths and their
+  margins are unchanged (see SRAM read path), because the lead is.
+
+The register spread target stays 0.25 ns at slow, and the trims set it on
+the routed chip as for release 2.0. Hold at fast is repaired by the same
+stages.
+
+Recovery stage
+~~~~~~~~~~~~~~
+
+A scripted recovery stage on the routed database is planned between the
+eco stage and the antenna stage. It makes cells with slack smaller and
+holds setup and hold margins, the 0.5 ns SRAM read margin, and slew,
+capacitance and fanout with the closure stage's 10% wire margin, and it
+leaves clock-tree cells, chains, hold buffers, antenna diodes and spares
+alone. Cells that the closure stage resizes come later, so the stage cannot
+undo them. It is not in the chain yet. Its trials on release 2.0's routed
+database resized about 5,300 cells a round and routed 6,000 to 7,800 nets
+again, and each left a slew or shift hold finding that it could not trace
+to a resized cell. Revision 2's first pass (run 23) meets the goal without
+it.
+
+Closure
+~~~~~~~
+
+The closure stage's antenna rounds used to follow its last electrical
+round, so a diode that they added was never judged for slew or
+capacitance. A pass that adds any diode is now followed by another pass of
+electrical rounds on a fresh extraction, at most three passes. In run 23
+the first pass added diodes and the second found no pin over a limit.
+
+An SRAM output has no larger cell to take, so the stage used to leave it to
+sign-off. Revision 2's first finished chip without it (the trial of run 23)
+failed sign-off's electrical group on ``u_cap_in``'s ``A_DOUT[8]``, 68.4 fF
+against the kit's 64 fF at slow, because the repeater on that output stood
+about 250 um from the pin. The stage now moves the one buffer on such a net
+to the output pin, and the legalizer puts it on the nearest free site, so
+that the long wire hangs on the buffer. Run 23 moved six such buffers on
+``u_cap_in`` and ``u_ref``.
+
+Run time
+~~~~~~~~
+
+Run 23's stages from the tree to the GDS took 143 minutes on 6 threads
+(stage times in ``build/lilac_gc_b/logs/*.time``): 33 minutes of detailed
+routing, about 10 for each of the routed repair, both trims and the eco
+stage, 20 for the antenna stage and 33 for the closure stage with its
+second pass. The antenna and closure stages ran beside other jobs on the
+machine and took about twice release 2.0's time, so a release run should
+see about 125 minutes for die B's chain to the GDS, as in run 21, and die
+A's chain still sets the length of ``make signoff``.

@@ -529,10 +529,40 @@ core at 53% starting utilization, and die B's square core is laid out at
 449 rows and a die of 2,408 um a side (5,798,464 um2), over the limit
 (Lilac-GC implementation plan, Die B). Die A keeps 53%.
 
+Die B revision 2
+~~~~~~~~~~~~~~~~
+
+Revision 2 of die B is released as 2.1 and takes the place of 2.0 on the
+level ``lilac_gc_b``. It keeps 2.0's outline, pads, pin order, function,
+registers, latency, constraints and every other target, and ``ID`` still
+reads 0x4C470003. It adds one requirement, on power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - power at the peak workload
+     - at most 64.0 mW
+   * - run
+     - the testbench's ``workload`` test on the final netlist
+   * - window
+     - from ``peak_start_ns`` to ``peak_end_ns`` of that run, while the
+       canceller streams and the correlator and the adapter run
+   * - mode and corner
+     - ``func`` at ``typ_1p20V_25C``
+   * - board
+     - 10 pF on each output, 8 pF on ``spi_miso``, 2.0 ns input edges
+
+The limit is 10% under release 2.0's 71.4 mW in the same window. The loads
+are held by die B's locked limits beside the goal, because lighter loads
+would lower the pad power without any change to the chip. Release 2.0
+stays buildable from its release commit, ``9c30b6f``.
+
 Revisions
 ---------
 
-This specification covers four releases of the chip. Release 1.0 is the
+This specification covers five releases of the chip. Release 1.0 is the
 chip built in run 11. Release 1.1 is the same layout with change 1, made as
 a metal-only ECO from spare cells that are already placed. It adds the
 clamp flag (Adapter, Clamp flag) and changes ``ID``. Release 1.2 is the
@@ -544,3 +574,5 @@ bit 6, in that handshake and in ``ID``, whose values are given in the
 interface document (Lilac-GC interface, Releases), so software tells them
 apart by ``ID``. Release 2.0 is die B (see Die B), the design of 1.2 in a
 smaller outline. It reads the ``ID`` of 1.2 and behaves exactly as 1.2.
+Release 2.1 is die B's revision 2, the same chip at lower power (see Die B
+revision 2), and also reads the ``ID`` of 1.2.

@@ -254,6 +254,26 @@ not read again (their databases are gone).
      - clean; stricter antenna deck: 0 gates over a limit
      - 0.972 mm2 of cells (die B)
      - 0.181 (die B), 0.146 (die A)
+   * - 22_die_b_power_split
+     - die B, power split of run 21 and six clock tree trials
+     - clock tree (trials on the stitched database)
+     - +0.37 after repair (trial x5, placement estimate)
+     - 0
+     - +0.05 (x5)
+     -
+     -
+     - 55.8 mW estimated at the tree stage (run 21: 71.3)
+     - 2.36 to 2.77 ns before routing (x5)
+   * - 23_die_b_revision_2
+     - die B revision 2: lighter clock tree, closure passes
+     - GDS and signoff run: SIGNOFF OPEN, 30 groups passed, only ``top_layer`` (tool row) open
+     - +0.478 (signoff)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - clean; stricter antenna deck: 0 gates over a limit
+     - 0.926 mm2 of cells, 56.0 mW (run 21: 71.4)
+     - 0.244 (target 0.25, met)
    * - placement_three_clusters
      - 3 clusters
      - detailed placement

@@ -21,20 +21,20 @@ lilac_gc_b,bench_cycles_per_sample,8
 lilac_gc_b,bench_latency_cycles,32
 lilac_gc_b,bench_peak_end_ns,7.54487e+06
 lilac_gc_b,bench_peak_start_ns,7.32795e+06
-lilac_gc_b,cell_area_um2,971629
+lilac_gc_b,cell_area_um2,925649
 lilac_gc_b,core_area_um2,2.35211e+06
 lilac_gc_b,die_area_um2,5.04002e+06
-lilac_gc_b,excepted_endpoints,13940
+lilac_gc_b,excepted_endpoints,13942
 lilac_gc_b,exceptions,24
-lilac_gc_b,hold_slack_ns,0.057646
+lilac_gc_b,hold_slack_ns,0.050069
 lilac_gc_b,max_delays_ns,179.259
 lilac_gc_b,multicycles,16
 lilac_gc_b,period_ns,9.259
-lilac_gc_b,power_mw,71.4063
-lilac_gc_b,setup_slack_ns,0.605473
+lilac_gc_b,power_mw,56.0082
+lilac_gc_b,setup_slack_ns,0.478244
 lilac_gc_b,synth_cells,56043
-lilac_gc_b,timed_endpoints,55388
-lilac_gc_b,wire_length_um,3.03962e+06
+lilac_gc_b,timed_endpoints,55389
+lilac_gc_b,wire_length_um,2.97097e+06
 lilac_gc_eco1,bench_cycles_per_sample,8
 lilac_gc_eco1,bench_latency_cycles,32
 lilac_gc_eco1,bench_peak_end_ns,7.54487e+06
