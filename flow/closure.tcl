@@ -116,16 +116,7 @@ proc closure_pin_net {name} {
   return [[$inst findITerm $term_name] getNet]
 }
 proc closure_driver {name} {
-  set block [ord::get_db_block]
-  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
-    error "closure: cannot read the pin name $name"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "closure: no instance $inst_name"
-  }
-  set net [[$inst findITerm $term_name] getNet]
-  foreach iterm [$net getITerms] {
+  foreach iterm [[closure_pin_net $name] getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }

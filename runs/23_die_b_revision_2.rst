@@ -16,7 +16,10 @@ The tree stage repeated run 22's trial x5 exactly (702 delay cells, target
 2.655 ns). After the edit that took an unused option list out of
 ``flow/clock_tree.tcl`` (no command changed), the input hashes of the
 stages from the tree to the eco stage were written again by hand, with the
-function of ``flow/stage.sh``, so that make kept their databases.
+function of ``flow/stage.sh``, so that make kept their databases. The same
+was done for the closure stage and the finish after the run, when the pin
+lookup of ``flow/closure.tcl`` was shared between two of its procedures
+(no command changed).
 
 .. list-table::
    :header-rows: 1
