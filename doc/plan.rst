@@ -1270,7 +1270,7 @@ which are ``sg13g2_buf_16`` like every other level of the tree, each
 driving at most eight registers within 60 um. The second column is the
 estimate of ``scripts/power_stage.tcl`` on the clock tree stage's database
 with run 21's activity, which read 71.27 mW on run 21's own tree database.
-Sign-off's figure for revision 2 is in the run record of its full pass.
+Sign-off read 56.01 mW on revision 2's finished chip (run 23).
 
 The 1,128 ungated bits with an enable draw about 4.8 uW each, and 1,001 of
 them load on an enable that is high in under a quarter of the window's
