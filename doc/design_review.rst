@@ -510,8 +510,9 @@ Results on die B (runs 17 to 21, and CI runs in clean clones):
   um in run 19).
 * E3: CI ran die B's flow through scan stitching beside die A's, and its
   floorplan check and early run passed, in 892 s in all at ``bd096fc`` and
-  in 1,117 s at ``5c21629`` and 1,100 s at ``2d80d88`` (``.ci/run`` in a
-  clean clone, empty HOME).
+  in 1,117 s at ``5c21629``, 1,100 s at ``2d80d88``, and 1,233 s at
+  ``7de98fd`` and 1,148 s at ``06316ba`` with revision 2's settings
+  (``.ci/run`` in a clean clone, empty HOME, beside other jobs).
 * E4: the die area goal passes at 5,040,025 um2, and the floorplan check
   reads 0.648 against 0.65.
 * E5: the specification has die B's own section, and the targets give its

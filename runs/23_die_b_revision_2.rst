@@ -143,8 +143,9 @@ from the SRAM output.
 Own checks
 ----------
 
-Each own check ran once through its make target beside the signoff run, and
-all passed:
+Each own check ran through its make target beside the signoff run, and
+again in ``make signoff-b``'s sequence after it, which exited 0. All
+passed:
 
 * floorplan check (``make b-check-final``): starting utilization 0.648
   against 0.65, macros facing the logic, top signal layer Metal5, decap
