@@ -25,11 +25,12 @@ Die A's figures are those of release 1.2. Run 16 is its release run
 the chips of 1.0.1 and 1.1 gave the figures of their release runs again
 ([run 12](runs/12_rebuild.rst), [run 14](runs/14_release_1_1.rst)). The
 clock tree's trim is recorded in [run 11](runs/11_clock_trim.rst). Die B's
-column is its revision 2 (release 2.1, not yet released), built and signed
-off in the main checkout in run 23 ([record](runs/23_die_b_revision_2.rst)):
-release 2.0's design with a lighter clock tree
-([run 22](runs/22_die_b_power_split.rst)), where release 2.0's figure
-differs it is given in brackets (run 21, [record](runs/21_release_2_0.rst)).
+column is its revision 2 (release 2.1, not yet released), release 2.0's
+design with a lighter clock tree ([run 22](runs/22_die_b_power_split.rst)).
+It was built and run through signoff in the main checkout in run 23
+([record](runs/23_die_b_revision_2.rst)), which ended in SIGNOFF OPEN with
+only the `top_layer` tool row open. Where release 2.0's figure differs, it
+is given in brackets (run 21, [record](runs/21_release_2_0.rst)).
 Die B's worst paths of release 2.0 are in
 [worst_paths_die_b](runs/worst_paths_die_b.rst).
 
