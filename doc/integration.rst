@@ -244,8 +244,12 @@ Notes on the table:
   ADC paths.
 * In ``shift`` the scan inputs have the least hold, +0.083 ns from
   ``adc_data[3]``; in ``func`` and ``mbist`` they have over 31 ns.
-* ``rst_n``, ``bist_start`` and ``spi_cs_n`` are synchronized or bounded
-  inside the chip and have no board budget.
+* ``spi_cs_n`` falls at least 50 ns before the first rising ``spi_sck`` edge
+  of a frame, rises no sooner than the ``spi_sck`` fall that follows the
+  frame's last rising edge, and stays high for at least 50 ns between frames.
+* ``bist_start`` stays low for at least two ``clk_core`` periods before it
+  rises, and high for at least two.
+* ``rst_n`` is synchronized inside the chip and has no board budget.
 
 ``clk_core`` must not be faster than 108 MHz (9.259 ns), and the 0.3 ns
 setup uncertainty is the only allowance for its jitter. ``adc_clk`` and
@@ -279,10 +283,11 @@ The host brings the chip up in this order (Lilac-GC interface, Resets):
    ``GCR_OFFSET``, ``ADAPT_FIRST``, ``STEP`` and the rest).
 #. Set ``REF_VALID``, then ``ADAPT_EN`` and ``CORR_EN`` in ``CTRL``.
 
-The accumulator can lock after eight GCR fields, and the adapter then updates
-the taps once a field. The first 8-field sum is complete 16 to 23 fields
-after the datapath reset, depending on where in the sequence the lock falls,
-which is at most about 0.4 s at 59.94 fields per second. ``STATUS`` shows the
+The accumulator can first lock after 15 GCR fields, because a window's
+polarity is defined from the eighth on, and the adapter then updates the taps
+once a field. The first 8-field sum is complete 23 to 30 fields after the
+datapath reset, depending on where in the sequence the lock falls, which is
+at most about 0.5 s at 59.94 fields per second. ``STATUS`` shows the
 lock and the sequence position, and ``UPDATE_COUNT``, ``SEQ_COUNT`` and
 ``DELAY0`` to ``DELAY4`` show progress.
 

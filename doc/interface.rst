@@ -43,7 +43,7 @@ Pins
      - SPI clock, mode 0, up to 10 MHz
    * - ``spi_cs_n``
      - in
-     - SPI select, active low
+     - SPI select, active low, timed as in SPI protocol
    * - ``spi_mosi``
      - in
      - SPI data in, sampled on the rising ``spi_sck`` edge
@@ -58,7 +58,8 @@ Pins
      - 1 shifts the scan chains; also blocks every SRAM access
    * - ``bist_start``
      - in
-     - a rising edge starts memory BIST
+     - a rising edge starts memory BIST; low for at least two ``clk_core``
+       periods before it rises, and high for at least two
    * - ``bist_done``
      - out
      - 1 from the end of BIST until the next start
@@ -268,6 +269,9 @@ Requests that meet on a memory). The request passes two synchronizer
 stages, and a register read returns the register as it stands after the
 second ``clk_core`` rising edge that follows edge 24. An edge 24 that falls
 within the setup time of a ``clk_core`` edge can be taken one edge later.
+``spi_cs_n`` falls at least 50 ns before the first rising ``spi_sck`` edge
+of a frame, rises no sooner than the ``spi_sck`` fall that follows the
+frame's last rising edge, and stays high for at least 50 ns between frames.
 ``spi_miso`` is driven while ``spi_cs_n`` is low. ``spi_sck`` must never run
 faster than 10 MHz, across frames too, because the command, address and
 data registers of one request are held only until the next rising edge.
@@ -353,11 +357,13 @@ Registers
    * - 0x02
      - ``STATUS``
      - read
-     - 0
-     - bit 0 locked, bit 1 adapter busy, bit 2 correlator busy, bit 3 BIST
-       busy, bit 4 BIST done, bit 5 BIST fail, bit 6 clamped (0 in release
-       1.0), bits 10:8 sequence position of the next window (0 to 7 for
-       positions 1 to 8), bits 23:16 BIST fail map
+     - 0x2
+     - bit 0 locked, bit 1 adapter busy, also 1 from the edge at which a
+       datapath reset (``CORE_RESET`` or BIST) is applied until the initial
+       taps are loaded, bit 2 correlator busy, bit 3 BIST busy, bit 4 BIST
+       done, bit 5 BIST fail, bit 6 clamped (0 in release 1.0), bits 10:8
+       sequence position of the next window (0 to 7 for positions 1 to 8, 0
+       while unlocked), bits 23:16 BIST fail map
    * - 0x03
      - ``SYNC_LEVEL``
      - read, write
@@ -399,7 +405,7 @@ Registers
      - ``GHOST_MIN``
      - read, write
      - 0x4000
-     - smallest ``|E|`` that counts as a ghost
+     - bits 31:0, unsigned, smallest ``|E|`` that counts as a ghost
    * - 0x0B
      - ``FIELD_COUNT``
      - read
@@ -452,8 +458,9 @@ datapath is in reset is ignored. Other addresses read 0 and ignore writes. Reser
 The host writes the reference into ``u_ref`` and then sets ``REF_VALID``.
 It must clear ``REF_VALID`` and wait until the adapter and the correlator are
 idle (``STATUS`` bits 1 and 2 clear) before it writes ``u_ref`` again,
-because a correlation that has started runs to its end. Chip reset and
-BIST clear ``REF_VALID``.
+because a correlation that has started runs to its end. While
+``CORE_RESET`` is held neither unit reads ``u_ref``, so the host may write it
+without waiting. Chip reset and BIST clear ``REF_VALID``.
 
 Requests that meet on a memory
 ------------------------------
@@ -563,12 +570,15 @@ Resets
      - what it resets
      - what goes on
    * - ``rst_n`` low
-     - every register of both clock domains
+     - every register of both clock domains. The memories keep their
+       contents; the initial taps then rewrite ``u_taps``.
      - nothing: SPI frames have no effect, ``spi_miso`` is high impedance,
        ``vid_data`` reads 512, ``adc_clk``, ``vid_clk``, ``vid_line``,
        ``bist_done`` and ``bist_fail`` are 0
    * - ``CORE_RESET`` = 1
-     - the datapath: front end, accumulator, correlator, adapter, canceller
+     - the datapath: front end, accumulator, correlator, adapter, canceller,
+       with ``FIELD_COUNT``, ``UPDATE_COUNT``, ``SEQ_COUNT``, ``MAIN_LAG``
+       and ``LEVEL``
      - registers, SPI, sample clocks and SPI memory access; no ADC sample
        is taken, ``vid_data`` reads 512 and ``vid_line`` 0
    * - ``spi_cs_n`` high

@@ -219,7 +219,8 @@ or ``u_acc_b``)::
 
     A[w] = sum over positions 1..8 of sign(position) * x_w
 
-At position 1 it writes instead of adding. After the window at position 8 is
+``u_acc_a`` is the active buffer after the datapath reset. At position 1 it
+writes instead of adding. After the window at position 8 is
 confirmed, the buffers swap and ``seq_done`` names the completed buffer. An
 unlock discards the partial sum, and accumulation starts again at the next
 position 1.
@@ -228,11 +229,12 @@ Adapter
 -------
 
 The adapter updates every tap once per confirmed GCR field with sign-error
-LMS, then loads the working taps into the canceller. It runs only while
-``ADAPT_EN`` and ``REF_VALID`` are set, and never while the correlator places
-clusters. It finishes well within the shortest field that the chip accepts,
-20 lines of 858 samples (137,280 core cycles). A ``field_ok`` that arrives while the
-adapter is busy is ignored.
+LMS, then loads the working taps into the canceller. It updates only while
+``ADAPT_EN`` and ``REF_VALID`` are set. A load runs whatever their values.
+Neither runs while the correlator places clusters. An update finishes well
+within the shortest field that the chip accepts, 20 lines of 858 samples
+(137,280 core cycles). A ``field_ok`` that arrives while the adapter is busy
+is ignored.
 
 Error signs
 ~~~~~~~~~~~
@@ -301,7 +303,8 @@ Initial values
 After the datapath reset is released (chip reset, ``CORE_RESET`` or the end
 of BIST), the adapter writes ``u_taps`` before anything else: word 1 (the
 main tap) 2^22, every other tap word 0, and delay ``c`` to ``100 + 200 * c``.
-It then loads them into the canceller.
+It then loads them into the canceller. The free words of ``u_taps`` keep
+their contents.
 
 Clamp flag
 ~~~~~~~~~~
@@ -337,7 +340,8 @@ and FIR taps never are. Apart from chip reset, the flag changes only on
 From that edge until the next update's level pass, bit 6 therefore gives
 the result of the update that ``UPDATE_COUNT`` has just counted. An update
 that is stopped in its level or sign pass, because ``ADAPT_EN`` or
-``REF_VALID`` was cleared, leaves the flag at 0 and is not counted. After a
+``REF_VALID`` was cleared, leaves the flag at 0 and is not counted.
+Cleared after the sign pass, they let the update finish. After a
 datapath reset the flag stays 0 until an update clamps a tap, so a
 ``STATUS`` read in the first cycle after the release returns bit 6 = 0.
 
@@ -396,7 +400,9 @@ The placement and the adapter take turns on ``u_taps``. The correlator
 raises ``placing`` on the edge that ends the choice of the clusters (DECIDE)
 and lowers it on the edge at which ``STATUS`` bit 2 falls. The adapter is
 busy (``STATUS`` bit 1) from the edge on which an update or a load starts
-until the edge on which it ends. In normal operation:
+until the edge on which it ends, and from chip reset or the edge at which a
+datapath reset is applied until the initial taps are loaded. In normal
+operation:
 
 * The adapter starts an update or a load only on an edge before which
   ``placing`` is low. A request that comes while ``placing`` is high waits
@@ -466,7 +472,7 @@ of the steps below, in core cycles. Other requests can only lengthen it.
    * - span of cluster ``c``, one ``u_est`` read a lag, after a cycle to start
      - 1 + S[c] for each cluster
    * - end of the scan and the search
-     - 5
+     - 5 - k, at least 2
    * - choice of the clusters
      - C * C + C * (C + 1) + 1
    * - ``u_taps`` acquired, and the delays read again under the lock
@@ -480,7 +486,9 @@ of the steps below, in core cycles. Other requests can only lengthen it.
 ``C`` is ``NUM_CLUSTERS``. There are
 ``B = min(L0 + 1012, 1023) - (L0 + 47) + 1`` candidate lags, or none when
 ``L0 + 47 > 1023``. ``S[c]`` is ``min(16, 1024 - L0 - D[c])``, or 0 when
-``L0 + D[c] > 1023``, with ``D[c]`` the delay before placement.
+``L0 + D[c] > 1023``, with ``D[c]`` the delay before placement. ``k`` is the
+number of clusters after the last one with ``S[c] > 0`` (``C`` when none
+has).
 
 The passes add up to 133,888 cycles, so the last estimate is written 133,894
 cycles after the start. With three clusters, ``L0 = 12``, every span inside
@@ -509,7 +517,7 @@ of or after an ``A_BIST_EN`` change. The contents of every macro are lost,
 BIST starts on a rising edge of the ``bist_start`` pin (synchronized) or a
 write of 1 to ``BIST_RUN``. ``bist_done`` rises when it ends and stays high
 until the next start; ``bist_fail`` is the OR of the fail map and is valid
-while ``bist_done`` is high.
+while ``bist_done`` is high. A start while BIST runs is ignored.
 
 Die B
 -----
